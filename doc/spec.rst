@@ -1,0 +1,581 @@
+PSYNC specification
+===================
+
+PSYNC is the pilot PN synchronizer of a CDMA repeater. It takes the repeater's
+baseband I/Q at eight samples per chip, searches a window of short-code
+offsets for base-station pilots, tracks up to three paths with delay-locked
+loops, and runs a frequency loop that steers its own carrier NCO and the
+board's reference oscillator through a serial DAC. It is one flat chip in IHP
+SG13G2 with a 48-pad ring. The chip rate is 1.2288 Mcps and the core clock is
+96 times that, 117.9648 MHz, with its period given as 8.477 ns everywhere.
+
+The ports and registers, and the outcome wherever two requests meet on one
+address or resource, are given in the interface specification. This document
+gives the structure, the arithmetic and the timing.
+
+Level and hierarchy
+-------------------
+
+There is one level, ``psync``. The top module ``psync_chip`` holds the 48 pad
+cells and one instance ``u_core`` of ``psync_core``. The chip is placed and
+routed flat. The sizing parameter ``LANES`` is the number of searcher lanes, a
+multiple of 4 from 24 to 32.
+
+.. list-table:: Units of psync_core
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - adc_if
+     - DDR capture of I and Q, 8-entry Gray-pointer FIFO into the core domain
+     - adc_clk, core_clk
+   * - fe_derot
+     - carrier NCO (32-bit phase, quarter-wave sine table) and complex multiply
+     - core_clk
+   * - fe_interp
+     - cubic Farrow interpolator steered by the timing NCO
+     - core_clk
+   * - fe_decim
+     - anti-alias filter and decimation by 4 to two samples per chip
+     - core_clk
+   * - timebase
+     - free-running half-chip count of the decimated stream
+     - core_clk
+   * - snap
+     - snapshot capture and pass read-out, memory window to the snapshot
+     - core_clk
+   * - srch
+     - LANES lanes, PN tap line, sample broadcast, dump chain
+     - core_clk
+   * - egy
+     - dump scaling, squaring, read-modify-write accumulate, top-8 sorter,
+       memory window to the energies
+     - core_clk
+   * - finger (three instances, u_finger0 to u_finger2)
+     - E, P and L correlators, code NCO, DLL
+     - core_clk
+   * - fll
+     - cross-product discriminator, loop filter, carrier NCO and DAC words
+     - core_clk
+   * - dac_if
+     - 16-bit three-wire serial port, dac_sclk as core_clk divided by 12
+     - core_clk
+   * - ring_if
+     - ring frames, forward path, handshake into the core domain
+     - ring_clk, core_clk
+   * - regs
+     - register file and command decode
+     - core_clk
+   * - seq
+     - search sequencer
+     - core_clk
+   * - mbist and mbist_collar (six instances)
+     - March C- controller and one collar beside each macro
+     - core_clk
+
+Kit cells are reached only through wrappers: ``sram_512x32`` and
+``sram_512x64`` (the SRAM macros, A_DLY tied to 1), ``clk_gate``
+(sg13g2_slgcp_1), ``clk_mux`` (the test clock mux), ``sync_bit`` (two-flop
+synchronizer) and ``rst_sync`` (reset synchronizer).
+
+Memories
+--------
+
+Four RM_IHPSG13_1P_512x32_c2_bm_bist macros (``u_snap_ram0`` to
+``u_snap_ram3``) hold the snapshot and two RM_IHPSG13_1P_512x64_c2_bm_bist
+macros (``u_egy_ram0`` and ``u_egy_ram1``) hold the energies. The six wrappers
+are instantiated in psync_core, with their functional ports on snap and egy
+and their BIST ports on the collars.
+
+A snapshot sample is 16 bits, I in the low byte and Q in the high byte, both
+two's complement. Sample n (0 to 4,095) is in macro n / 1024 at address
+(n / 2) mod 512, in bits 15 to 0 when n is even and 31 to 16 when n is odd.
+
+An energy is an unsigned 16-bit number. The energy of hypothesis h is in
+energy word w = h / 4, bits 16 (h mod 4) + 15 to 16 (h mod 4). Even words are
+in u_egy_ram0 and odd words in u_egy_ram1, at address w / 2, so consecutive
+words alternate between the macros.
+
+In test mode (tst_mode = 1) the wrappers hold both memory enables low.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - core_clk
+     - north pad
+     - 8.477 ns
+     - all DSP, memories, registers and the DAC port
+   * - adc_clk
+     - west pad, forwarded by the ADC
+     - 101.725 ns, data on both edges
+     - ADC capture and the FIFO write side
+   * - ring_clk
+     - south pad
+     - 100 ns in func and bist, 40 ns in shift and capture
+     - ring interface; in test modes every flop
+   * - dac_sclk
+     - generated on port dac_sclk, core_clk divided by 12
+     - 101.724 ns
+     - forwarded to the DAC
+
+The three pad clocks are mutually asynchronous. In test mode the clock muxes
+``u_core_clk_mux`` and ``u_adc_clk_mux`` at the roots of the core and ADC trees
+select ring_clk, so one 25 MHz tester clock drives every flop. Clock gates
+(``clk_gate``) stop the lane bank outside passes and each finger while it is
+disabled. Their test enable is tst_se.
+
+The six SRAM clock pins (A_CLK and A_BIST_CLK, tied together in the wrapper)
+are driven from an upper node of the core tree so that they receive the clock
+0.6 to 1.0 ns ahead of the register leaves at the slow corner.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - tst_mode
+     - tst_se
+     - tst_bist
+     - Purpose
+   * - func
+     - 0
+     - 0
+     - 0
+     - normal operation
+   * - bist
+     - 0
+     - 0
+     - 1
+     - March C- test of all six macros at core_clk speed, result on sts
+   * - shift
+     - 1
+     - 1
+     - 0
+     - scan shift at 25 MHz from the ring_clk pad
+   * - capture
+     - 1
+     - 0
+     - 0
+     - scan capture from the same clock
+
+In test mode the reset synchronizers are bypassed, so rst_n resets every flop
+directly, and the clock gates are opened by tst_se.
+
+Resets
+------
+
+Every flop has an asynchronous reset. rst_n asserts every domain's reset at
+once and is released into each domain through its own ``rst_sync``, so a
+domain leaves reset two of its own clock edges after rst_n rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Clears
+     - Keeps
+     - Minimum length
+   * - rst_n
+     - pin, active low
+     - every flop of every domain, every register to its reset value
+     - memory contents
+     - 1 us
+   * - ADC reset
+     - CTRL.adc_reset = 1
+     - the ADC domain and both sides of the sample FIFO
+     - everything else
+     - 4 adc_clk cycles (407 ns)
+   * - DSP reset
+     - CTRL.dsp_reset = 1
+     - fe_derot, fe_interp, fe_decim, timebase, snap, srch, egy, the
+       fingers, fll, dac_if and seq, to their reset state
+     - the registers, ring_if, adc_if, mbist, memory contents
+     - 2 core_clk cycles
+   * - ring reset
+     - ring_fi high for 64 consecutive ring_clk cycles
+     - the frame receiver of ring_if and the core side of its handshake
+     - the 8-stage forward path and everything else
+     - 64 ring_clk cycles
+
+The minimum lengths cover what each reset must clear. rst_n must outlast two
+edges of the slowest clock (adc_clk, 203 ns) and the core side of every
+handshake. 1 us leaves margin for a board supervisor. The ADC reset is applied
+asynchronously in the ADC domain and synchronously on the FIFO's read side.
+Four adc_clk cycles let the ADC domain's synchronizer release and the empty
+pointers reach the read side. The DSP reset is a synchronous clear of registered
+state in one domain, so two cycles are enough. A register write takes one ring
+frame (5.6 us), so a write that sets a reset bit and a later write that clears
+it always exceed both minimums.
+
+No port accepts a transfer while the logic behind it is in reset. ADC samples
+are dropped during an ADC reset. A search command (CMD.search or CMD.passes)
+written during a DSP reset is ignored. A ring frame can't start during a ring
+reset, because ring_fi is high. After a DSP reset the DAC port sends the
+current DAC word once, whether or not it changed, before any search can start
+(see `DAC port`_).
+
+A ring reset is synchronized into core_clk and aborts any register handshake
+in flight, so no register changes. The forward path is reset by rst_n only,
+so the 64-cycle pattern reaches the next chip on the ring.
+
+Ring frames
+-----------
+
+A ring frame is 56 bits sent MSB first on ring_di, one bit a ring_clk cycle,
+with ring_fi high on the first bit and low on the other 55.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (in order sent)
+     - Field
+   * - 0
+     - write flag, 1 for a write
+   * - 1 to 7
+     - hop count, 7 bits, MSB first
+   * - 8 to 23
+     - register address, 16 bits, MSB first
+   * - 24 to 55
+     - data, 32 bits, MSB first
+
+The chip forwards every bit of ring_di and ring_fi to ring_do and ring_fo
+exactly 8 ring_clk cycles later. In each frame that it receives whole, it
+decrements the hop count by one, modulo 128. A frame whose hop count arrives as
+zero is taken by this chip. A taken write writes the register after bit 55 and
+forwards its data unchanged. A taken read replaces the data field with the
+register's value as it was when the address was complete (bit 23).
+
+A frame starts on a cycle in which ring_fi is high and the receiver is idle.
+The receiver is idle after reset, after bit 55 of a frame, and in every cycle
+in which ring_fi was low in the cycle before while no frame was in progress.
+Back-to-back frames, with bit 0 of the next in the cycle after bit 55, are
+allowed. If ring_fi is high on any bit from 1 to 55, the frame in progress is
+discarded without a register access and the receiver waits for ring_fi to fall.
+Its remaining bits are forwarded unchanged. Register reads have no side
+effects, so a read discarded after its data field began leaves only a partly
+replaced data field on ring_do.
+
+Sixty-four consecutive cycles of ring_fi high are a ring reset. The receiver
+stays in reset until ring_fi falls, and the next frame can start in the cycle
+after that.
+
+Search
+------
+
+**Code.** The I and Q short codes have the characteristic polynomials
+
+  P_I(x) = x^15 + x^13 + x^9 + x^8 + x^7 + x^5 + 1
+
+  P_Q(x) = x^15 + x^12 + x^11 + x^10 + x^6 + x^5 + x^4 + x^3 + 1
+
+so that, for instance, i(n) = i(n-15) xor i(n-10) xor i(n-8) xor i(n-7) xor
+i(n-6) xor i(n-2). A 0 is inserted after the run of 14 zeros, which makes the
+period 32,768 chips. Chip index 0 is the chip that follows the run of 15 zeros,
+so chips 32,753 to 32,767 are 0 and chip 0 is 1 in both codes. A code bit 0 is
+sent as +1 and a bit 1 as -1.
+
+The hardware keeps the code state as x^m mod P(x) and computes the state for
+any chip index m from 0 to 32,766 in 15 cycles by square-and-multiply on the
+bits of m. The output bit is the parity of the state ANDed with a constant
+mask. The mask of each code is the unique one that makes chips 32,753 to 32,766
+zero and chip 0 one, and the reference model derives it. Chip 32,767 is the
+inserted 0.
+
+A half-chip index i (0 to 65,535) refers to chip i / 2.
+
+**Time base.** ``timebase`` counts the decimated samples (two per chip) in a
+16-bit half-chip counter, which the DSP reset clears. Snapshot capture records
+the count at its first sample in SNAP_TB.
+
+**Hypotheses.** Hypothesis h (0 to 4,095) despreads snapshot sample n with the
+code at half-chip index (SNAP_TB + WIN_BASE + h + n) mod 65,536. A window of
+4,096 hypotheses covers 2,048 chips, so 16 windows cover the code. A finger
+assigned to hypothesis h follows the code at the same index on the same time
+base.
+
+**Lanes.** Lane k of pass p tests hypothesis p LANES + k. A pass streams the
+4,096 snapshot samples, one a cycle, to every lane. The PN generator is loaded
+with the state for the pass's first hypothesis, filled LANES - 1 half chips
+into a tap line of one stage a half chip, and lane k takes stage LANES - 1 - k.
+For sample n, lane k therefore multiplies by the code at half-chip index
+(SNAP_TB + WIN_BASE + p LANES + k + n). With s = s_I + j s_Q and code bits
+c_I and c_Q as plus or minus 1, a lane adds
+
+  y_I = s_I c_I + s_Q c_Q
+
+  y_Q = s_Q c_I - s_I c_Q
+
+to 21-bit accumulators, which hold a full-scale matched pilot over 4,096
+samples (256 x 4,096 = 2^20). Every L samples (L = 2^SRCH_CFG.log2_len, 64 to
+4,096) every lane copies its accumulators into its dump register and restarts
+them, and the dump registers shift along a chain into egy, lane 0 first, one
+lane a cycle.
+
+A window needs ceil(4,096 / LANES) passes (171 at 24 lanes). In the last pass
+of the window, lanes whose hypothesis is 4,096 or more are masked: their byte
+masks stay low and they send nothing to the sorter. A pass is at most 60 cycles
+of PN setup and pipeline fill plus 4,096 sample cycles, 4,156 in all, against
+the requirement of 4,200. The dump chain of a pass's last dump drains while the
+next pass sets up.
+
+**Energy.** For each dump egy
+
+1. shifts I and Q right arithmetically by SRCH_CFG.dump_shift and saturates
+   each to -511 to +511 (symmetric, so that -512 never occurs),
+2. forms e = I^2 + Q^2 (19 bits, at most 522,242),
+3. adds the dither 8 k mod 2^S, where S = SRCH_CFG.energy_shift and k counts
+   the dumps accumulated for this hypothesis in this search from 0,
+4. shifts right by S, which gives at most 65,280 for S of 3 or more, and
+5. adds the result to the stored energy with saturation at 65,535. The first
+   snapshot of a search adds to 0 in place of the stored energy. Saturation
+   sets the sticky STATUS.overload.
+
+Software sets S to 3 + log2(dumps per pass x snapshots), rounded up. With D
+dumps of equal energy e and 2^(S-3) = D, the dither makes the total exactly
+floor(e / 8), so a weak pilot is not lost to truncation and the largest total
+still fits in 16 bits.
+
+Four consecutive lanes fill one 64-bit energy word. The accumulate reads the
+word at clock edge t, registers the read data at t+1, adds the four energies
+during cycle t+1, and writes at edge t+2. This is the one-cycle stage that the
+requirements fix, and an RTL assertion checks it. Consecutive words alternate
+between the macros, so no word is read again before its write.
+
+**Top 8.** During the last dump of the last snapshot, each new energy enters
+the top-8 sorter, one per cycle. The sorter keeps energy and hypothesis in
+descending order of energy. A new energy enters above an entry only if it is
+strictly greater, so ties keep the lower hypothesis. At the start of a search
+all eight entries are empty, and an empty entry takes any energy. Only the
+hypotheses of the passes searched enter.
+
+**Sequence.** CMD.search runs SRCH_CFG.snapshots rounds, each a snapshot
+capture followed by the passes SRCH_PASS.first to SRCH_PASS.first +
+SRCH_PASS.count - 1 (count 0 means to the end of the window). CMD.passes runs
+the passes once over the stored snapshot, as one round. STATUS.search_busy is
+set from the command until the last sorter entry, when STATUS.search_done is
+set and sts[0] rises. CMD.abort stops the search at once; the energies of the
+passes run so far are then undefined and search_done stays low.
+
+**Snapshot.** In normal mode the snapshot takes 4,096 consecutive samples of
+the decimated stream. In raw mode (CTRL.snap_raw = 1) it takes 4,096
+consecutive ADC sample pairs straight from the FIFO, bypassing the front end,
+for production test and bring-up. A raw capture is armed by the search
+command and starts with the pair after the first pair whose I and Q are both
+-128 (0x80), so that a tester knows the first sample. Each snapshot's passes
+use its own SNAP_TB, so every snapshot's hypothesis h refers to the same code
+phase.
+
+Front end
+---------
+
+adc_d carries I launched on the rising edge of adc_clk and Q launched on the
+falling edge, both two's complement. adc_if captures I on the falling edge and
+Q on the next rising edge, and writes the pair into an 8-entry FIFO with Gray
+pointers. The core side reads one pair a sample (9.8304 Msps, one every 12
+core cycles).
+
+fe_derot multiplies each sample by exp(-j theta) and advances theta by the
+carrier word (FE_NCO_BASE plus the frequency loop's correction) at each sample.
+theta is a 32-bit phase and the sine table covers a quarter wave. One
+multiplier serves the four products, so a sample takes 10 cycles.
+
+fe_interp is a cubic Farrow interpolator. Its timing NCO runs at the input
+rate, and finger 0's DLL adds its correction to the nominal step when
+CTRL.timing_enable is 1. Its output stream is eight samples per chip and feeds
+the fingers and fe_decim.
+
+fe_decim low-pass filters and keeps every fourth sample, giving two samples per
+chip of 8-bit I and Q to snap, with one timebase count a sample.
+
+Tracking
+--------
+
+Each finger has a 32-bit code NCO and a PN generator, and correlates the
+eight-per-chip stream with the code at +1/2, 0 and -1/2 chip (E, P and L).
+Enabling a finger (FNG_CTRL.enable from 0 to 1) or writing FNG_HYP while it is
+enabled assigns it to hypothesis FNG_HYP: the correlators and the DLL are
+cleared, no dump is made from the partial interval, and the code is loaded for
+half-chip index (SNAP_TB + WIN_BASE + FNG_HYP), corrected for the delay of
+fe_decim, at the next half-chip boundary.
+
+Every N chips (FNG_CFG.chips, 16 to 256) a finger dumps its six correlators.
+The DLL scales them to 10 bits with saturation, forms |E|^2 - |L|^2, and runs a
+second-order loop filter with shift gains. Finger 0's DLL steers the timing
+NCO of fe_interp; fingers 1 and 2 steer their own code NCOs. A finger is locked
+when its prompt energy exceeds the sum of its early and late energies for four
+consecutive dumps, and unlocked after four that don't.
+
+The frequency loop forms P_I(k-1) P_Q(k) - P_Q(k-1) P_I(k) from finger 0's
+scaled prompt dumps. Its proportional path drives the carrier correction
+(FE_NCO_CORR), added to FE_NCO_BASE. Its integrator drives only the DAC word,
+so at lock the oscillator carries the whole frequency correction and the
+correction returns to near zero. A DAC word above 0x8000 must lower the
+received carrier frequency, which the board's wiring ensures.
+
+The loop arithmetic is exact, so that the reference model can follow it.
+Scaling is an arithmetic right shift by the loop's scale_shift followed by
+saturation to -511 to +511. With sat32 saturating to a signed 32-bit number and
+<<< a left shift of a signed value, at each dump a DLL computes
+
+  d = (E_I^2 + E_Q^2) - (L_I^2 + L_Q^2)
+
+  integ = sat32(integ + (d <<< ki_shift))
+
+  corr = sat32(integ + (d <<< kp_shift))
+
+where corr is the finger's code NCO correction (TIMING_CORR for finger 0,
+FNG_RATE for all three) and integ starts at 0 on assignment. The frequency loop
+computes, at each prompt dump k of finger 0 while CTRL.fll_enable is 1,
+
+  x = P_I(k-1) P_Q(k) - P_Q(k-1) P_I(k)
+
+  carrier_corr = sat32(x <<< kp_shift)
+
+  dac_acc = satu32(dac_acc + (x <<< ki_shift))
+
+with satu32 saturating to 0 and 2^32 - 1, and the DAC word is the upper 16
+bits of dac_acc. dac_acc starts at DAC_INIT x 2^16 after rst_n and the DSP
+reset. The first dump after enabling or assignment only records P(k-1). While
+fll_enable is 0, carrier_corr is 0 and dac_acc holds. A positive x means that
+the carrier turns anticlockwise, so a larger carrier word and a larger DAC word
+both reduce it.
+
+Each loop has its own multiplier and updates its NCO word within 9 core cycles
+of its dump, which an RTL assertion checks.
+
+DAC port
+--------
+
+dac_sclk is core_clk divided by 12, high for six core cycles and low for six.
+A frame is 16 bits, MSB first. dac_csn falls with the MSB, and dac_sdo and
+dac_csn change only in the core cycle in which dac_sclk falls, so the DAC
+samples on the rising edge, half a dac_sclk period from each change. dac_csn
+rises after the 16th rising edge and stays high for at least two dac_sclk
+periods.
+
+A frame is sent whenever the DAC word differs from the last word sent, and once
+after rst_n or a DSP reset whatever the word, so that the DAC never holds a word
+from before the reset. A change during a frame is sent after it, as the latest
+word.
+
+Memory BIST
+-----------
+
+mbist runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up
+r0) with solid and checkerboard backgrounds on all six macros at once, through
+their BIST ports. It raises A_BIST_EN only after both memory enables have been
+low for a cycle and lowers them for a cycle before it drops A_BIST_EN. It starts
+on CMD.bist_start, or after reset when tst_bist is 1. In bist mode sts[2:0]
+show done, pass and fail, and the same bits are in STATUS.
+
+Test
+----
+
+Flops are scan flops (sg13g2_sdfrbp) in four balanced chains from tst_si[3:0]
+to tst_so[3:0]. Falling-edge flops come first in their chain, and a chain that
+crosses clock trees gets a lockup latch (sg13g2_dllrq_1). Until the chains are
+stitched, tst_so is driven low.
+
+Unit boundaries
+---------------
+
+Every core-domain unit has the ports ``clk`` (the core tree) and ``rst_n``
+(the core domain's synchronized reset, asynchronous assertion). Units cleared
+by the DSP reset also take ``dsp_clear``, a synchronous clear from CTRL. All
+strobes are one core cycle wide. Signal names between units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - raw_valid, raw_i, raw_q
+     - 1, 8, 8
+     - adc_if
+     - fe_derot, snap
+     - one ADC sample pair from the FIFO
+   * - derot_valid, derot_i, derot_q
+     - 1, 10, 10
+     - fe_derot
+     - fe_interp
+     - derotated sample
+   * - interp_valid, interp_i, interp_q
+     - 1, 10, 10
+     - fe_interp
+     - fe_decim, fingers
+     - eight-per-chip stream
+   * - decim_valid, decim_i, decim_q
+     - 1, 8, 8
+     - fe_decim
+     - snap, timebase
+     - two-per-chip stream
+   * - decim_phase
+     - 2
+     - fe_decim
+     - fingers
+     - position of the current interp sample among the four of a half chip,
+       with the filter delay removed; 0 where a half chip starts
+   * - tb_count
+     - 16
+     - timebase
+     - snap, fingers, regs
+     - half-chip count
+   * - carrier_corr
+     - 32
+     - fll
+     - fe_derot, regs
+     - signed carrier correction, added to FE_NCO_BASE
+   * - timing_corr
+     - 32
+     - finger 0
+     - fe_interp, regs
+     - signed timing NCO correction
+   * - prompt_valid, prompt_i, prompt_q
+     - 1, 10, 10
+     - finger 0
+     - fll
+     - finger 0's scaled prompt dump
+   * - dac_word
+     - 16
+     - fll
+     - dac_if, regs
+     - DAC word
+   * - dac_resend
+     - 1
+     - core
+     - dac_if
+     - send the current word once (after rst_n and the DSP reset)
+   * - mem_* (men, wen, ren, addr, din, bm, dout)
+     - per macro
+     - snap, egy
+     - sram wrappers
+     - functional macro ports
+   * - bist_* (en, men, wen, ren, addr, din, bm)
+     - per macro
+     - collars
+     - sram wrappers
+     - BIST macro ports
+   * - reg_req, reg_write, reg_addr, reg_wdata, reg_rdata, reg_ack
+     - 1, 1, 16, 32, 32, 1
+     - ring_if, regs
+     - regs, ring_if
+     - core-side register access; reg_ack ends it within 8 cycles
+   * - win_req, win_addr, win_rdata, win_ack
+     - 1, 12, 32, 1
+     - regs, snap or egy
+     - snap or egy, regs
+     - memory window read, held until win_ack
