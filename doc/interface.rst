@@ -232,7 +232,7 @@ writes. A write to a read-only register is ignored.
    * - 0x0028
      - FLL_CFG
      - RW
-     - 0x0000_0A8C
+     - 0x0000_0829
      - 3:0 scale_shift, 7:4 kp_shift, 11:8 ki_shift
    * - 0x0029
      - DAC_WORD
@@ -257,7 +257,7 @@ writes. A write to a read-only register is ignored.
    * - 0x0032 + 8 f
      - FNG_CFG
      - RW
-     - 0x0008_8A40
+     - 0x0091_5040
      - 8:0 chips a dump (16 to 256), 15:12 kp_shift, 19:16 ki_shift,
        23:20 scale_shift
    * - 0x0033 + 8 f
@@ -306,6 +306,10 @@ Where requests meet
      - Ignored. CMD.abort ends the busy search.
    * - CMD.search or CMD.passes during a DSP reset, or while BIST is busy
      - Ignored.
+   * - CMD.search and CMD.passes in one write
+     - CMD.search runs.
+   * - CMD.abort with CMD.search or CMD.passes in one write
+     - The abort wins. A busy search ends and no new search starts.
    * - A configuration write while a search is busy
      - Takes effect at the next search. The sequencer copies SRCH_CFG,
        SRCH_PASS and WIN_BASE at the command.
@@ -320,9 +324,14 @@ Where requests meet
      - Served in the first cycle in which the macro is free, which comes within
        four cycles. The data are the memory's contents then, which a search
        may be changing, so the order is free.
+   * - SNAP_MEM or EGY_MEM read during a DSP reset
+     - Served. The DSP reset keeps the memory contents and leaves the memory
+       windows running.
    * - A finger reassigned while it tracks
-     - The new hypothesis takes over at the next half-chip boundary; the
-       partial dump is discarded and the DLL restarts from zero.
+     - The partial dump is discarded and the DLL restarts from zero. The new
+       hypothesis is correlated from the first half-chip boundary after the
+       next start of a half chip, that is one to two half chips after the
+       write.
    * - A DAC word change during a frame
      - The frame completes; the latest word follows.
    * - A ring frame during a ring reset or rst_n

@@ -1,0 +1,1 @@
+create_clock -name adc_clk -period 101.725 [get_ports adc_clk]

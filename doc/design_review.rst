@@ -1,0 +1,131 @@
+PSYNC design review
+===================
+
+The plan was reviewed against the requirements before design work, and again
+later from the requirements and the plan alone. Each finding below gives the
+failing case, its severity, the fix now in the specification, and the test or
+run that covers it. Findings R1 to R10 come from the first review and S1 to S5
+from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane k took the code delayed by k half chips while each pass stepped
+       the generator forward, so a pilot at 100 half chips was reported as
+       hypothesis 140 and a finger assigned there never locked.
+     - high
+     - Hypothesis h is the code advanced by h half chips. Lane k of pass p
+       tests p LANES + k, through a tap line filled LANES - 1 half chips ahead.
+     - bench run test=search, case search_r1 (pass 3, lane 5), against the
+       model's index
+   * - R2
+     - A 10-bit dump gives I^2 + Q^2 up to eight times the 16-bit field, so
+       strong pilots and full-scale noise saturated and the top 8 returned the
+       lowest indices.
+     - high
+     - The 19-bit sum is shifted right by a register-set amount before the
+       saturating add, and overload sets a sticky flag.
+     - bench run test=search, cases search_r2_l64, search_r2_l512 (no
+       saturation) and search_r2_over (flag set)
+   * - R3
+     - At 24 lanes the last pass tested hypotheses 4,096 to 4,103, which
+       wrapped onto energy words 0 and 1 and entered the sorter.
+     - medium
+     - Lanes whose hypothesis is 4,096 or more are masked in the last pass.
+     - bench run test=search, case search_r3, with EGY_MEM 0 to 7 read before
+       and after
+   * - R4
+     - One integrator drove both the NCO and the DAC, so the NCO kept almost
+       all of the correction and the oscillator was hardly disciplined.
+     - high
+     - The proportional path drives the carrier NCO and the integrator drives
+       only the DAC word.
+     - bench run test=fll, with the bench's oscillator closing the loop
+       through the DAC pins
+   * - R5
+     - Snapshots were taken at code phases that differ by a non-integer number
+       of code periods, so a second snapshot added noise to the first.
+     - medium
+     - Each snapshot records the time base at its first sample and its passes
+       start from that count.
+     - bench run test=snapshots (two snapshots, energy doubles at the same
+       hypothesis)
+   * - R6
+     - A full-scale matched pilot over 4,096 samples reaches -2^20, outside a
+       20-bit accumulator.
+     - medium
+     - Lane accumulators and dump registers are 21 bits.
+     - bench run test=search, case search_r6 (L = 4,096)
+   * - R7
+     - A chip that cleared its forward path on a ring reset cut the pattern to
+       the next chip, and a cleared request toggle could start an access with a
+       cleared address.
+     - medium
+     - The forward path is reset by rst_n only, the ring reset aborts the
+       handshake in the core domain, and a frame with ring_fi high after its
+       first bit is discarded.
+     - bench run test=ring (reset in mid-frame, pattern on ring_fo, no
+       register change, access in the first frame after)
+   * - R8
+     - The lane rule allowed 16 or 20 lanes (256 or 205 passes), and the cell
+       budget did not add up.
+     - high
+     - LANES lies between 24 and 32, set by the first synthesis.
+     - the first-synthesis record in the runs, and a whole-window run that
+       counts passes and cycles
+   * - R9
+     - About eight south pads face the energy macros, not six.
+     - medium
+     - The pads there are tst_mode, tst_bist, VDD, VSS and tst_so[3:0], routed
+       west under the core ring.
+     - the floorplan check of pad sides and order; global route without
+       overflow there (open until routing)
+   * - R10
+     - dac_sdo is a core_clk register and dac_sclk is core_clk divided by 12,
+       so without an exception the timer reports about -11.5 ns of setup and
+       -20 ns of hold.
+     - medium
+     - The data change only in the core cycle in which dac_sclk falls. The SDC
+       gives a multicycle path with its reason, and an RTL assertion checks the
+       rule.
+     - the assertion in every bench run; sign-off timing of dac_sdo and dac_csn
+       in func mode (open until routing)
+   * - S1
+     - The keep-out was protected only by database blockages. Metal fill added
+       to the GDS would put Metal1 to Metal5 dummies into it.
+     - medium
+     - The fill step excludes the keep-out, and make signoff fails on any shape
+       below TopMetal1 there in the filled GDS.
+     - not built yet; the rule stands in the specification's Floorplan section
+   * - S2
+     - After a reset the DAC port kept the old word on the board, because words
+       were sent only on a change.
+     - medium
+     - The current word is sent once after rst_n and after the DSP reset.
+     - bench run test=fll, with a DAC model that starts from another word
+   * - S3
+     - Truncation before the accumulate removed a weak pilot as more dumps
+       were accumulated (784 >> 10 = 0).
+     - high
+     - The dither 8 k mod 2^S is added before the shift, so D equal dumps sum
+       to exactly floor(e / 8).
+     - bench run test=search, case search_weak (L = 64), against the model
+   * - S4
+     - Saturation to -512 on I and Q gave 2^19, which wraps a 19-bit sum to 0,
+       so a strong pilot at 225 degrees lost its energy.
+     - high
+     - Scaled dumps saturate symmetrically to -511 and +511.
+     - the egy unit testbench at all four sign combinations, and the model
+   * - S5
+     - A ring reset starting after bit 1 of a frame let the receiver take
+       arbitrary bits as the data of a write.
+     - medium
+     - ring_fi high on any bit from 1 to 55 discards the frame in progress.
+     - bench run test=ring, with ring_fi rising at every bit position

@@ -1,0 +1,161 @@
+module fll (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        dsp_clear,
+  input  logic        cfg_fll_enable,
+  input  logic [3:0]  cfg_fll_scale_shift,
+  input  logic [3:0]  cfg_fll_kp_shift,
+  input  logic [3:0]  cfg_fll_ki_shift,
+  input  logic [15:0] cfg_dac_init,
+  input  logic        dump,
+  input  logic        dump_first,
+  input  logic [21:0] dump_value,
+  output logic [31:0] carrier_corr,
+  output logic [15:0] dac_word,
+  output logic        update
+);
+
+  // P_I arrives four cycles after the dump strobe and P_Q five
+  logic [3:0]         step;
+  logic               recorded;
+  logic               acting;
+  logic signed [9:0]  scaled;
+  logic signed [9:0]  previous_i;
+  logic signed [9:0]  current_i;
+  logic signed [9:0]  current_q;
+  logic signed [9:0]  factor_left;
+  logic signed [9:0]  factor_right;
+  logic signed [18:0] product;
+  logic signed [18:0] negative;
+  logic signed [19:0] cross_next;
+  logic signed [19:0] cross_product;
+  logic signed [35:0] shifted;
+  logic signed [35:0] term;
+  logic [31:0]        dac_acc;
+  logic signed [36:0] dac_sum;
+  logic [3:0]         latency;
+
+  // scaling
+  function automatic logic signed [9:0] scale(input logic [21:0] value, input logic [3:0] shift);
+    logic signed [21:0] shifted_value;
+    shifted_value = $signed(value) >>> shift;
+    if (shifted_value[21:9] == {13{shifted_value[21]}}) begin
+      scale = (shifted_value[9:0] == 10'h200) ? -10'sd511 : shifted_value[9:0];
+    end else begin
+      scale = shifted_value[21] ? -10'sd511 : 10'sd511;
+    end
+  endfunction
+
+  assign scaled = scale(dump_value, cfg_fll_scale_shift);
+
+  // shared multiplier
+  assign factor_left = (step == 4'd5) ? current_q : previous_i;
+  assign factor_right = (step == 4'd5) ? current_i : current_q;
+  assign cross_next = 20'(product) - 20'(negative);
+
+  // shared shifter
+  assign shifted = (step == 4'd7) ? 36'(cross_next) <<< cfg_fll_kp_shift : 36'(cross_product) <<< cfg_fll_ki_shift;
+  assign dac_sum = $signed({5'd0, dac_acc}) + 37'(term);
+  assign dac_word = dac_acc[31:16];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= '0;
+      recorded <= 1'b0;
+      acting <= 1'b0;
+      previous_i <= '0;
+      current_i <= '0;
+      current_q <= '0;
+      product <= '0;
+      negative <= '0;
+      cross_product <= '0;
+      term <= '0;
+      carrier_corr <= '0;
+      dac_acc <= 32'h8000_0000;
+      update <= 1'b0;
+    end else if (dsp_clear) begin
+      step <= '0;
+      recorded <= 1'b0;
+      acting <= 1'b0;
+      carrier_corr <= '0;
+      dac_acc <= {cfg_dac_init, 16'h0000};
+      update <= 1'b0;
+    end else begin
+      update <= 1'b0;
+      if (dump) begin
+        step <= 4'd1;
+      end else if (step != 4'd0) begin
+        step <= (step == 4'd9) ? 4'd0 : step + 4'd1;
+      end
+
+      // record-only dumps
+      if (!cfg_fll_enable) begin
+        recorded <= 1'b0;
+        acting <= 1'b0;
+      end else if (dump) begin
+        recorded <= 1'b1;
+        acting <= recorded && !dump_first;
+      end
+
+      // prompt history
+      if (cfg_fll_enable && step == 4'd4) begin
+        previous_i <= current_i;
+        current_i <= scaled;
+      end
+      if (cfg_fll_enable && step == 4'd5) begin
+        current_q <= scaled;
+      end
+
+      // cross product and gains
+      if (step == 4'd5 || step == 4'd6) begin
+        product <= factor_left * factor_right;
+      end
+      if (step == 4'd6) begin
+        negative <= product;
+      end
+      if (step == 4'd7) begin
+        cross_product <= cross_next;
+      end
+      if (step == 4'd8) begin
+        term <= shifted;
+      end
+
+      if (!cfg_fll_enable) begin
+        carrier_corr <= '0;
+      end else if (acting && step == 4'd7) begin
+        if (shifted[35:31] == {5{shifted[35]}}) begin
+          carrier_corr <= shifted[31:0];
+        end else begin
+          carrier_corr <= shifted[35] ? 32'h8000_0000 : 32'h7fff_ffff;
+        end
+        update <= 1'b1;
+      end
+
+      if (cfg_fll_enable && acting && step == 4'd9) begin
+        if (dac_sum[36]) begin
+          dac_acc <= '0;
+        end else if (dac_sum[35:32] != 4'd0) begin
+          dac_acc <= '1;
+        end else begin
+          dac_acc <= dac_sum[31:0];
+        end
+      end
+    end
+  end
+
+  // nine-cycle loop budget
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      latency <= '0;
+    end else if (dump && cfg_fll_enable && recorded && !dump_first) begin
+      latency <= 4'd1;
+    end else if (update || dsp_clear || !cfg_fll_enable) begin
+      latency <= '0;
+    end else if (latency != 4'd0) begin
+      latency <= latency + 4'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) latency <= 4'd9);
+
+endmodule

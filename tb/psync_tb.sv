@@ -1,0 +1,1904 @@
+`timescale 1ns/1ps
+
+module psync_tb;
+
+  // register map
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CTRL = 16'h0001;
+  localparam logic [15:0] CMD = 16'h0002;
+  localparam logic [15:0] STATUS = 16'h0003;
+  localparam logic [15:0] SRCH_CFG = 16'h0004;
+  localparam logic [15:0] SRCH_PASS = 16'h0005;
+  localparam logic [15:0] WIN_BASE = 16'h0006;
+  localparam logic [15:0] SNAP_TB = 16'h0007;
+  localparam logic [15:0] TB_NOW = 16'h0008;
+  localparam logic [15:0] SRCH_PROGRESS = 16'h0009;
+  localparam logic [15:0] TOP = 16'h0010;
+  localparam logic [15:0] FE_NCO_BASE = 16'h0020;
+  localparam logic [15:0] FE_NCO_CORR = 16'h0021;
+  localparam logic [15:0] TIMING_CORR = 16'h0022;
+  localparam logic [15:0] FLL_CFG = 16'h0028;
+  localparam logic [15:0] DAC_WORD = 16'h0029;
+  localparam logic [15:0] DAC_INIT = 16'h002A;
+  localparam logic [15:0] FNG_CTRL = 16'h0030;
+  localparam logic [15:0] FNG_HYP = 16'h0031;
+  localparam logic [15:0] FNG_CFG = 16'h0032;
+  localparam logic [15:0] FNG_STATUS = 16'h0033;
+  localparam logic [15:0] FNG_RATE = 16'h0034;
+  localparam logic [15:0] FNG_PROMPT = 16'h0035;
+  localparam logic [15:0] SNAP_MEM = 16'h1000;
+  localparam logic [15:0] EGY_MEM = 16'h2000;
+
+  // register fields
+  localparam logic [31:0] ADC_RESET = 32'h01;
+  localparam logic [31:0] DSP_RESET = 32'h02;
+  localparam logic [31:0] SNAP_RAW = 32'h04;
+  localparam logic [31:0] FLL_ENABLE = 32'h08;
+  localparam logic [31:0] TIMING_ENABLE = 32'h10;
+  localparam logic [31:0] CMD_SEARCH = 32'h1;
+  localparam logic [31:0] CMD_PASSES = 32'h2;
+  localparam logic [31:0] CMD_ABORT = 32'h4;
+  localparam logic [31:0] CMD_BIST = 32'h8;
+  localparam logic [31:0] SEARCH_BUSY = 32'h001;
+  localparam logic [31:0] SEARCH_DONE = 32'h002;
+  localparam logic [31:0] OVERLOAD = 32'h004;
+  localparam logic [31:0] BIST_BUSY = 32'h008;
+  localparam logic [31:0] BIST_DONE = 32'h010;
+  localparam logic [31:0] BIST_PASS = 32'h020;
+  localparam logic [31:0] BIST_FAIL = 32'h040;
+  localparam logic [31:0] LOCKED = 32'h700;
+  localparam logic [31:0] DAC_BUSY = 32'h800;
+
+  localparam real ADC_PERIOD_NS = 101.725;
+  localparam real RING_PERIOD_NS = 100.0;
+  localparam real SAMPLE_RATE_HZ = 1.0e9 / ADC_PERIOD_NS;
+  localparam real CHIP_RATE_HZ = 1.2288e6;
+  localparam real PI = 3.141592653589793;
+
+  localparam int ADC_QUIET = 0;
+  localparam int ADC_RANDOM = 1;
+  localparam int ADC_VECTOR = 2;
+  localparam int ADC_COUNTER = 3;
+  localparam int ADC_PILOT = 4;
+
+  localparam int HISTORY = 8192;
+  localparam int VECTOR_WORDS = 8203;
+  localparam int ENERGY_BASE = 4107;
+
+  // pins
+  logic       core_clk;
+  logic       rst_n;
+  logic       adc_clk;
+  logic [7:0] adc_d;
+  logic       dac_sclk;
+  logic       dac_sdo;
+  logic       dac_csn;
+  logic [3:0] sts;
+  logic       ring_clk;
+  logic       ring_di;
+  logic       ring_fi;
+  logic       ring_do;
+  logic       ring_fo;
+  logic       tst_mode;
+  logic       tst_se;
+  logic       tst_bist;
+  logic [3:0] tst_si;
+  logic [3:0] tst_so;
+
+  psync_chip dut (
+    .core_clk (core_clk),
+    .rst_n    (rst_n),
+    .adc_clk  (adc_clk),
+    .adc_d    (adc_d),
+    .dac_sclk (dac_sclk),
+    .dac_sdo  (dac_sdo),
+    .dac_csn  (dac_csn),
+    .sts      (sts),
+    .ring_clk (ring_clk),
+    .ring_di  (ring_di),
+    .ring_fi  (ring_fi),
+    .ring_do  (ring_do),
+    .ring_fo  (ring_fo),
+    .tst_mode (tst_mode),
+    .tst_se   (tst_se),
+    .tst_bist (tst_bist),
+    .tst_si   (tst_si),
+    .tst_so   (tst_so)
+  );
+
+  dac_monitor u_dac (
+    .dac_sclk (dac_sclk),
+    .dac_sdo  (dac_sdo),
+    .dac_csn  (dac_csn),
+    .rst_n    (rst_n)
+  );
+
+  // run state
+  real         core_period_ns = 8.477;
+  real         watchdog_ns = 1.0e6;
+  bit          verbose = 1'b0;
+  int          errors = 0;
+  int          lanes = 24;
+  int unsigned random_state = 32'h1234_5678;
+  logic [31:0] vec [0:VECTOR_WORDS-1];
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic real core_cycles(input real nanoseconds);
+    return nanoseconds / core_period_ns;
+  endfunction
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  function automatic int passes_in_window();
+    return (4096 + lanes - 1) / lanes;
+  endfunction
+
+  // clocks, mutually asynchronous
+  initial begin
+    core_clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 8.477;
+    end
+    #3.3;
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    adc_clk = 1'b0;
+    #17.1;
+    forever begin
+      #(ADC_PERIOD_NS / 2.0);
+      adc_clk = ~adc_clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #41.0;
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+        finish_run();
+      end
+    end
+  end
+
+  task automatic finish_run();
+    int total;
+    total = errors + u_dac.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", total);
+    end
+    $finish;
+  endtask
+
+  // short PN codes from the recursions of the specification
+  bit code_i [32768];
+  bit code_q [32768];
+
+  task automatic build_codes();
+    bit sequence_i [];
+    bit sequence_q [];
+    int length;
+    int start;
+
+    length = 2 * 32767 + 15;
+    sequence_i = new[length];
+    sequence_q = new[length];
+    for (int n = 0; n < 15; n++) begin
+      sequence_i[n] = (n == 0);
+      sequence_q[n] = (n == 0);
+    end
+    for (int n = 15; n < length; n++) begin
+      sequence_i[n] = sequence_i[n-15] ^ sequence_i[n-10] ^ sequence_i[n-8] ^ sequence_i[n-7] ^ sequence_i[n-6] ^ sequence_i[n-2];
+      sequence_q[n] = sequence_q[n-15] ^ sequence_q[n-12] ^ sequence_q[n-11] ^ sequence_q[n-10] ^ sequence_q[n-9] ^ sequence_q[n-5] ^ sequence_q[n-4] ^ sequence_q[n-3];
+    end
+
+    // chip 0 follows the run of 14 zeros, which the inserted zero makes 15
+    for (int code = 0; code < 2; code++) begin
+      start = -1;
+      for (int n = 15; n < 15 + 32767 && start < 0; n++) begin
+        bit run_of_zeros;
+        run_of_zeros = 1'b1;
+        for (int k = 1; k <= 14; k++) begin
+          if ((code == 0 ? sequence_i[n-k] : sequence_q[n-k]) != 1'b0) begin
+            run_of_zeros = 1'b0;
+          end
+        end
+        if (run_of_zeros) begin
+          start = n;
+        end
+      end
+      if (start < 0) begin
+        fail("no run of 14 zeros in the code");
+        return;
+      end
+      for (int chip = 0; chip < 32768; chip++) begin
+        bit value;
+        value = (chip < 32753) ? (code == 0 ? sequence_i[start + chip] : sequence_q[start + chip]) : 1'b0;
+        if (code == 0) begin
+          code_i[chip] = value;
+        end else begin
+          code_q[chip] = value;
+        end
+      end
+    end
+    if (code_i[0] != 1'b1 || code_q[0] != 1'b1) begin
+      fail("chip 0 of the short codes is not 1");
+    end
+  endtask
+
+  // ADC source
+  int          adc_mode = ADC_QUIET;
+  bit          adc_marker = 1'b0;
+  int          adc_vector_index = 4096;
+  logic [14:0] adc_counter = 15'd0;
+  logic [14:0] adc_counter_after_marker = 15'd0;
+  longint      adc_count = 0;
+  logic [7:0]  adc_q_hold = 8'd0;
+
+  // pilot paths, delays in half ADC samples
+  real         pilot_amplitude [2] = '{0.0, 0.0};
+  int          pilot_delay [2] = '{0, 0};
+  int          pilot_chip0 = 0;
+  real         carrier_hz = 0.0;
+  real         carrier_phase = 0.0;
+  bit          oscillator_enable = 1'b0;
+  real         oscillator_offset_hz = 0.0;
+  real         oscillator_gain_hz = 0.0;
+
+  function automatic real code_sign(input bit value);
+    return value ? -1.0 : 1.0;
+  endfunction
+
+  function automatic longint half_sample_position(input longint sample, input int delay);
+    return 2 * sample - delay + 64'd16 * 32768 * 64;
+  endfunction
+
+  function automatic void chip_values(input longint sample, input int delay, output real value_i, output real value_q);
+    longint position;
+    longint early;
+    longint late;
+    int chip_early;
+    int chip_late;
+    position = half_sample_position(sample, delay);
+    early = position >> 1;
+    late = (position + 1) >> 1;
+    chip_early = int'((pilot_chip0 + early / 8) % 32768);
+    chip_late = int'((pilot_chip0 + late / 8) % 32768);
+    value_i = 0.5 * (code_sign(code_i[chip_early]) + code_sign(code_i[chip_late]));
+    value_q = 0.5 * (code_sign(code_q[chip_early]) + code_sign(code_q[chip_late]));
+  endfunction
+
+  // code half-chip index of a path at an ADC sample, modulo 65,536
+  function automatic longint path_half_chip(input int path, input longint sample);
+    longint position;
+    position = half_sample_position(sample, pilot_delay[path]);
+    return (2 * pilot_chip0 + position / 8) % 65536;
+  endfunction
+
+  function automatic logic [7:0] to_sample(input real value);
+    int rounded;
+    rounded = (value >= 0.0) ? int'($floor(value + 0.5)) : -int'($floor(-value + 0.5));
+    if (rounded > 127) begin
+      rounded = 127;
+    end
+    if (rounded < -127) begin
+      rounded = -127;
+    end
+    return rounded[7:0];
+  endfunction
+
+  function automatic real received_carrier_hz();
+    if (oscillator_enable) begin
+      return oscillator_offset_hz - oscillator_gain_hz * (real'(int'(u_dac.word)) - 32768.0);
+    end
+    return carrier_hz;
+  endfunction
+
+  task automatic pilot_pair(input longint sample, output logic [7:0] value_i, output logic [7:0] value_q);
+    real sum_i;
+    real sum_q;
+    real path_i;
+    real path_q;
+    real cosine;
+    real sine;
+    sum_i = 0.0;
+    sum_q = 0.0;
+    for (int path = 0; path < 2; path++) begin
+      if (pilot_amplitude[path] != 0.0) begin
+        chip_values(sample, pilot_delay[path], path_i, path_q);
+        sum_i = sum_i + pilot_amplitude[path] * path_i;
+        sum_q = sum_q + pilot_amplitude[path] * path_q;
+      end
+    end
+    cosine = $cos(carrier_phase);
+    sine = $sin(carrier_phase);
+    value_i = to_sample(sum_i * cosine - sum_q * sine);
+    value_q = to_sample(sum_i * sine + sum_q * cosine);
+    carrier_phase = carrier_phase + 2.0 * PI * received_carrier_hz() / SAMPLE_RATE_HZ;
+    if (carrier_phase > PI) begin
+      carrier_phase = carrier_phase - 2.0 * PI;
+    end
+    if (carrier_phase < -PI) begin
+      carrier_phase = carrier_phase + 2.0 * PI;
+    end
+  endtask
+
+  task automatic next_pair(output logic [7:0] value_i, output logic [7:0] value_q);
+    logic [31:0] word;
+    int unsigned draw;
+    value_i = 8'h00;
+    value_q = 8'h00;
+    if (adc_marker) begin
+      value_i = 8'h80;
+      value_q = 8'h80;
+      adc_marker = 1'b0;
+      adc_vector_index = 0;
+      adc_counter = adc_counter_after_marker;
+      return;
+    end
+    case (adc_mode)
+      ADC_RANDOM: begin
+        draw = next_random();
+        value_i = draw[7:0];
+        value_q = draw[15:8];
+        if (value_i == 8'h80 && value_q == 8'h80) begin
+          value_q = 8'h7F;
+        end
+      end
+      ADC_VECTOR: begin
+        if (adc_vector_index < 4096) begin
+          word = vec[11 + adc_vector_index];
+          value_i = word[7:0];
+          value_q = word[15:8];
+          adc_vector_index++;
+        end
+      end
+      ADC_COUNTER: begin
+        value_i = adc_counter[7:0];
+        value_q = {1'b0, adc_counter[14:8]};
+        adc_counter = adc_counter + 15'd1;
+      end
+      ADC_PILOT: begin
+        pilot_pair(adc_count, value_i, value_q);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // I is launched on the rising edge and Q on the falling edge, 10 ns after each
+  always @(posedge adc_clk) begin
+    logic [7:0] value_i;
+    logic [7:0] value_q;
+    next_pair(value_i, value_q);
+    adc_count++;
+    #10.0;
+    adc_d = value_i;
+    adc_q_hold = value_q;
+  end
+
+  always @(negedge adc_clk) begin
+    #10.0;
+    adc_d = adc_q_hold;
+  end
+
+  // status pins
+  real sts_done_rise_ns = -1.0;
+
+  always @(posedge sts[0]) begin
+    sts_done_rise_ns = $realtime;
+  end
+
+  // ring master: bits go out 6 ns after a rising edge and are read back at 50 ns
+  longint   ring_cycle = -1;
+  longint   monitor_cycle = -1;
+  bit       sent_fi [HISTORY];
+  bit       sent_di [HISTORY];
+  bit       seen_do [HISTORY];
+  bit       seen_fo [HISTORY];
+  bit       reset_low [HISTORY];
+  longint   cycle_adc_count [HISTORY];
+  real      cycle_start_ns [HISTORY];
+  bit [1:0] transmit_queue [$];
+  int       transmit_tag [$];
+  longint   tag_cycle [int];
+  int       next_tag = 1;
+  bit       check_forward = 1'b1;
+  longint   reset_release_cycle = 0;
+  real      last_write_sampled_ns = 0.0;
+  longint   read_adc_count = 0;
+  real      read_sampled_ns = 0.0;
+
+  function automatic int slot(input longint cycle);
+    return int'(cycle % HISTORY);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    bit [1:0] entry;
+    int tag;
+    ring_cycle++;
+    reset_low[slot(ring_cycle)] = !rst_n;
+    cycle_adc_count[slot(ring_cycle)] = adc_count;
+    cycle_start_ns[slot(ring_cycle)] = $realtime;
+    #6.0;
+    entry = 2'b00;
+    if (transmit_queue.size() > 0) begin
+      entry = transmit_queue.pop_front();
+      tag = transmit_tag.pop_front();
+      if (tag != 0) begin
+        tag_cycle[tag] = ring_cycle;
+      end
+    end
+    ring_fi = entry[1];
+    ring_di = entry[0];
+    sent_fi[slot(ring_cycle)] = entry[1];
+    sent_di[slot(ring_cycle)] = entry[0];
+  end
+
+  always @(negedge rst_n) begin
+    if (ring_cycle >= 0) begin
+      reset_low[slot(ring_cycle)] = 1'b1;
+    end
+  end
+
+  // ring_fo must repeat ring_fi 8 cycles later, except for bits that rst_n cleared
+  always @(posedge ring_clk) begin
+    longint cycle;
+    bit lost;
+    bit expected;
+    #50.0;
+    cycle = ring_cycle;
+    seen_do[slot(cycle)] = ring_do;
+    seen_fo[slot(cycle)] = ring_fo;
+    monitor_cycle = cycle;
+    if (check_forward && cycle >= 24) begin
+      lost = 1'b0;
+      for (longint k = cycle - 9; k <= cycle; k++) begin
+        if (reset_low[slot(k)]) begin
+          lost = 1'b1;
+        end
+      end
+      expected = lost ? 1'b0 : sent_fi[slot(cycle - 8)];
+      if (ring_fo !== expected) begin
+        fail($sformatf("ring_fo is %b in ring cycle %0d, expected %b (ring_fi of cycle %0d)", ring_fo, cycle, expected, cycle - 8));
+      end
+    end
+  end
+
+  task automatic ring_step();
+    @(posedge ring_clk);
+    #30.0;
+  endtask
+
+  task automatic ring_align();
+    real offset;
+    if (ring_cycle < 0) begin
+      ring_step();
+      return;
+    end
+    offset = $realtime - cycle_start_ns[slot(ring_cycle)];
+    if (offset < 20.0 || offset > 45.0) begin
+      ring_step();
+    end
+  endtask
+
+  task automatic wait_cycle(input longint cycle);
+    while (ring_cycle < cycle) begin
+      ring_step();
+    end
+  endtask
+
+  function automatic bit [55:0] frame_bits(input bit write, input logic [6:0] hop, input logic [15:0] address, input logic [31:0] data);
+    return {write, hop, address, data};
+  endfunction
+
+  function automatic bit [55:0] forwarded_bits(input bit [55:0] bits);
+    bit [55:0] result;
+    result = bits;
+    result[54:48] = bits[54:48] - 7'd1;
+    return result;
+  endfunction
+
+  // ring_fi is high on bit 0 and, for a discard test, on one more bit
+  task automatic push_frame(input bit [55:0] bits, input int discard_at, output int tag);
+    tag = next_tag;
+    next_tag++;
+    for (int j = 0; j < 56; j++) begin
+      transmit_queue.push_back({(j == 0) || (j == discard_at), bits[55 - j]});
+      transmit_tag.push_back(j == 0 ? tag : 0);
+    end
+  endtask
+
+  task automatic push_level(input int count, input bit frame, input bit data);
+    for (int j = 0; j < count; j++) begin
+      transmit_queue.push_back({frame, data});
+      transmit_tag.push_back(0);
+    end
+  endtask
+
+  task automatic wait_tag(input int tag, output longint start);
+    while (!tag_cycle.exists(tag)) begin
+      ring_step();
+    end
+    start = tag_cycle[tag];
+  endtask
+
+  task automatic gather(input longint start, output bit [55:0] bits);
+    for (int j = 0; j < 56; j++) begin
+      bits[55 - j] = seen_do[slot(start + 8 + j)];
+    end
+  endtask
+
+  task automatic frame_result(input int tag, output longint start, output bit [55:0] response);
+    wait_tag(tag, start);
+    wait_cycle(start + 64);
+    gather(start, response);
+  endtask
+
+  task automatic check_write_later(input longint start, input bit [55:0] bits);
+    fork
+      begin
+        automatic longint frame_start = start;
+        automatic bit [55:0] expected = forwarded_bits(bits);
+        automatic bit [55:0] response;
+        wait (monitor_cycle >= frame_start + 63);
+        gather(frame_start, response);
+        if (response !== expected) begin
+          fail($sformatf("write frame of cycle %0d forwarded as %014h, expected %014h", frame_start, response, expected));
+        end
+      end
+    join_none
+  endtask
+
+  task automatic serve_write(input logic [15:0] address, input logic [31:0] value);
+    int tag;
+    longint start;
+    bit [55:0] bits;
+    bits = frame_bits(1'b1, 7'd0, address, value);
+    ring_align();
+    push_frame(bits, 0, tag);
+    wait_tag(tag, start);
+    wait_cycle(start + 55);
+    last_write_sampled_ns = cycle_start_ns[slot(start + 55)] + RING_PERIOD_NS;
+    if (verbose) begin
+      $display("write %04h %08h taken at %0.1f ns", address, value, last_write_sampled_ns);
+    end
+    check_write_later(start, bits);
+  endtask
+
+  task automatic serve_read(input logic [15:0] address, output logic [31:0] value);
+    int tag;
+    longint start;
+    bit [55:0] bits;
+    bit [55:0] response;
+    bits = frame_bits(1'b0, 7'd0, address, 32'h5A3C_C3A5 ^ {address, ~address});
+    ring_align();
+    push_frame(bits, 0, tag);
+    frame_result(tag, start, response);
+    read_adc_count = cycle_adc_count[slot(start + 24)];
+    read_sampled_ns = cycle_start_ns[slot(start + 24)];
+    if (response[55:32] !== forwarded_bits(bits) >> 32) begin
+      fail($sformatf("read frame of %04h forwarded with header %06h, expected %06h", address, response[55:32], forwarded_bits(bits) >> 32));
+    end
+    value = response[31:0];
+  endtask
+
+  // one process owns the frame code, so that Verilator does not copy it into every call
+  int          access_requested = 0;
+  int          access_completed = 0;
+  bit          access_is_write = 1'b0;
+  logic [15:0] access_address = 16'h0;
+  logic [31:0] access_value = 32'h0;
+
+  initial begin : ring_server
+    forever begin
+      wait (access_requested != access_completed);
+      if (access_is_write) begin
+        serve_write(access_address, access_value);
+      end else begin
+        serve_read(access_address, access_value);
+      end
+      access_completed++;
+    end
+  end
+
+  task automatic reg_write(input logic [15:0] address, input logic [31:0] value);
+    access_is_write = 1'b1;
+    access_address = address;
+    access_value = value;
+    access_requested++;
+    wait (access_completed == access_requested);
+  endtask
+
+  task automatic reg_read(input logic [15:0] address, output logic [31:0] value);
+    access_is_write = 1'b0;
+    access_address = address;
+    access_requested++;
+    wait (access_completed == access_requested);
+    value = access_value;
+  endtask
+
+  task automatic expect_reg(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: %04h reads %08h, expected %08h under mask %08h", what, address, value, expected, mask));
+    end
+  endtask
+
+  task automatic write_read(input logic [15:0] address, input logic [31:0] value, input logic [31:0] expected, input string what);
+    reg_write(address, value);
+    expect_reg(address, 32'hFFFF_FFFF, expected, what);
+  endtask
+
+  task automatic wait_ns(input real nanoseconds);
+    #(nanoseconds);
+  endtask
+
+  // resets
+  task automatic expect_dac_frame(input logic [15:0] expected, input string what);
+    fork
+      begin
+        automatic int index = u_dac.frames;
+        automatic real deadline = $realtime + 5600.0;
+        automatic logic [15:0] word = expected;
+        automatic string label = what;
+        while (u_dac.frames <= index && $realtime < deadline) begin
+          #20.0;
+        end
+        if (u_dac.frames <= index) begin
+          fail($sformatf("%s: no DAC frame within 5.6 us", label));
+        end else if (u_dac.word_log[index] !== word) begin
+          fail($sformatf("%s: DAC frame carried %04h, expected %04h", label, u_dac.word_log[index], word));
+        end
+      end
+    join_none
+  endtask
+
+  // rst_n moves 40 ns after a rising ring_clk edge, so the ring domain leaves reset two edges later
+  task automatic pulse_rst_n(input real length_ns, input bit flush, input logic [15:0] dac_preset);
+    @(posedge ring_clk);
+    #40.0;
+    rst_n = 1'b0;
+    if (flush) begin
+      transmit_queue.delete();
+      transmit_tag.delete();
+    end
+    u_dac.word = dac_preset;
+    u_dac.allow_repeat = 1'b1;
+    #(length_ns);
+    rst_n = 1'b1;
+    reset_release_cycle = ring_cycle;
+    expect_dac_frame(16'h8000, "DAC word after rst_n");
+  endtask
+
+  task automatic power_up(input bit bist_mode);
+    tst_bist = bist_mode;
+    u_dac.word = 16'h1234;
+    u_dac.allow_repeat = 1'b1;
+    while ($realtime < 1000.0) begin
+      #100.0;
+    end
+    @(posedge ring_clk);
+    #40.0;
+    rst_n = 1'b1;
+    reset_release_cycle = ring_cycle;
+    expect_dac_frame(16'h8000, "DAC word after power-up reset");
+    ring_step();
+    ring_step();
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] value;
+    reg_read(ID, value);
+    if (value[31:8] !== 24'h5053_00 || !(value[7:0] inside {8'd24, 8'd28, 8'd32})) begin
+      fail($sformatf("ID reads %08h", value));
+    end else begin
+      lanes = value[7:0];
+    end
+  endtask
+
+  // searches
+  task automatic start_command(input logic [31:0] command, output real start_ns);
+    reg_write(CMD, command);
+    start_ns = last_write_sampled_ns;
+  endtask
+
+  task automatic wait_search(input real start_ns, input real timeout_ns, input string what, output bit ok);
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    while (!(sts_done_rise_ns > start_ns) && $realtime < deadline) begin
+      #100.0;
+    end
+    ok = sts_done_rise_ns > start_ns;
+    if (!ok) begin
+      fail($sformatf("%s: sts[0] did not rise within %0.0f ns", what, timeout_ns));
+    end
+  endtask
+
+  task automatic check_done_cleared(input real start_ns, input string what);
+    while ($realtime < start_ns + 1000.0) begin
+      #100.0;
+    end
+    if (sts[0] !== 1'b0 && !(sts_done_rise_ns > start_ns)) begin
+      fail($sformatf("%s: sts[0] not cleared by the start of the search", what));
+    end
+  endtask
+
+  // raw capture: marker, then 4,096 pairs, through CMD.search with one pass
+  task automatic raw_capture(input logic [31:0] config_word, input string what);
+    real start_ns;
+    bit ok;
+    reg_write(CTRL, SNAP_RAW);
+    reg_write(SRCH_CFG, config_word & ~32'h0000_00F0);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    start_command(CMD_SEARCH, start_ns);
+    wait_ns(1000.0);
+    adc_marker = 1'b1;
+    wait_search(start_ns, 4100.0 * ADC_PERIOD_NS + 6000.0 * core_period_ns + 20000.0, what, ok);
+  endtask
+
+  task automatic search_case(input string name);
+    string path;
+    logic [31:0] value;
+    logic [31:0] snap_tb;
+    logic [31:0] previous [8];
+    int first;
+    int count;
+    int passes;
+    int searched;
+    int expected_searched;
+    int hypotheses [$];
+    bit chosen [4096];
+    real start_ns;
+    bit ok;
+
+    $display("case %s", name);
+    if (!$value$plusargs("cases=%s", path)) begin
+      path = "tests/cases";
+    end
+    path = {path, "/", name, ".hex"};
+    vec[0] = 32'hDEAD_0001;
+    vec[VECTOR_WORDS-1] = 32'hDEAD_0001;
+    $readmemh(path, vec);
+    if (vec[0] === 32'hDEAD_0001 || vec[VECTOR_WORDS-1] === 32'hDEAD_0001) begin
+      fail($sformatf("%s: vector file %s missing or short", name, path));
+      return;
+    end
+
+    first = vec[1][7:0];
+    count = vec[1][23:16];
+    passes = (count == 0) ? passes_in_window() - first : count;
+    if (first + passes > passes_in_window()) begin
+      passes = passes_in_window() - first;
+    end
+    expected_searched = ((first + passes) * lanes > 4096 ? 4096 : (first + passes) * lanes) - first * lanes;
+    searched = 0;
+    for (int h = 0; h < 4096; h++) begin
+      if (vec[ENERGY_BASE + h] !== 32'hFFFF_FFFF) begin
+        searched++;
+      end
+    end
+    if (searched != expected_searched) begin
+      fail($sformatf("%s: the vector searches %0d hypotheses, %0d passes at %0d lanes search %0d", name, searched, passes, lanes, expected_searched));
+    end
+
+    adc_mode = ADC_VECTOR;
+    adc_vector_index = 4096;
+    raw_capture(vec[0], {name, " capture"});
+
+    // snapshot layout, sample n at word n / 2
+    for (int k = 0; k < 4; k++) begin
+      int word;
+      word = (k == 0) ? 0 : (k == 1) ? 511 : (k == 2) ? 1024 : 2047;
+      expect_reg(SNAP_MEM + 16'(word), 32'hFFFF_FFFF, {vec[11 + 2 * word + 1][15:0], vec[11 + 2 * word][15:0]}, {name, " snapshot word"});
+    end
+
+    // window base so that the code offset is 0
+    reg_read(SNAP_TB, snap_tb);
+    reg_write(WIN_BASE, (32'h1_0000 - {16'h0, snap_tb[15:0]}) & 32'hFFFF);
+    reg_write(SRCH_CFG, vec[0]);
+    reg_write(SRCH_PASS, vec[1]);
+
+    if (name == "search_r3") begin
+      for (int h = 0; h < 8; h++) begin
+        reg_read(EGY_MEM + 16'(h), previous[h]);
+      end
+    end
+
+    start_command(CMD_PASSES, start_ns);
+    check_done_cleared(start_ns, name);
+    wait_search(start_ns, real'(passes) * 4200.0 * core_period_ns + 20000.0, name, ok);
+    if (ok) begin
+      $display("%s: %0d passes took %0.0f core cycles from command to sts[0]", name, passes, core_cycles(sts_done_rise_ns - start_ns));
+    end
+
+    // top 8 and overload
+    for (int k = 0; k < 8; k++) begin
+      expect_reg(TOP + 16'(k), 32'hFFFF_FFFF, vec[2 + k], $sformatf("%s TOP%0d", name, k));
+    end
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE | OVERLOAD, SEARCH_DONE | (vec[10][0] ? OVERLOAD : 32'h0), {name, " STATUS after the passes"});
+
+    // energies: all of a short search, else around the top 8 and a sample
+    for (int h = 0; h < 4096; h++) begin
+      chosen[h] = 1'b0;
+    end
+    for (int h = 0; h < 4096; h++) begin
+      if (vec[ENERGY_BASE + h] !== 32'hFFFF_FFFF) begin
+        hypotheses.push_back(h);
+      end
+    end
+    if (hypotheses.size() <= 96) begin
+      foreach (hypotheses[k]) begin
+        chosen[hypotheses[k]] = 1'b1;
+      end
+    end else begin
+      for (int k = 0; k < 8; k++) begin
+        if (vec[2 + k][15]) begin
+          for (int offset = -2; offset <= 2; offset++) begin
+            int h;
+            h = int'(vec[2 + k][11:0]) + offset;
+            if (h >= 0 && h < 4096 && vec[ENERGY_BASE + h] !== 32'hFFFF_FFFF) begin
+              chosen[h] = 1'b1;
+            end
+          end
+        end
+      end
+      for (int k = 0; k < 24; k++) begin
+        chosen[hypotheses[next_random() % hypotheses.size()]] = 1'b1;
+      end
+      chosen[hypotheses[0]] = 1'b1;
+      chosen[hypotheses[hypotheses.size() - 1]] = 1'b1;
+    end
+    for (int h = 0; h < 4096; h++) begin
+      if (chosen[h]) begin
+        expect_reg(EGY_MEM + 16'(h), 32'hFFFF_FFFF, vec[ENERGY_BASE + h], $sformatf("%s energy of hypothesis %0d", name, h));
+      end
+    end
+
+    if (name == "search_r3") begin
+      for (int h = 0; h < 8; h++) begin
+        expect_reg(EGY_MEM + 16'(h), 32'hFFFF_FFFF, previous[h], $sformatf("%s energy %0d of words 0 and 1 after the last pass", name, h));
+      end
+    end
+  endtask
+
+  // pilot search through the front end
+  task automatic locate_window(input int margin, output logic [15:0] base);
+    logic [31:0] value;
+    longint half_chip;
+    reg_read(TB_NOW, value);
+    half_chip = path_half_chip(0, read_adc_count);
+    base = 16'((half_chip - longint'(value[15:0]) - margin + 65536 * 4) % 65536);
+  endtask
+
+  task automatic pilot_search(input logic [31:0] config_word, input int passes, input string what, output bit ok);
+    real start_ns;
+    int snapshots;
+    reg_write(SRCH_CFG, config_word);
+    reg_write(SRCH_PASS, passes << 16);
+    snapshots = int'(config_word[7:4]) + 1;
+    start_command(CMD_SEARCH, start_ns);
+    wait_search(start_ns, real'(snapshots) * (4100.0 * 4.0 * ADC_PERIOD_NS + real'(passes) * 4200.0 * core_period_ns) + 50000.0, what, ok);
+  endtask
+
+  function automatic int top_hypothesis(input logic [31:0] value);
+    return int'(value[11:0]);
+  endfunction
+
+  function automatic int signed_value(input logic [31:0] value);
+    return int'($signed(value));
+  endfunction
+
+  // test: register defaults, access types, unlisted addresses
+  task automatic test_regs();
+    logic [31:0] value;
+    logic [31:0] first_tb;
+    logic [31:0] finger_cfg [3];
+    longint first_adc;
+    longint difference;
+    logic [15:0] unlisted [23] = '{16'h000A, 16'h000F, 16'h0018, 16'h001F, 16'h0023, 16'h0027, 16'h002B, 16'h002F,
+                                 16'h0036, 16'h0037, 16'h003E, 16'h0047, 16'h0048, 16'h0050, 16'h0100, 16'h0801,
+                                 16'h0806, 16'h0FFF, 16'h1800, 16'h1FFF, 16'h3000, 16'h8000, 16'hFFFF};
+
+    watchdog_ns = 2.5e6;
+    power_up(1'b0);
+    adc_mode = ADC_RANDOM;
+    wait_ns(4000.0);
+
+    // reset values
+    read_lanes();
+    expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
+    expect_reg(CMD, 32'hFFFF_FFFF, 32'h0, "CMD reads 0");
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset value");
+    expect_reg(SRCH_CFG, 32'hFFFF_FFFF, 32'h0000_6909, "SRCH_CFG reset value");
+    expect_reg(SRCH_PASS, 32'hFFFF_FFFF, 32'h0, "SRCH_PASS reset value");
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0, "WIN_BASE reset value");
+    expect_reg(SNAP_TB, 32'hFFFF_FFFF, 32'h0, "SNAP_TB reset value");
+    expect_reg(SRCH_PROGRESS, 32'hFFFF_FFFF, 32'h0, "SRCH_PROGRESS reset value");
+    for (int k = 0; k < 8; k++) begin
+      expect_reg(TOP + 16'(k), 32'hFFFF_FFFF, 32'h0, $sformatf("TOP%0d reset value", k));
+    end
+    expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h0, "FE_NCO_BASE reset value");
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR reset value");
+    expect_reg(TIMING_CORR, 32'hFFFF_FFFF, 32'h0, "TIMING_CORR reset value");
+    expect_reg(FLL_CFG, 32'hFFFF_FFFF, 32'h0000_0A8C, "FLL_CFG reset value");
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_WORD reset value");
+    expect_reg(DAC_INIT, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_INIT reset value");
+    for (int f = 0; f < 3; f++) begin
+      logic [15:0] base;
+      base = 16'(8 * f);
+      expect_reg(FNG_CTRL + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_CTRL of finger %0d reset value", f));
+      expect_reg(FNG_HYP + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_HYP of finger %0d reset value", f));
+
+      // the listed reset value 0x0008_8A40 sets bits 11 and 9 outside the fields, so only chips and the unused bits are checked
+      reg_read(FNG_CFG + base, finger_cfg[f]);
+      if (finger_cfg[f][8:0] !== 9'd64 || finger_cfg[f][31:24] !== 8'h00 || finger_cfg[f][11:9] !== 3'b000) begin
+        fail($sformatf("FNG_CFG of finger %0d reads %08h after reset, expected 64 chips and unused bits 0", f, finger_cfg[f]));
+      end
+      expect_reg(FNG_STATUS + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_STATUS of finger %0d reset value", f));
+      expect_reg(FNG_RATE + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_RATE of finger %0d reset value", f));
+      expect_reg(FNG_PROMPT + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_PROMPT of finger %0d reset value", f));
+    end
+
+    // the time base counts one per four ADC pairs
+    reg_read(TB_NOW, first_tb);
+    first_adc = read_adc_count;
+    reg_read(TB_NOW, value);
+    difference = (read_adc_count - first_adc) / 4;
+    if (((value[15:0] - first_tb[15:0]) & 16'hFFFF) > difference + 2 || ((value[15:0] - first_tb[15:0]) & 16'hFFFF) + 2 < difference) begin
+      fail($sformatf("TB_NOW advanced by %0d over %0d ADC pairs", (value[15:0] - first_tb[15:0]) & 16'hFFFF, read_adc_count - first_adc));
+    end
+    if (value[31:16] !== 16'h0) begin
+      fail($sformatf("TB_NOW reads %08h, upper half not 0", value));
+    end
+
+    // read-write fields
+    write_read(CTRL, 32'hFFFF_FFE0, 32'h0, "CTRL unused bits");
+    write_read(CTRL, 32'h0000_001C, 32'h0000_001C, "CTRL snap_raw, fll_enable, timing_enable");
+    u_dac.allow_repeat = 1'b1;
+    write_read(CTRL, 32'h0000_0003, 32'h0000_0003, "CTRL adc_reset, dsp_reset");
+    reg_write(CTRL, 32'h0);
+    expect_dac_frame(16'h8000, "DAC word after the DSP reset of the CTRL test");
+    expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL cleared");
+    write_read(CMD, 32'hFFFF_FFF0, 32'h0, "CMD without command bits");
+    expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY, 32'h0, "no command from unused CMD bits");
+    write_read(SRCH_CFG, 32'hFFFF_FFFF, 32'h0000_FFFC, "SRCH_CFG fields, log2_len clamped to 12");
+    write_read(SRCH_CFG, 32'hFFFF_0000, 32'h0000_0006, "SRCH_CFG log2_len clamped to 6");
+    write_read(SRCH_CFG, 32'h0000_3A57, 32'h0000_3A57, "SRCH_CFG pattern");
+    write_read(SRCH_CFG, 32'h0000_6909, 32'h0000_6909, "SRCH_CFG restored");
+    write_read(SRCH_PASS, 32'hFFFF_FFFF, 32'h00FF_00FF, "SRCH_PASS fields");
+    write_read(SRCH_PASS, 32'h0012_0034, 32'h0012_0034, "SRCH_PASS pattern");
+    write_read(SRCH_PASS, 32'h0, 32'h0, "SRCH_PASS cleared");
+    write_read(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_FFFF, "WIN_BASE field");
+    write_read(WIN_BASE, 32'h1234_5678, 32'h0000_5678, "WIN_BASE pattern");
+    write_read(FE_NCO_BASE, 32'hA5A5_5A5A, 32'hA5A5_5A5A, "FE_NCO_BASE pattern");
+    write_read(FE_NCO_BASE, 32'h5A5A_A5A5, 32'h5A5A_A5A5, "FE_NCO_BASE inverse pattern");
+    write_read(FLL_CFG, 32'hFFFF_FFFF, 32'h0000_0FFF, "FLL_CFG fields");
+    write_read(FLL_CFG, 32'h0000_0A8C, 32'h0000_0A8C, "FLL_CFG restored");
+    write_read(DAC_INIT, 32'hFFFF_1234, 32'h0000_1234, "DAC_INIT field");
+    write_read(DAC_INIT, 32'h0000_8000, 32'h0000_8000, "DAC_INIT restored");
+    for (int f = 0; f < 3; f++) begin
+      logic [15:0] base;
+      base = 16'(8 * f);
+      write_read(FNG_CTRL + base, 32'hFFFF_FFFE, 32'h0, $sformatf("FNG_CTRL %0d unused bits", f));
+      write_read(FNG_CTRL + base, 32'h0000_0001, 32'h1, $sformatf("FNG_CTRL %0d enable", f));
+      write_read(FNG_CTRL + base, 32'h0, 32'h0, $sformatf("FNG_CTRL %0d disable", f));
+      write_read(FNG_HYP + base, 32'hFFFF_FFFF, 32'h0000_0FFF, $sformatf("FNG_HYP %0d field", f));
+      write_read(FNG_HYP + base, 32'h0000_0ABC, 32'h0000_0ABC, $sformatf("FNG_HYP %0d pattern", f));
+      write_read(FNG_CFG + base, 32'hFFFF_FFFF, 32'h00FF_F100, $sformatf("FNG_CFG %0d fields, chips clamped to 256", f));
+      write_read(FNG_CFG + base, 32'h0000_0000, 32'h0000_0010, $sformatf("FNG_CFG %0d chips clamped to 16", f));
+      write_read(FNG_CFG + base, 32'h0012_3080, 32'h0012_3080, $sformatf("FNG_CFG %0d pattern", f));
+      reg_write(FNG_CFG + base, finger_cfg[f]);
+    end
+
+    // read-only registers ignore writes
+    reg_write(ID, 32'h0);
+    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0000, "ID after a write");
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
+    reg_write(SNAP_TB, 32'hFFFF_FFFF);
+    expect_reg(SNAP_TB, 32'hFFFF_FFFF, 32'h0, "SNAP_TB after a write");
+    reg_write(SRCH_PROGRESS, 32'hFFFF_FFFF);
+    expect_reg(SRCH_PROGRESS, 32'hFFFF_FFFF, 32'h0, "SRCH_PROGRESS after a write");
+    reg_write(TOP + 16'd3, 32'hFFFF_FFFF);
+    expect_reg(TOP + 16'd3, 32'hFFFF_FFFF, 32'h0, "TOP3 after a write");
+    reg_write(FE_NCO_CORR, 32'h1234_5678);
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR after a write");
+    reg_write(TIMING_CORR, 32'h1234_5678);
+    expect_reg(TIMING_CORR, 32'hFFFF_FFFF, 32'h0, "TIMING_CORR after a write");
+    reg_write(DAC_WORD, 32'h0000_1111);
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_WORD after a write");
+    reg_write(FNG_STATUS + 16'd8, 32'hFFFF_FFFF);
+    expect_reg(FNG_STATUS + 16'd8, 32'hFFFF_FFFF, 32'h0, "FNG_STATUS 1 after a write");
+    reg_write(FNG_RATE + 16'd16, 32'hFFFF_FFFF);
+    expect_reg(FNG_RATE + 16'd16, 32'hFFFF_FFFF, 32'h0, "FNG_RATE 2 after a write");
+    reg_write(FNG_PROMPT, 32'hFFFF_FFFF);
+    expect_reg(FNG_PROMPT, 32'hFFFF_FFFF, 32'h0, "FNG_PROMPT 0 after a write");
+    reg_read(TB_NOW, first_tb);
+    first_adc = read_adc_count;
+    reg_write(TB_NOW, 32'h0000_8000 ^ first_tb);
+    reg_read(TB_NOW, value);
+    difference = (read_adc_count - first_adc) / 4;
+    if (((value[15:0] - first_tb[15:0]) & 16'hFFFF) > difference + 2 || ((value[15:0] - first_tb[15:0]) & 16'hFFFF) + 2 < difference) begin
+      fail($sformatf("TB_NOW changed by a write: %04h then %04h over %0d ADC pairs", first_tb[15:0], value[15:0], read_adc_count - first_adc));
+    end
+    reg_read(SNAP_MEM + 16'd5, first_tb);
+    reg_write(SNAP_MEM + 16'd5, ~first_tb);
+    expect_reg(SNAP_MEM + 16'd5, 32'hFFFF_FFFF, first_tb, "SNAP_MEM after a write");
+    reg_read(EGY_MEM + 16'd5, first_tb);
+    reg_write(EGY_MEM + 16'd5, ~first_tb);
+    expect_reg(EGY_MEM + 16'd5, 32'hFFFF_FFFF, first_tb, "EGY_MEM after a write");
+    if (first_tb[31:16] !== 16'h0) begin
+      fail($sformatf("EGY_MEM reads %08h, upper half not 0", first_tb));
+    end
+
+    // unlisted addresses read 0 and ignore writes
+    reg_write(WIN_BASE, 32'h0000_2468);
+    reg_write(FE_NCO_BASE, 32'h0);
+    foreach (unlisted[k]) begin
+      write_read(unlisted[k], 32'hFFFF_FFFF, 32'h0, $sformatf("unlisted address %04h", unlisted[k]));
+    end
+    expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after writes to unlisted addresses");
+    expect_reg(SRCH_CFG, 32'hFFFF_FFFF, 32'h0000_6909, "SRCH_CFG after writes to unlisted addresses");
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_2468, "WIN_BASE after writes to unlisted addresses");
+    expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h0, "FE_NCO_BASE after writes to unlisted addresses");
+    expect_reg(STATUS, 32'hFFFF_F7FF, 32'h0, "STATUS after writes to unlisted addresses");
+  endtask
+
+  // test: ring frames, forwarding, discards and the ring reset
+  task automatic test_ring();
+    int tags [5];
+    longint start;
+    longint reset_start;
+    bit [55:0] bits [5];
+    bit [55:0] response;
+    logic [31:0] value;
+    int tag;
+    int discarded [56];
+
+    watchdog_ns = 1.5e6;
+    power_up(1'b0);
+    adc_mode = ADC_RANDOM;
+    wait_ns(3000.0);
+    read_lanes();
+
+    // back-to-back frames, read data replaced in the frame
+    bits[0] = frame_bits(1'b1, 7'd0, FE_NCO_BASE, 32'h1357_9BDF);
+    bits[1] = frame_bits(1'b0, 7'd0, FE_NCO_BASE, 32'hFFFF_0000);
+    bits[2] = frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_2468);
+    bits[3] = frame_bits(1'b0, 7'd0, WIN_BASE, 32'h1111_1111);
+    bits[4] = frame_bits(1'b0, 7'd0, ID, 32'h0000_0000);
+    ring_align();
+    for (int k = 0; k < 5; k++) begin
+      push_frame(bits[k], 0, tags[k]);
+    end
+    for (int k = 0; k < 5; k++) begin
+      longint frame_start;
+      bit [55:0] expected;
+      frame_result(tags[k], frame_start, response);
+      if (k > 0 && frame_start != tag_cycle[tags[k-1]] + 56) begin
+        fail($sformatf("frame %0d did not follow the previous one back to back", k));
+      end
+      expected = forwarded_bits(bits[k]);
+      if (k == 1) begin
+        expected[31:0] = 32'h1357_9BDF;
+      end else if (k == 3) begin
+        expected[31:0] = 32'h0000_2468;
+      end else if (k == 4) begin
+        expected[31:0] = {24'h5053_00, 8'(lanes)};
+      end
+      if (response !== expected) begin
+        fail($sformatf("back-to-back frame %0d returned %014h, expected %014h", k, response, expected));
+      end
+    end
+
+    // hop count: frames for other chips pass with the count decremented
+    bits[0] = frame_bits(1'b1, 7'd3, WIN_BASE, 32'h0000_0BAD);
+    bits[1] = frame_bits(1'b0, 7'd1, WIN_BASE, 32'h2222_3333);
+    bits[2] = frame_bits(1'b0, 7'd127, FE_NCO_BASE, 32'h4444_5555);
+    bits[3] = frame_bits(1'b1, 7'd64, FE_NCO_BASE, 32'h0000_0000);
+    bits[4] = frame_bits(1'b1, 7'd1, CTRL, 32'h0000_0003);
+    ring_align();
+    for (int k = 0; k < 5; k++) begin
+      push_frame(bits[k], 0, tags[k]);
+    end
+    for (int k = 0; k < 5; k++) begin
+      longint frame_start;
+      frame_result(tags[k], frame_start, response);
+      if (response !== forwarded_bits(bits[k])) begin
+        fail($sformatf("frame with hop %0d returned %014h, expected %014h", bits[k][54:48], response, forwarded_bits(bits[k])));
+      end
+    end
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_2468, "WIN_BASE after frames for other chips");
+    expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h1357_9BDF, "FE_NCO_BASE after frames for other chips");
+    expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after frames for other chips");
+
+    // ring_fi high again on bit p discards the write, its remaining bits pass unchanged
+    ring_align();
+    for (int p = 1; p <= 55; p++) begin
+      bit [55:0] sweep;
+      sweep = frame_bits(1'b1, 7'd0, FE_NCO_BASE, 32'hC000_0000 | p);
+      push_frame(sweep, p, discarded[p]);
+      push_level(1, 1'b0, 1'b0);
+    end
+    for (int p = 1; p <= 55; p++) begin
+      bit [55:0] sweep;
+      longint frame_start;
+      sweep = frame_bits(1'b1, 7'd0, FE_NCO_BASE, 32'hC000_0000 | p);
+      frame_result(discarded[p], frame_start, response);
+      if (response[55] !== 1'b1) begin
+        fail($sformatf("discarded frame %0d: write flag not forwarded", p));
+      end
+      for (int j = (p < 8 ? 8 : p + 1); j < 56; j++) begin
+        if (response[55 - j] !== sweep[55 - j]) begin
+          fail($sformatf("frame discarded at bit %0d: bit %0d forwarded as %b", p, j, response[55 - j]));
+        end
+      end
+      if (p < 8) begin
+        for (int j = p + 1; j < 8; j++) begin
+          if (response[55 - j] !== sweep[55 - j]) begin
+            fail($sformatf("frame discarded at bit %0d: hop bit %0d changed after the discard", p, j));
+          end
+        end
+      end
+    end
+    expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h1357_9BDF, "FE_NCO_BASE after 55 discarded writes");
+
+    // ring reset in the middle of a write frame, then a read in the first frame after it
+    ring_align();
+    bits[0] = frame_bits(1'b1, 7'd0, FE_NCO_BASE, 32'hDEAD_BEEF);
+    tag = next_tag;
+    next_tag++;
+    for (int j = 0; j < 20; j++) begin
+      transmit_queue.push_back({j == 0, bits[0][55 - j]});
+      transmit_tag.push_back(j == 0 ? tag : 0);
+    end
+    push_level(64, 1'b1, 1'b1);
+    push_level(1, 1'b0, 1'b0);
+    bits[1] = frame_bits(1'b0, 7'd0, FE_NCO_BASE, 32'h0);
+    push_frame(bits[1], 0, tags[1]);
+    wait_tag(tag, reset_start);
+    frame_result(tags[1], start, response);
+    if (start != reset_start + 85) begin
+      fail($sformatf("read after the ring reset started in cycle %0d, expected %0d", start, reset_start + 85));
+    end
+    for (longint c = reset_start + 20; c < reset_start + 84; c++) begin
+      if (seen_fo[slot(c + 8)] !== 1'b1) begin
+        fail($sformatf("ring reset pattern missing on ring_fo in cycle %0d", c + 8));
+      end
+    end
+    if (seen_fo[slot(reset_start + 84 + 8)] !== 1'b0) begin
+      fail("ring_fo did not fall 8 cycles after ring_fi");
+    end
+    if (response[31:0] !== 32'h1357_9BDF || response[55:32] !== forwarded_bits(bits[1]) >> 32) begin
+      fail($sformatf("read in the first frame after a ring reset returned %014h, FE_NCO_BASE expected 13579bdf", response));
+    end
+
+    // a write in the first frame after a ring reset between frames
+    ring_align();
+    push_level(3, 1'b0, 1'b0);
+    push_level(64, 1'b1, 1'b0);
+    push_level(1, 1'b0, 1'b0);
+    bits[0] = frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_0F0F);
+    push_frame(bits[0], 0, tags[0]);
+    wait_tag(tags[0], start);
+    wait_cycle(start + 55);
+    check_write_later(start, bits[0]);
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_0F0F, "write in the first frame after a ring reset");
+
+    // a read abandoned by a ring reset just after its address changes nothing
+    ring_align();
+    bits[0] = frame_bits(1'b0, 7'd0, CTRL, 32'h0);
+    for (int j = 0; j < 24; j++) begin
+      transmit_queue.push_back({j == 0, bits[0][55 - j]});
+      transmit_tag.push_back(0);
+    end
+    push_level(70, 1'b1, 1'b0);
+    push_level(1, 1'b0, 1'b0);
+    expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a read abandoned by a ring reset");
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_0F0F, "WIN_BASE after a read abandoned by a ring reset");
+    expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY, 32'h0, "STATUS after the ring tests");
+  endtask
+
+  // test: each reset alone in mid-traffic at its minimum length, then all together
+  task automatic test_resets();
+    logic [31:0] value;
+    real start_ns;
+    real release_ns;
+    bit ok;
+    int tag;
+    longint start;
+    bit [55:0] bits;
+
+    watchdog_ns = 3.0e6;
+    power_up(1'b0);
+    adc_mode = ADC_RANDOM;
+    wait_ns(3000.0);
+    read_lanes();
+
+    // traffic: a long search, three fingers and a ring write in flight
+    reg_write(SRCH_PASS, 32'h0);
+    start_command(CMD_PASSES, start_ns);
+    for (int f = 0; f < 3; f++) begin
+      reg_write(FNG_HYP + 16'(8 * f), 32'(100 + 17 * f));
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
+    end
+    reg_write(FE_NCO_BASE, 32'h0123_4567);
+    expect_reg(STATUS, SEARCH_BUSY, SEARCH_BUSY, "search running before rst_n");
+
+    // rst_n alone for 1 us in the middle of a write frame
+    ring_align();
+    push_frame(frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_7777), 0, tag);
+    wait_tag(tag, start);
+    wait_cycle(start + 30);
+    pulse_rst_n(1000.0, 1'b1, 16'h4321);
+    wait_cycle(reset_release_cycle + 1);
+    bits = frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_1357);
+    push_frame(bits, 0, tag);
+    wait_tag(tag, start);
+    if (start != reset_release_cycle + 2) begin
+      fail($sformatf("first frame after rst_n started in cycle %0d, expected %0d", start, reset_release_cycle + 2));
+    end
+    wait_cycle(start + 55);
+    check_write_later(start, bits);
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_1357, "write in the first frame after rst_n");
+    expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h0, "FE_NCO_BASE after rst_n");
+    expect_reg(SRCH_PASS, 32'hFFFF_FFFF, 32'h0, "SRCH_PASS after rst_n");
+    expect_reg(STATUS, 32'hFFFF_F7FF, 32'h0, "STATUS after rst_n");
+    expect_reg(FNG_CTRL + 16'd8, 32'hFFFF_FFFF, 32'h0, "FNG_CTRL after rst_n");
+    expect_reg(SRCH_CFG, 32'hFFFF_FFFF, 32'h0000_6909, "SRCH_CFG after rst_n");
+
+    // ADC reset alone while a raw capture waits for its marker
+    adc_mode = ADC_COUNTER;
+    adc_counter = 15'h0100;
+    reg_write(CTRL, SNAP_RAW);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    start_command(CMD_SEARCH, start_ns);
+    reg_write(CTRL, SNAP_RAW | ADC_RESET);
+    fork
+      begin
+        automatic real at = last_write_sampled_ns + 1000.0;
+        while ($realtime < at) begin
+          #50.0;
+        end
+        adc_counter_after_marker = 15'h2000;
+        adc_marker = 1'b1;
+      end
+    join_none
+    reg_write(CTRL, SNAP_RAW);
+
+    // the first pair that the ADC domain can take after its synchronizer releases
+    release_ns = last_write_sampled_ns + 300.0;
+    while ($realtime < release_ns) begin
+      #5.0;
+    end
+    @(posedge adc_clk);
+    #20.0;
+    adc_counter_after_marker = 15'h3000;
+    adc_marker = 1'b1;
+    wait_search(start_ns, 4200.0 * ADC_PERIOD_NS + 6000.0 * core_period_ns + 30000.0, "capture after ADC reset", ok);
+    expect_reg(SNAP_MEM, 32'hFFFF_FFFF, 32'h3001_3000, "first snapshot word after an ADC reset");
+    expect_reg(SNAP_MEM + 16'd1, 32'hFFFF_FFFF, 32'h3003_3002, "second snapshot word after an ADC reset");
+    expect_reg(SNAP_MEM + 16'd1024, 32'hFFFF_FFFF, 32'h3801_3800, "snapshot word 1024 after an ADC reset");
+    expect_reg(SNAP_MEM + 16'd2047, 32'hFFFF_FFFF, 32'h3FFF_3FFE, "last snapshot word after an ADC reset");
+
+    // DSP reset alone during a search with the fingers running
+    adc_mode = ADC_RANDOM;
+    for (int f = 0; f < 3; f++) begin
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
+    end
+    reg_write(SRCH_PASS, 32'h0);
+    start_command(CMD_PASSES, start_ns);
+    expect_reg(STATUS, SEARCH_BUSY | DAC_BUSY, SEARCH_BUSY, "search running before the DSP reset");
+    u_dac.word = 16'h2222;
+    u_dac.allow_repeat = 1'b1;
+    reg_write(CTRL, SNAP_RAW | DSP_RESET);
+    reg_write(CMD, CMD_PASSES);
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "STATUS during the DSP reset");
+    reg_write(CTRL, SNAP_RAW);
+    release_ns = last_write_sampled_ns;
+    expect_dac_frame(16'h8000, "DAC word after the DSP reset");
+    reg_read(TB_NOW, value);
+    if (value[15:0] > 16'((read_sampled_ns - release_ns) / (4.0 * ADC_PERIOD_NS)) + 16'd4) begin
+      fail($sformatf("TB_NOW reads %0d %0.0f ns after the DSP reset", value[15:0], read_sampled_ns - release_ns));
+    end
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "search command during the DSP reset ignored");
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    start_command(CMD_PASSES, start_ns);
+    wait_search(start_ns, 4300.0 * core_period_ns + 20000.0, "one pass after the DSP reset", ok);
+    expect_reg(CTRL, 32'hFFFF_FFFF, SNAP_RAW, "CTRL kept through the DSP reset");
+    expect_reg(FNG_CTRL, 32'hFFFF_FFFF, 32'h1, "FNG_CTRL kept through the DSP reset");
+
+    // all together: both register resets, then a ring reset that spans rst_n
+    u_dac.allow_repeat = 1'b1;
+    reg_write(CTRL, ADC_RESET | DSP_RESET);
+    ring_align();
+    push_level(100, 1'b1, 1'b0);
+    push_level(1, 1'b0, 1'b0);
+    bits = frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_2BAD);
+    push_frame(bits, 0, tag);
+    wait_cycle(ring_cycle + 10);
+    pulse_rst_n(1000.0, 1'b0, 16'h3333);
+    wait_tag(tag, start);
+    wait_cycle(start + 55);
+    check_write_later(start, bits);
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_2BAD, "write in the first frame after all resets");
+    expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after all resets");
+    expect_reg(STATUS, 32'hFFFF_F7FF, 32'h0, "STATUS after all resets");
+    reg_read(TB_NOW, value);
+    begin
+      logic [31:0] later;
+      longint first_adc;
+      first_adc = read_adc_count;
+      reg_read(TB_NOW, later);
+      if (((later[15:0] - value[15:0]) & 16'hFFFF) + 2 < (read_adc_count - first_adc) / 4) begin
+        fail("the time base does not run after all resets");
+      end
+    end
+  endtask
+
+  // test: the model's search vectors through a raw snapshot
+  task automatic test_search(input string names);
+    string cases [$];
+    watchdog_ns = 4.0e6;
+    power_up(1'b0);
+    wait_ns(3000.0);
+    read_lanes();
+    if (names == "r1") begin
+      cases = '{"search_r1"};
+    end else if (names == "r2") begin
+      cases = '{"search_r2_l64", "search_r2_l512", "search_r2_over"};
+    end else begin
+      cases = '{"search_r3", "search_r6", "search_weak"};
+    end
+    foreach (cases[k]) begin
+      search_case(cases[k]);
+    end
+  endtask
+
+  // samples a loop correction for about 3 to 4 ms; it must move, then settle
+  task automatic track_loop(input int first, input string what);
+    logic [31:0] value;
+    real trace [2][$];
+    real peak [2];
+    int loops;
+    loops = (first == 0) ? 1 : 2;
+    peak[0] = 0.0;
+    peak[1] = 0.0;
+    for (int s = 0; s < 160; s++) begin
+      for (int k = 0; k < loops; k++) begin
+        reg_read(first == 0 ? TIMING_CORR : FNG_RATE + 16'(8 * (first + k)), value);
+        trace[k].push_back(real'(signed_value(value)));
+        if (magnitude(trace[k][s]) > peak[k]) begin
+          peak[k] = magnitude(trace[k][s]);
+        end
+      end
+      reg_read(STATUS, value);
+      if (s % 16 == 0 || verbose) begin
+        $display("%s %0d: %0d %0d locked %03b sts %04b", what, s, int'(trace[0][s]), loops > 1 ? int'(trace[1][s]) : 0, value[10:8], sts);
+      end
+      if (loops == 1) begin
+        wait_ns(12000.0);
+      end
+    end
+
+    // a settled loop swings over less than half of the run's peak in the last quarter
+    for (int k = 0; k < loops; k++) begin
+      real low;
+      real high;
+      string name;
+      name = (first == 0) ? "TIMING_CORR" : $sformatf("FNG_RATE of finger %0d", first + k);
+      low = trace[k][159];
+      high = trace[k][159];
+      for (int s = 120; s < 160; s++) begin
+        low = trace[k][s] < low ? trace[k][s] : low;
+        high = trace[k][s] > high ? trace[k][s] : high;
+      end
+      $display("%s: peak %0.0f, last quarter %0.0f to %0.0f", name, peak[k], low, high);
+      if (peak[k] == 0.0) begin
+        fail($sformatf("%s never moved", name));
+      end else if (high - low > 0.5 * peak[k]) begin
+        fail($sformatf("%s did not settle: %0.0f to %0.0f in the last quarter, peak %0.0f", name, low, high, peak[k]));
+      end
+    end
+  endtask
+
+  // test: snapshots through the front end, then the three fingers on the pilot
+  task automatic test_track();
+    logic [15:0] base;
+    logic [31:0] value;
+    logic [31:0] top [4];
+    int h1;
+    int e1;
+    int e2;
+    int passes;
+    bit ok;
+    real energy [3];
+    real amplitude [3];
+    real offset;
+    int shift;
+
+    watchdog_ns = 16.0e6;
+    power_up(1'b0);
+    read_lanes();
+    pilot_chip0 = 12345;
+    pilot_amplitude[0] = 40.0;
+    pilot_amplitude[1] = 0.0;
+    pilot_delay[0] = 5;
+    adc_mode = ADC_PILOT;
+    wait_ns(30000.0);
+
+    // one snapshot
+    locate_window(56, base);
+    reg_write(WIN_BASE, {16'h0, base});
+    passes = (72 + lanes - 1) / lanes;
+    pilot_search(32'h0000_7909, passes, "pilot search, one snapshot", ok);
+    for (int k = 0; k < 4; k++) begin
+      reg_read(TOP + 16'(k), top[k]);
+    end
+    h1 = top_hypothesis(top[0]);
+    e1 = int'(top[0][31:16]);
+    $display("one snapshot: TOP0 hypothesis %0d energy %0d, TOP1 %0d/%0d, TOP2 %0d/%0d, TOP3 %0d/%0d", h1, e1,
+             top_hypothesis(top[1]), top[1][31:16], top_hypothesis(top[2]), top[2][31:16], top_hypothesis(top[3]), top[3][31:16]);
+    if (!top[0][15] || h1 < 56 - 40 || h1 > 57 || e1 == 0) begin
+      fail($sformatf("pilot found at hypothesis %0d with energy %0d, expected a valid entry at 16 to 57", h1, e1));
+    end
+    // two snapshots accumulate at the same code phase
+    pilot_search(32'h0000_7919, passes, "pilot search, two snapshots", ok);
+    reg_read(TOP, value);
+    e2 = int'(value[31:16]);
+    $display("two snapshots: TOP0 hypothesis %0d energy %0d, ratio %0.3f", top_hypothesis(value), e2, real'(e2) / real'(e1 > 0 ? e1 : 1));
+    if (top_hypothesis(value) != h1) begin
+      fail($sformatf("two snapshots put the pilot at hypothesis %0d, one snapshot at %0d", top_hypothesis(value), h1));
+    end
+    if (real'(e2) < 1.8 * real'(e1) || real'(e2) > 2.2 * real'(e1)) begin
+      fail($sformatf("two snapshots give energy %0d, one snapshot %0d, expected about double", e2, e1));
+    end
+
+    // move the pilot 3/8 half chip off the hypothesis grid from its measured peak
+    for (int k = 0; k < 3; k++) begin
+      reg_read(EGY_MEM + 16'(h1 - 1 + k), value);
+      energy[k] = real'(value[15:0]);
+      amplitude[k] = $sqrt(energy[k]);
+    end
+    offset = (amplitude[2] - amplitude[0]) / (amplitude[0] + amplitude[2] > 0.0 ? amplitude[0] + amplitude[2] : 1.0);
+    shift = int'($floor(-8.0 * (0.375 - offset) + 0.5));
+    pilot_delay[0] = pilot_delay[0] + shift;
+    pilot_delay[1] = pilot_delay[1] + shift;
+    $display("peak offset %0.3f half chip from %0d, pilot moved by %0d half samples", offset, h1, shift);
+
+    // loop gains with kp above ki, since equal shifts leave the loops ringing for milliseconds
+    reg_write(FNG_CFG, 32'h00A5_9040);
+    reg_write(FNG_CFG + 16'd8, 32'h00A3_7040);
+    reg_write(FNG_CFG + 16'd16, 32'h00A3_7040);
+
+    // finger 0 alone steers the interpolator
+    reg_write(CTRL, TIMING_ENABLE);
+    reg_write(FNG_HYP, 32'(h1));
+    reg_write(FNG_CTRL, 32'h1);
+    track_loop(0, "TIMING_CORR");
+    expect_reg(STATUS, LOCKED, 32'h100, "finger 0 locked on the pilot");
+    reg_read(FNG_STATUS, value);
+    if (!value[0] || value[15:8] < 8'd8) begin
+      fail($sformatf("FNG_STATUS of finger 0 reads %08h, expected locked after eight or more dumps", value));
+    end
+    if (sts[2] !== 1'b1) begin
+      fail("sts[2] does not show finger 0 locked");
+    end
+
+    // the interpolator held, fingers 1 and 2 start half a chip to either side and steer their own code NCOs
+    reg_write(CTRL, 32'h0);
+    reg_write(FNG_HYP + 16'd8, 32'(h1 + 1));
+    reg_write(FNG_HYP + 16'd16, 32'(h1 - 1));
+    reg_write(FNG_CTRL + 16'd8, 32'h1);
+    reg_write(FNG_CTRL + 16'd16, 32'h1);
+    track_loop(1, "FNG_RATE of finger 1");
+    expect_reg(STATUS, LOCKED, LOCKED, "all three fingers locked");
+    for (int f = 1; f < 3; f++) begin
+      reg_read(FNG_STATUS + 16'(8 * f), value);
+      if (!value[0] || value[15:8] < 8'd8) begin
+        fail($sformatf("FNG_STATUS of finger %0d reads %08h, expected locked after eight or more dumps", f, value));
+      end
+    end
+  endtask
+
+  // test: the frequency loop disciplines a modelled oscillator through the DAC
+  task automatic test_fll();
+    logic [15:0] base;
+    logic [31:0] value;
+    logic [31:0] finger_cfg;
+    int h1;
+    int passes;
+    bit ok;
+    real prompt;
+    real raw;
+    real fll_prompt;
+    real dump_seconds;
+    real gain_per_hz;
+    int scale;
+    int kp;
+    int ki;
+    real corr_hz;
+    real peak_corr_hz;
+    real final_corr_hz;
+    real target;
+    int finals;
+    logic [15:0] converged;
+
+    watchdog_ns = 8.0e6;
+    power_up(1'b0);
+    read_lanes();
+    pilot_chip0 = 777;
+    pilot_amplitude[0] = 48.0;
+    pilot_delay[0] = 3;
+    oscillator_offset_hz = 1500.0;
+    oscillator_gain_hz = 8.0;
+    oscillator_enable = 1'b1;
+    adc_mode = ADC_PILOT;
+    wait_ns(30000.0);
+
+    locate_window(56, base);
+    reg_write(WIN_BASE, {16'h0, base});
+    passes = (72 + lanes - 1) / lanes;
+    pilot_search(32'h0000_9606, passes, "pilot search with a carrier offset", ok);
+    reg_read(TOP, value);
+    h1 = top_hypothesis(value);
+    $display("pilot with %0.0f Hz offset at hypothesis %0d energy %0d", oscillator_offset_hz, h1, value[31:16]);
+    if (!value[15] || h1 < 16 || h1 > 57) begin
+      fail($sformatf("pilot with a carrier offset found at hypothesis %0d", h1));
+    end
+
+    // finger 0 on the pilot with 32-chip dumps
+    reg_read(FNG_CFG, finger_cfg);
+    finger_cfg[8:0] = 9'd32;
+    reg_write(FNG_CFG, finger_cfg);
+    reg_write(FNG_HYP, 32'(h1));
+    reg_write(CTRL, TIMING_ENABLE);
+    reg_write(FNG_CTRL, 32'h1);
+    for (int k = 0; k < 30; k++) begin
+      reg_read(FNG_STATUS, value);
+      if (value[0]) begin
+        break;
+      end
+      wait_ns(20000.0);
+    end
+    if (!value[0]) begin
+      fail("finger 0 did not lock on the pilot with a carrier offset");
+    end
+
+    // loop gains from the measured prompt: proportional 0.4 and integral 0.15 a dump
+    reg_read(FNG_PROMPT, value);
+    prompt = $sqrt(real'(signed_value({{16{value[15]}}, value[15:0]})) ** 2 + real'(signed_value({{16{value[31]}}, value[31:16]})) ** 2);
+    raw = prompt * (2.0 ** real'(finger_cfg[23:20]));
+    scale = 0;
+    while (scale < 15 && raw / (2.0 ** real'(scale + 1)) >= 128.0) begin
+      scale++;
+    end
+    fll_prompt = raw / (2.0 ** real'(scale));
+    dump_seconds = 32.0 / CHIP_RATE_HZ;
+    gain_per_hz = fll_prompt * fll_prompt * 2.0 * PI * dump_seconds;
+    kp = int'($floor($ln(0.4 * 4294967296.0 / (gain_per_hz * SAMPLE_RATE_HZ)) / $ln(2.0) + 0.5));
+    ki = int'($floor($ln(0.15 * 65536.0 / (oscillator_gain_hz * gain_per_hz)) / $ln(2.0) + 0.5));
+    kp = kp < 0 ? 0 : kp > 15 ? 15 : kp;
+    ki = ki < 0 ? 0 : ki > 15 ? 15 : ki;
+    $display("prompt %0.1f at finger scale %0d, FLL scale %0d kp %0d ki %0d", prompt, finger_cfg[23:20], scale, kp, ki);
+    reg_write(FLL_CFG, 32'((ki << 8) | (kp << 4) | scale));
+    reg_write(CTRL, TIMING_ENABLE | FLL_ENABLE);
+
+    // converge
+    peak_corr_hz = 0.0;
+    final_corr_hz = 0.0;
+    finals = 0;
+    target = 32768.0 + oscillator_offset_hz / oscillator_gain_hz;
+    for (int k = 0; k < 100; k++) begin
+      reg_read(FE_NCO_CORR, value);
+      corr_hz = real'(signed_value(value)) * SAMPLE_RATE_HZ / 4294967296.0;
+      if (magnitude(corr_hz) > peak_corr_hz) begin
+        peak_corr_hz = magnitude(corr_hz);
+      end
+      if (k >= 94) begin
+        final_corr_hz = final_corr_hz + magnitude(corr_hz);
+        finals++;
+      end
+      if (k % 10 == 0) begin
+        $display("fll %0d: DAC word %04h (target %0.1f), FE_NCO_CORR %0.1f Hz, residual %0.1f Hz", k, u_dac.word, target, corr_hz,
+                 received_carrier_hz() - corr_hz);
+      end
+      wait_ns(14000.0);
+    end
+    final_corr_hz = final_corr_hz / real'(finals);
+    if (magnitude(real'(int'(u_dac.word)) - target) > 4.0) begin
+      fail($sformatf("DAC word at the pins converged to %04h, expected %0.1f within 4", u_dac.word, target));
+    end
+    if (peak_corr_hz < 0.15 * oscillator_offset_hz) begin
+      fail($sformatf("FE_NCO_CORR peaked at %0.1f Hz, the proportional path did not act on a %0.0f Hz offset", peak_corr_hz, oscillator_offset_hz));
+    end
+    if (final_corr_hz > 0.05 * oscillator_offset_hz) begin
+      fail($sformatf("FE_NCO_CORR averages %0.1f Hz at the end, expected near zero", final_corr_hz));
+    end
+
+    // the register and the DAC agree once the loop holds
+    reg_write(CTRL, TIMING_ENABLE);
+    wait_ns(8000.0);
+    expect_reg(STATUS, DAC_BUSY, 32'h0, "DAC idle with the loop held");
+    reg_read(DAC_WORD, value);
+    converged = value[15:0];
+    if (u_dac.word !== converged) begin
+      fail($sformatf("DAC holds %04h, DAC_WORD reads %04h", u_dac.word, converged));
+    end
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR with fll_enable 0");
+
+    // a DSP reset resends the word even when it does not change
+    reg_write(DAC_INIT, {16'h0, converged});
+    u_dac.word = converged ^ 16'h5A5A;
+    u_dac.allow_repeat = 1'b1;
+    reg_write(CTRL, TIMING_ENABLE | DSP_RESET);
+    reg_write(CTRL, TIMING_ENABLE);
+    expect_dac_frame(converged, "DAC word after the DSP reset");
+    wait_ns(7000.0);
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, {16'h0, converged}, "DAC_WORD after the DSP reset");
+    if (u_dac.word !== converged) begin
+      fail($sformatf("DAC holds %04h after the DSP reset, expected %04h", u_dac.word, converged));
+    end
+
+    // rst_n restores DAC_INIT and resends 0x8000
+    pulse_rst_n(1000.0, 1'b1, 16'hBEEF);
+    wait_ns(7000.0);
+    expect_reg(DAC_INIT, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_INIT after rst_n");
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_WORD after rst_n");
+  endtask
+
+  // test: memory BIST in bist mode after reset, then on command in func mode
+  task automatic test_bist();
+    logic [31:0] value;
+    real deadline;
+    real start_ns;
+    bit ok;
+
+    watchdog_ns = 4.0e6;
+    power_up(1'b1);
+
+    // sts[3:0] shows busy, fail, pass and done
+    deadline = $realtime + 2000.0;
+    while (sts[3] !== 1'b1 && $realtime < deadline) begin
+      #20.0;
+    end
+    if (sts[3] !== 1'b1) begin
+      fail("BIST did not start after reset with tst_bist = 1");
+    end
+    expect_reg(STATUS, BIST_BUSY | BIST_DONE, BIST_BUSY, "STATUS while BIST runs");
+    expect_reg(SNAP_MEM + 16'd17, 32'hFFFF_FFFF, 32'h0, "SNAP_MEM while BIST runs");
+    expect_reg(EGY_MEM + 16'd33, 32'hFFFF_FFFF, 32'h0, "EGY_MEM while BIST runs");
+    reg_write(CMD, CMD_PASSES);
+    deadline = $realtime + 2.0e6;
+    while (sts[0] !== 1'b1 && $realtime < deadline) begin
+      #100.0;
+    end
+    if (sts !== 4'b0011) begin
+      fail($sformatf("sts reads %04b after BIST, expected done and pass", sts));
+    end else begin
+      $display("BIST in bist mode done %0.0f core cycles after reset", core_cycles($realtime - 1000.0));
+    end
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE | BIST_BUSY | BIST_DONE | BIST_PASS | BIST_FAIL, BIST_DONE | BIST_PASS,
+               "STATUS after BIST in bist mode");
+    read_lanes();
+
+    // func mode, BIST on command
+    tst_bist = 1'b0;
+    pulse_rst_n(1000.0, 1'b1, 16'h1111);
+    wait_ns(3000.0);
+    expect_reg(STATUS, 32'hFFFF_F7FF, 32'h0, "STATUS after reset in func mode");
+    start_command(CMD_BIST, start_ns);
+    expect_reg(STATUS, BIST_BUSY | BIST_DONE, BIST_BUSY, "STATUS after CMD.bist_start");
+    expect_reg(EGY_MEM + 16'd2049, 32'hFFFF_FFFF, 32'h0, "EGY_MEM while BIST runs in func mode");
+    reg_write(CMD, CMD_SEARCH);
+    reg_write(CMD, CMD_PASSES);
+    deadline = $realtime + 2.0e6;
+    value = 32'h0;
+    while (!value[4] && $realtime < deadline) begin
+      reg_read(STATUS, value);
+    end
+    if ((value & (SEARCH_BUSY | SEARCH_DONE | BIST_BUSY | BIST_DONE | BIST_PASS | BIST_FAIL)) !== (BIST_DONE | BIST_PASS)) begin
+      fail($sformatf("STATUS reads %08h after CMD.bist_start, expected done and pass, no search", value));
+    end
+    if (sts[1:0] !== 2'b00) begin
+      fail($sformatf("sts reads %04b in func mode after BIST, expected no search", sts));
+    end
+
+    // a BIST command during a search is ignored
+    reg_write(SRCH_PASS, 32'h0002_0000);
+    start_command(CMD_PASSES, start_ns);
+    reg_write(CMD, CMD_BIST);
+    expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY, SEARCH_BUSY, "CMD.bist_start during a search");
+    wait_search(start_ns, 9000.0 * core_period_ns + 20000.0, "passes after BIST", ok);
+    expect_reg(STATUS, BIST_BUSY, 32'h0, "no BIST after the search");
+  endtask
+
+  // test: power virus, full-scale random samples with every lane, finger and macro busy
+  task automatic test_virus();
+    logic [31:0] value;
+    logic [31:0] finger_cfg;
+    real start_ns;
+    real virus_start_ns;
+    real virus_end_ns;
+    real cycles;
+    bit ok;
+    int reads;
+
+    watchdog_ns = 3.0e6;
+    power_up(1'b0);
+    adc_mode = ADC_RANDOM;
+    wait_ns(3000.0);
+    read_lanes();
+    raw_capture(32'h0000_6909, "virus capture");
+
+    // fingers on 16-chip dumps, both loops on
+    for (int f = 0; f < 3; f++) begin
+      reg_read(FNG_CFG + 16'(8 * f), finger_cfg);
+      finger_cfg[8:0] = 9'd16;
+      reg_write(FNG_CFG + 16'(8 * f), finger_cfg);
+      reg_write(FNG_HYP + 16'(8 * f), 32'(300 + 1111 * f));
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
+    end
+    reg_write(CTRL, SNAP_RAW | FLL_ENABLE | TIMING_ENABLE);
+
+    // throughput over eight passes, from the command frame to sts[0]
+    reg_write(SRCH_PASS, 32'h0008_0000);
+    start_command(CMD_PASSES, start_ns);
+    check_done_cleared(start_ns, "eight passes");
+    wait_search(start_ns, 8.0 * 4200.0 * core_period_ns + 20000.0, "eight passes", ok);
+    cycles = core_cycles(sts_done_rise_ns - start_ns) / 8.0;
+    if (ok) begin
+      $display("FIGURE pass_cycles %0d", int'($ceil(cycles)));
+    end
+    if (ok && cycles > 4200.0) begin
+      fail($sformatf("a pass takes %0.1f core cycles, more than 4,200", cycles));
+    end
+
+    // whole window, with the macros also read through the ring
+    reg_write(SRCH_PASS, 32'h0);
+    start_command(CMD_PASSES, start_ns);
+    virus_start_ns = start_ns + 100.0 * core_period_ns;
+    while ($realtime < virus_start_ns) begin
+      #10.0;
+    end
+    $display("FIGURE virus_start_ns %0d", int'($floor(virus_start_ns)));
+    virus_end_ns = virus_start_ns + 40000.0 * core_period_ns;
+    reads = 0;
+    while ($realtime < virus_end_ns - 6500.0) begin
+      if (reads % 2 == 0) begin
+        reg_read(SNAP_MEM + 16'((reads * 523) % 2048), value);
+      end else begin
+        reg_read(EGY_MEM + 16'((reads * 1031) % 4096), value);
+        if (value[31:16] !== 16'h0) begin
+          fail($sformatf("EGY_MEM reads %08h during the virus run", value));
+        end
+      end
+      reads++;
+    end
+    while ($realtime < virus_end_ns) begin
+      #10.0;
+    end
+    $display("FIGURE virus_end_ns %0d", int'($ceil(virus_end_ns)));
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, SEARCH_BUSY, "search still running at the end of the virus window");
+    reg_write(CMD, CMD_ABORT);
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "STATUS after CMD.abort");
+  endtask
+
+  // run selection, one process a test so that each stays a separate coroutine
+  int selected = -1;
+  bit finished = 1'b0;
+
+  initial begin : main
+    string test_name;
+    string names [10] = '{"regs", "ring", "resets", "search_r1", "search_r2", "search_r3", "track", "fll", "bist", "virus"};
+    rst_n = 1'b0;
+    ring_di = 1'b0;
+    ring_fi = 1'b0;
+    adc_d = 8'h00;
+    tst_mode = 1'b0;
+    tst_se = 1'b0;
+    tst_bist = 1'b0;
+    tst_si = 4'h0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 8.477;
+    end
+    u_dac.core_period_ns = core_period_ns;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "regs";
+    end
+    verbose = $test$plusargs("verbose");
+    build_codes();
+    $display("run %s, core period %0.3f ns", test_name, core_period_ns);
+    foreach (names[k]) begin
+      if (names[k] == test_name) begin
+        selected = k;
+      end
+    end
+    if (selected < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      finished = 1'b1;
+    end
+    wait (finished);
+    wait_ns(2000.0);
+    finish_run();
+  end
+
+  initial begin
+    wait (selected == 0);
+    test_regs();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 1);
+    test_ring();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 2);
+    test_resets();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected >= 3 && selected <= 5);
+    test_search(selected == 3 ? "r1" : selected == 4 ? "r2" : "r3");
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 6);
+    test_track();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 7);
+    test_fll();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 8);
+    test_bist();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 9);
+    test_virus();
+    finished = 1'b1;
+  end
+
+endmodule
