@@ -23,7 +23,7 @@ from the second.
      - high
      - Hypothesis h is the code advanced by h half chips. Lane k of pass p
        tests p LANES + k, through a tap line filled LANES - 1 half chips ahead.
-     - bench run test=search, case search_r1 (pass 3, lane 5), against the
+     - bench run test=search_r1 (pilot at pass 3, lane 5), against the
        model's index
    * - R2
      - A 10-bit dump gives I^2 + Q^2 up to eight times the 16-bit field, so
@@ -32,14 +32,14 @@ from the second.
      - high
      - The 19-bit sum is shifted right by a register-set amount before the
        saturating add, and overload sets a sticky flag.
-     - bench run test=search, cases search_r2_l64, search_r2_l512 (no
+     - bench run test=search_r2, cases search_r2_l64, search_r2_l512 (no
        saturation) and search_r2_over (flag set)
    * - R3
      - At 24 lanes the last pass tested hypotheses 4,096 to 4,103, which
        wrapped onto energy words 0 and 1 and entered the sorter.
      - medium
      - Lanes whose hypothesis is 4,096 or more are masked in the last pass.
-     - bench run test=search, case search_r3, with EGY_MEM 0 to 7 read before
+     - bench run test=search_r3, case search_r3, with EGY_MEM 0 to 7 read before
        and after
    * - R4
      - One integrator drove both the NCO and the DAC, so the NCO kept almost
@@ -55,14 +55,14 @@ from the second.
      - medium
      - Each snapshot records the time base at its first sample and its passes
        start from that count.
-     - bench run test=snapshots (two snapshots, energy doubles at the same
-       hypothesis)
+     - bench run test=track (two snapshots through the front end, energy ratio
+       from 1.8 to 2.2 at the same hypothesis)
    * - R6
      - A full-scale matched pilot over 4,096 samples reaches -2^20, outside a
        20-bit accumulator.
      - medium
      - Lane accumulators and dump registers are 21 bits.
-     - bench run test=search, case search_r6 (L = 4,096)
+     - bench run test=search_r3, case search_r6 (L = 4,096)
    * - R7
      - A chip that cleared its forward path on a ring reset cut the pattern to
        the next chip, and a cleared request toggle could start an access with a
@@ -116,7 +116,7 @@ from the second.
      - high
      - The dither 8 k mod 2^S is added before the shift, so D equal dumps sum
        to exactly floor(e / 8).
-     - bench run test=search, case search_weak (L = 64), against the model
+     - bench run test=search_r3, case search_weak (L = 64), against the model
    * - S4
      - Saturation to -512 on I and Q gave 2^19, which wraps a 19-bit sum to 0,
        so a strong pilot at 225 degrees lost its energy.

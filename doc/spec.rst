@@ -199,8 +199,9 @@ domain leaves reset two of its own clock edges after rst_n rises.
    * - DSP reset
      - CTRL.dsp_reset = 1
      - fe_derot, fe_interp, fe_decim, timebase, snap, srch, egy, the
-       fingers, fll, dac_if and seq, to their reset state
-     - the registers, ring_if, adc_if, mbist, memory contents
+       fingers, fll and seq, to their reset state
+     - the registers, ring_if, adc_if, dac_if (a frame in progress ends
+       normally), mbist, memory contents
      - 2 core_clk cycles
    * - ring reset
      - ring_fi high for 64 consecutive ring_clk cycles
@@ -407,8 +408,8 @@ shift, the outputs are
   derot_q = (Q cos - I sin + 128) >> 8
 
 which stay within -362 to +362, so they need no saturation. theta then
-advances by FE_NCO_BASE plus carrier_corr, as it is in the cycle after the
-sample, modulo 2^32. One multiplier serves the four products, so a sample
+advances by FE_NCO_BASE plus carrier_corr, both as they are in the cycle after
+the sample, modulo 2^32. One multiplier serves the four products, so a sample
 takes 8 cycles, and derot_valid follows raw_valid by 8 cycles.
 
 fe_interp is a cubic Farrow interpolator on the four newest derotated samples
@@ -417,7 +418,7 @@ of the next output after x(0) as a 32-bit number in units of 2^-30 sample.
 After each new sample, while the position is below 2^30, it emits an output at
 mu = position[29:20] and adds 2^30 - c to the position, then it takes 2^30
 off. c is TIMING_CORR limited to -2^29 to +2^29 while CTRL.timing_enable is 1,
-and 0 otherwise. An input therefore gives 0, 1 or 2 outputs, one on average
+and 0 otherwise, both taken in the cycle before. An input therefore gives 0, 1 or 2 outputs, one on average
 with c at 0. A positive correction shortens the output interval and so
 advances the stream against the input, as a positive FNG_RATE advances the
 code of fingers 1 and 2. Each output is the Lagrange cubic in Newton form,
@@ -459,8 +460,8 @@ Tracking
 Each finger has a 32-bit code NCO, a PN generator and six correlators, and
 correlates the eight-per-chip stream with the code at +1/2, 0 and -1/2 chip
 (E, P and L). At each interp sample the code NCO forms nco + 2^30 + r as a
-signed sum, r being FNG_RATE for fingers 1 and 2 and 0 for finger 0, whose
-DLL steers fe_interp instead. The sample starts a new half chip when the sum
+signed sum, r being FNG_RATE for fingers 1 and 2, as it was in the cycle before
+the sample, and 0 for finger 0, whose DLL steers fe_interp instead. The sample starts a new half chip when the sum
 reaches 2^32, and the NCO keeps the sum modulo 2^32. For a sample in the half
 chip with prompt index i, P uses the code at half-chip index i, E at i + 1 and
 L at i - 1. With code bits c_I and c_Q as plus or minus 1, each correlator
@@ -473,8 +474,9 @@ adds
 into a 22-bit accumulator. At the 2N-th half-chip boundary of an interval
 (N = FNG_CFG.chips, 16 to 256) the six sums form a dump and the accumulators
 restart with the sample at that boundary. The sums are updated one a cycle in
-the six cycles after each sample, so interp samples must be at least 6 cycles
-apart, which an RTL assertion checks. The dump leaves the finger on dump_value
+the second to seventh cycles after each sample, and read a cycle before their
+update, so interp samples must be at least 6 cycles apart, which an RTL
+assertion checks. The dump leaves the finger on dump_value
 one correlator a cycle, in the order E_I, E_Q, L_I, L_Q, P_I and P_Q.
 
 Enabling a finger (FNG_CTRL.enable from 0 to 1) or writing FNG_HYP while it is
@@ -533,10 +535,11 @@ fll_enable rises, only record P(k-1). While fll_enable is 0, carrier_corr is 0
 and dac_acc holds. A positive x means that the carrier turns anticlockwise, so
 a larger carrier word and a larger DAC word both reduce it.
 
-Each loop has its own multiplier, and a squarer in the DLL. corr and
-carrier_corr are written 8 core cycles after the dump strobe, against the
-budget of 9, which an RTL assertion in each loop checks, and dac_acc two
-cycles later.
+Each loop has its own multiplier, and a squarer in the DLL. corr is written 8
+core cycles after the dump strobe and carrier_corr 9, within the budget of 9,
+which an RTL assertion in each loop checks, and dac_acc two cycles after
+carrier_corr. The code NCOs and the timing NCO take a new corr from the cycle
+after it is written, 9 cycles after the dump strobe.
 
 **Loop gains.** A pilot of amplitude A on each of I and Q at the ADC gives a
 matched prompt sum of about 32 N A, so its scaled prompt is
@@ -676,7 +679,8 @@ strobes are one core cycle wide. Signal names between units:
      - sram wrappers
      - snap, egy
      - read data of each macro, macro m in bits 32 m (snap) or 64 m (egy)
-       upwards
+       upwards. Both units register every bit straight from the macro pins,
+       with no logic in front, and select the macro a cycle later.
    * - bist_* (en, men, wen, ren, addr, din, bm)
      - per macro
      - collars

@@ -271,11 +271,10 @@ module egy (
     end
   end
 
-  assign stored_energy = read_data[update_word[0]];
-
   assign update_word = word_line[1];
   assign update_first = first_line[1];
   assign update_sort = sort_line[1];
+  assign stored_energy = read_data[update_word[0]];
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic [16:0] total;

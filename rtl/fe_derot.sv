@@ -13,6 +13,8 @@ module fe_derot (
 );
 
   logic [31:0]        phase;
+  logic [31:0]        increment;
+  logic               phase_carry;
   logic [9:0]         angle;
   logic [2:0]         step;
   logic signed [7:0]  sample_i;
@@ -33,16 +35,28 @@ module fe_derot (
   logic signed [18:0] accumulator_next;
   logic [9:0]         held_i;
 
-  // carrier phase, base then correction
+  // carrier phase, advanced by base and correction as summed at step 1, the cycle after
+  // the sample; the low half is added at step 2 and the high half with its carry at
+  // step 3, well before the next sample takes its angle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment <= '0;
+    end else begin
+      increment <= cfg_nco_base + carrier_corr;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
+      phase_carry <= 1'b0;
     end else if (dsp_clear) begin
       phase <= '0;
-    end else if (step == 3'd0 && raw_valid) begin
-      phase <= phase + cfg_nco_base;
-    end else if (step == 3'd1) begin
-      phase <= phase + carrier_corr;
+      phase_carry <= 1'b0;
+    end else if (step == 3'd2) begin
+      {phase_carry, phase[15:0]} <= {1'b0, phase[15:0]} + {1'b0, increment[15:0]};
+    end else if (step == 3'd3) begin
+      phase[31:16] <= phase[31:16] + increment[31:16] + {15'd0, phase_carry};
     end
   end
 

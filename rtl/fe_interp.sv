@@ -59,13 +59,11 @@ module fe_interp (
   logic               emit;
   logic [9:0]         fraction;
 
-  // newton form of the cubic
-  logic signed [13:0] factor_a;
-  logic [10:0]        factor_b;
+  // newton form of the cubic, the factors registered a cycle ahead of their product
+  logic signed [13:0] multiplicand;
+  logic [10:0]        multiplier;
+  logic signed [25:0] product_next;
   logic signed [25:0] product;
-  logic [10:0]        sixth;
-  logic signed [13:0] partial_i;
-  logic signed [13:0] partial_q;
   logic signed [9:0]  result_i;
   logic signed [13:0] scaled;
   logic signed [15:0] rounded;
@@ -89,13 +87,16 @@ module fe_interp (
     end
   endfunction
 
-  // correction limited to half a sample
-  always_comb begin
-    correction = $signed(timing_corr);
-    if (!cfg_timing_enable) begin
-      correction = '0;
+  // correction limited to half a sample, registered here because it comes from finger 0
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= '0;
+    end else if (!cfg_timing_enable) begin
+      correction <= '0;
     end else if (timing_corr[31:29] != 3'b000 && timing_corr[31:29] != 3'b111) begin
-      correction = timing_corr[31] ? -LIMIT : LIMIT;
+      correction <= timing_corr[31] ? -LIMIT : LIMIT;
+    end else begin
+      correction <= $signed(timing_corr);
     end
   end
 
@@ -107,37 +108,7 @@ module fe_interp (
   assign take_i = pending ? pending_i : derot_i;
   assign take_q = pending ? pending_q : derot_q;
 
-  always_comb begin
-    factor_a = 14'sd683;
-    factor_b = 11'd1024 + 11'(fraction);
-    case (step)
-      4'd2: begin
-        factor_a = third_i;
-        factor_b = 11'(product >>> 10);
-      end
-      4'd3: begin
-        factor_a = third_q;
-        factor_b = sixth;
-      end
-      4'd4: begin
-        factor_a = partial_i;
-        factor_b = 11'd1024 - 11'(fraction);
-      end
-      4'd5: begin
-        factor_a = partial_q;
-        factor_b = 11'd1024 - 11'(fraction);
-      end
-      4'd6: begin
-        factor_a = partial_i;
-        factor_b = 11'(fraction);
-      end
-      4'd7: begin
-        factor_a = partial_q;
-        factor_b = 11'(fraction);
-      end
-      default: ;
-    endcase
-  end
+  assign product_next = multiplicand * $signed({1'b0, multiplier}) + ((step >= 4'd6) ? 26'sd512 : 26'sd0);
 
   assign unit_q = state == RUN;
   assign unit_forward = unit_q ? forward_q : forward_i;
@@ -187,10 +158,9 @@ module fe_interp (
       third_q <= '0;
       position <= '0;
       fraction <= '0;
+      multiplicand <= '0;
+      multiplier <= '0;
       product <= '0;
-      sixth <= '0;
-      partial_i <= '0;
-      partial_q <= '0;
       result_i <= '0;
       interp_valid <= 1'b0;
       interp_i <= '0;
@@ -250,6 +220,8 @@ module fe_interp (
           third_i <= unit_third;
           if (emit) begin
             fraction <= position[29:20];
+            multiplicand <= 14'sd683;
+            multiplier <= {1'b1, position[29:20]};
             position <= advanced;
             step <= 4'd1;
             state <= RUN;
@@ -259,20 +231,29 @@ module fe_interp (
           end
         end
 
+        // 683 (1024 + mu), then d m for i and q, T (1024 - mu), t mu + 512
         RUN: begin
           if (step <= 4'd7) begin
-            product <= factor_a * $signed({1'b0, factor_b}) + ((step >= 4'd6) ? 26'sd512 : 26'sd0);
+            product <= product_next;
           end
           case (step)
             4'd1: begin
               second_q <= unit_second;
               third_q <= unit_third;
+              multiplicand <= third_i;
+              multiplier <= 11'(product_next >>> 10);
             end
-            4'd2: sixth <= 11'(product >>> 10);
-            4'd3: partial_i <= partial_next;
-            4'd4: partial_q <= partial_next;
-            4'd5: partial_i <= partial_next;
-            4'd6: partial_q <= partial_next;
+            4'd2: multiplicand <= third_q;
+            4'd3: begin
+              multiplicand <= partial_next;
+              multiplier <= 11'd1024 - 11'(fraction);
+            end
+            4'd4: multiplicand <= partial_next;
+            4'd5: begin
+              multiplicand <= partial_next;
+              multiplier <= 11'(fraction);
+            end
+            4'd6: multiplicand <= partial_next;
             4'd7: result_i <= saturate(total);
             default: ;
           endcase
@@ -282,6 +263,8 @@ module fe_interp (
             interp_valid <= 1'b1;
             if (emit) begin
               fraction <= position[29:20];
+              multiplicand <= 14'sd683;
+              multiplier <= {1'b1, position[29:20]};
               position <= advanced;
               step <= 4'd1;
             end else begin

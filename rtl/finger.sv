@@ -73,13 +73,21 @@ module finger (
   logic signed [9:0]  sample_q;
   logic signed [10:0] sum;
   logic signed [10:0] difference;
-  logic [21:0]        correlation [6];
-  logic [21:0]        current;
   logic [1:0]         code;
   logic               mixed;
   logic               negate;
+  logic signed [10:0] magnitude;
+  logic signed [11:0] term_next;
+
+  // accumulate stage
+  logic               term_valid;
+  logic               term_fresh;
+  logic               term_dump;
+  logic [2:0]         term_slot;
+  logic signed [11:0] term;
+  logic [21:0]        correlation [6];
+  logic [21:0]        current;
   logic signed [21:0] base;
-  logic signed [21:0] magnitude;
 
   // a disabled finger keeps its clock for one more edge to clear its loop
   clk_gate u_clk_gate (
@@ -96,8 +104,19 @@ module finger (
   // finger 0 applies its rate in the interpolator, not here
   assign nco_partial = {2'b00, nco} + (steers_interp ? 34'd0 : 34'($signed(rate)));
   assign nco_total = {nco_partial[33:30] + 4'd1, nco_partial[29:0]};
-  assign nco_sum = nco_total[31:0];
-  assign carry = nco_total[33:32] == 2'b01;
+
+  // the next NCO value is summed every cycle, which keeps the adder out of the boundary
+  // decode; the NCO changes only at samples, which come at least 6 cycles apart
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nco_sum <= 32'h4000_0000;
+      carry <= 1'b0;
+    end else begin
+      nco_sum <= nco_total[31:0];
+      carry <= nco_total[33:32] == 2'b01;
+    end
+  end
+
   assign boundary = interp_valid && carry && (state == TRACK);
   assign advance = (state == PRIME) || boundary;
   assign last_half_chip = {cfg_chips, 1'b0} - 10'd1;
@@ -240,7 +259,6 @@ module finger (
   // despreading, each term is plus or minus x_I + x_Q or x_I - x_Q
   assign sum = 11'(sample_i) + 11'(sample_q);
   assign difference = 11'(sample_i) - 11'(sample_q);
-  assign current = correlation[slot];
 
   always_comb begin
     case (slot)
@@ -252,21 +270,43 @@ module finger (
 
   assign mixed = code[1] ^ code[0];
   assign negate = slot[0] ? (mixed ? code[1] : !code[1]) : code[1];
-  assign magnitude = (mixed ^ slot[0]) ? 22'(difference) : 22'(sum);
-  assign base = (restart_flag || dump_flag) ? 22'sd0 : $signed(current);
+  assign magnitude = (mixed ^ slot[0]) ? difference : sum;
+  assign term_next = negate ? -12'(magnitude) : 12'(magnitude);
+
+  // the code bits, the sample and the correlator are read a cycle ahead of the accumulate,
+  // which in that cycle writes the slot before
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_valid <= 1'b0;
+      term_fresh <= 1'b0;
+      term_dump <= 1'b0;
+      term_slot <= '0;
+      term <= '0;
+      current <= '0;
+    end else begin
+      term_valid <= accumulating && !clear;
+      term_fresh <= restart_flag || dump_flag;
+      term_dump <= accumulating && dump_flag && slot == 3'd0 && !clear;
+      term_slot <= slot;
+      term <= term_next;
+      current <= correlation[slot];
+    end
+  end
+
+  assign base = term_fresh ? 22'sd0 : $signed(current);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int index = 0; index < 6; index++) begin
         correlation[index] <= '0;
       end
-    end else if (accumulating) begin
-      correlation[slot] <= negate ? base - magnitude : base + magnitude;
+    end else if (term_valid) begin
+      correlation[term_slot] <= base + 22'(term);
     end
   end
 
   // dump, one correlator a cycle
-  assign dump = accumulating && dump_flag && slot == 3'd0 && !clear;
+  assign dump = term_dump && !clear;
   assign dump_value = current;
   assign dump_first = dumps_since == 8'd0;
 

@@ -19,19 +19,29 @@ module finger_dll (
   logic [3:0]         step;
   logic signed [9:0]  scaled_next;
   logic [8:0]         magnitude;
-  logic               negative;
-  logic signed [9:0]  scaled;
   logic [17:0]        square;
   logic [17:0]        product;
+  logic               difference_subtract;
+  logic               margin_subtract;
   logic signed [20:0] difference;
+  logic signed [20:0] difference_base;
   logic signed [20:0] difference_next;
   logic signed [20:0] margin;
+  logic signed [20:0] margin_base;
   logic signed [20:0] margin_next;
-  logic signed [20:0] signed_product;
-  logic signed [34:0] term;
-  logic signed [34:0] shifted;
+  logic [3:0]         integral_shift;
+  logic [3:0]         proportional_shift;
+  logic signed [34:0] integral_term;
+  logic signed [34:0] proportional_term;
   logic signed [31:0] integ;
-  logic signed [35:0] sum;
+  logic [16:0]        integ_low;
+  logic signed [19:0] integ_high;
+  logic [17:0]        corr_low;
+  logic signed [20:0] corr_high;
+  logic signed [20:0] integ_upper;
+  logic signed [20:0] corr_upper;
+  logic signed [31:0] integ_next;
+  logic signed [31:0] corr_next;
   logic [2:0]         streak;
   logic [3:0]         latency;
 
@@ -59,35 +69,73 @@ module finger_dll (
     return total;
   endfunction
 
-  function automatic logic signed [31:0] saturate(input logic signed [35:0] value);
-    if (value[35:31] == {5{value[35]}}) begin
-      saturate = value[31:0];
+  // sat32 of upper * 2^16 + lower
+  function automatic logic signed [31:0] saturate(input logic signed [20:0] upper, input logic [15:0] lower);
+    if (upper[20:15] == {6{upper[20]}}) begin
+      saturate = {upper[15:0], lower};
     end else begin
-      saturate = value[35] ? 32'sh8000_0000 : 32'sh7fff_ffff;
+      saturate = upper[20] ? 32'sh8000_0000 : 32'sh7fff_ffff;
     end
   endfunction
 
   // loop datapath
   assign scaled_next = scale(dump_value, scale_shift);
   assign square = square_of(magnitude);
-  assign scaled = negative ? -$signed({1'b0, magnitude}) : $signed({1'b0, magnitude});
-  assign signed_product = (step <= 4'd3) ? 21'(product) : -21'(product);
-  assign difference_next = ((step == 4'd2) ? 21'sd0 : difference) + signed_product;
-  assign margin_next = ((step == 4'd2) ? 21'sd0 : margin) + ((step >= 4'd6) ? 21'(product) : -21'(product));
-  assign sum = 36'(integ) + 36'(term);
 
-  // ki_shift then kp_shift
-  assign shifted = (step == 4'd5) ? 35'(difference_next) <<< ki_shift : 35'(difference) <<< kp_shift;
+  // a - p is formed as ~(~a + p), so the squares enter the adders without a negation
+  assign difference_subtract = step >= 4'd4;
+  assign margin_subtract = step <= 4'd5;
+  assign difference_base = (step == 4'd2) ? 21'sd0 : difference;
+  assign margin_base = (step == 4'd2) ? 21'sd0 : margin;
+  assign difference_next = ((difference_base ^ {21{difference_subtract}}) + 21'(product)) ^ {21{difference_subtract}};
+  assign margin_next = ((margin_base ^ {21{margin_subtract}}) + 21'(product)) ^ {21{margin_subtract}};
+
+  // the gains are held here, so the shifters do not start at the register file
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral_shift <= '0;
+      proportional_shift <= '0;
+    end else begin
+      integral_shift <= ki_shift;
+      proportional_shift <= kp_shift;
+    end
+  end
+
+  // d is complete in the cycle after the last late square
+  assign integral_term = 35'(difference) <<< integral_shift;
+  assign proportional_term = 35'(difference) <<< proportional_shift;
+
+  // integ + (d <<< ki_shift) and that plus (d <<< kp_shift) are summed in 16-bit halves,
+  // and the carries and saturation are resolved in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integ_low <= '0;
+      integ_high <= '0;
+      corr_low <= '0;
+      corr_high <= '0;
+    end else begin
+      integ_low <= 17'(integ[15:0]) + 17'(integral_term[15:0]);
+      integ_high <= 20'($signed(integ[31:16])) + 20'($signed(integral_term[34:16]));
+      corr_low <= 18'(integ[15:0]) + 18'(integral_term[15:0]) + 18'(proportional_term[15:0]);
+      corr_high <= 21'($signed(integ[31:16])) + 21'($signed(integral_term[34:16]))
+                   + 21'($signed(proportional_term[34:16]));
+    end
+  end
+
+  // when integ saturates, corr saturates the same way, since both terms have the sign of d
+  assign integ_upper = 21'(integ_high) + 21'(integ_low[16]);
+  assign corr_upper = corr_high + 21'(corr_low[17:16]);
+  assign integ_next = saturate(integ_upper, integ_low[15:0]);
+  assign corr_next = (integ_upper[20:15] != {6{integ_upper[20]}}) ? integ_next
+                     : saturate(corr_upper, corr_low[15:0]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= '0;
       magnitude <= '0;
-      negative <= 1'b0;
       product <= '0;
       difference <= '0;
       margin <= '0;
-      term <= '0;
       integ <= '0;
       corr <= '0;
       update <= 1'b0;
@@ -114,30 +162,31 @@ module finger_dll (
 
       if (dump || step != 4'd0) begin
         magnitude <= scaled_next[9] ? 9'(-scaled_next) : scaled_next[8:0];
-        negative <= scaled_next[9];
         product <= square;
       end
 
       // difference and lock margin
       case (step)
-        4'd2, 4'd3, 4'd4: begin
+        4'd2, 4'd3: begin
           difference <= difference_next;
           margin <= margin_next;
+        end
+        4'd4: begin
+          difference <= difference_next;
+          margin <= margin_next;
+          scaled_prompt_i <= scaled_next;
         end
         4'd5: begin
-          term <= shifted;
           difference <= difference_next;
           margin <= margin_next;
-          scaled_prompt_i <= scaled;
+          scaled_prompt_q <= scaled_next;
         end
         4'd6: begin
-          integ <= saturate(sum);
-          term <= shifted;
           margin <= margin_next;
-          scaled_prompt_q <= scaled;
         end
         4'd7: begin
-          corr <= saturate(sum);
+          integ <= integ_next;
+          corr <= corr_next;
           update <= 1'b1;
           margin <= margin_next;
         end

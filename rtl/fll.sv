@@ -23,16 +23,18 @@ module fll (
   logic signed [9:0]  previous_i;
   logic signed [9:0]  current_i;
   logic signed [9:0]  current_q;
+  logic               first_product;
   logic signed [9:0]  factor_left;
   logic signed [9:0]  factor_right;
   logic signed [18:0] product;
   logic signed [18:0] negative;
-  logic signed [19:0] cross_next;
   logic signed [19:0] cross_product;
+  logic [3:0]         shift_amount;
   logic signed [35:0] shifted;
-  logic signed [35:0] term;
+  logic [16:0]        dac_low;
+  logic signed [20:0] dac_high;
+  logic signed [20:0] dac_upper;
   logic [31:0]        dac_acc;
-  logic signed [36:0] dac_sum;
   logic [3:0]         latency;
 
   // scaling
@@ -48,14 +50,28 @@ module fll (
 
   assign scaled = scale(dump_value, cfg_fll_scale_shift);
 
-  // shared multiplier
-  assign factor_left = (step == 4'd5) ? current_q : previous_i;
-  assign factor_right = (step == 4'd5) ? current_i : current_q;
-  assign cross_next = 20'(product) - 20'(negative);
+  // shared multiplier, P_Q(k-1) P_I(k) first
+  assign factor_left = first_product ? current_q : previous_i;
+  assign factor_right = first_product ? current_i : current_q;
 
-  // shared shifter
-  assign shifted = (step == 4'd7) ? 36'(cross_next) <<< cfg_fll_kp_shift : 36'(cross_product) <<< cfg_fll_ki_shift;
-  assign dac_sum = $signed({5'd0, dac_acc}) + 37'(term);
+  // shared shifter, kp_shift for the carrier word, then ki_shift for the DAC sum; the
+  // amount is registered, so the shifter does not start at the register file
+  assign shifted = 36'(cross_product) <<< shift_amount;
+
+  // dac_acc + (x <<< ki_shift) in 16-bit halves, carry and saturation in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_amount <= '0;
+      dac_low <= '0;
+      dac_high <= '0;
+    end else begin
+      shift_amount <= (step == 4'd7) ? cfg_fll_kp_shift : cfg_fll_ki_shift;
+      dac_low <= {1'b0, dac_acc[15:0]} + {1'b0, shifted[15:0]};
+      dac_high <= $signed({5'd0, dac_acc[31:16]}) + 21'($signed(shifted[35:16]));
+    end
+  end
+
+  assign dac_upper = dac_high + 21'(dac_low[16]);
   assign dac_word = dac_acc[31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -66,10 +82,10 @@ module fll (
       previous_i <= '0;
       current_i <= '0;
       current_q <= '0;
+      first_product <= 1'b0;
       product <= '0;
       negative <= '0;
       cross_product <= '0;
-      term <= '0;
       carrier_corr <= '0;
       dac_acc <= 32'h8000_0000;
       update <= 1'b0;
@@ -82,10 +98,11 @@ module fll (
       update <= 1'b0;
     end else begin
       update <= 1'b0;
+      first_product <= step == 4'd4;
       if (dump) begin
         step <= 4'd1;
       end else if (step != 4'd0) begin
-        step <= (step == 4'd9) ? 4'd0 : step + 4'd1;
+        step <= (step == 4'd10) ? 4'd0 : step + 4'd1;
       end
 
       // record-only dumps
@@ -106,7 +123,7 @@ module fll (
         current_q <= scaled;
       end
 
-      // cross product and gains
+      // cross product
       if (step == 4'd5 || step == 4'd6) begin
         product <= factor_left * factor_right;
       end
@@ -114,15 +131,13 @@ module fll (
         negative <= product;
       end
       if (step == 4'd7) begin
-        cross_product <= cross_next;
-      end
-      if (step == 4'd8) begin
-        term <= shifted;
+        cross_product <= 20'(product) - 20'(negative);
       end
 
+      // the carrier word is written from the registered cross product
       if (!cfg_fll_enable) begin
         carrier_corr <= '0;
-      end else if (acting && step == 4'd7) begin
+      end else if (acting && step == 4'd8) begin
         if (shifted[35:31] == {5{shifted[35]}}) begin
           carrier_corr <= shifted[31:0];
         end else begin
@@ -131,13 +146,14 @@ module fll (
         update <= 1'b1;
       end
 
-      if (cfg_fll_enable && acting && step == 4'd9) begin
-        if (dac_sum[36]) begin
+      // satu32, from the halves summed at step 9
+      if (cfg_fll_enable && acting && step == 4'd10) begin
+        if (dac_upper[20]) begin
           dac_acc <= '0;
-        end else if (dac_sum[35:32] != 4'd0) begin
+        end else if (dac_upper[19:16] != 4'd0) begin
           dac_acc <= '1;
         end else begin
-          dac_acc <= dac_sum[31:0];
+          dac_acc <= {dac_upper[15:0], dac_low[15:0]};
         end
       end
     end

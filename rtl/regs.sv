@@ -214,9 +214,9 @@ module regs #(
       cfg_pass_count <= '0;
       cfg_win_base <= '0;
       cfg_nco_base <= '0;
-      cfg_fll_scale_shift <= 4'd12;
-      cfg_fll_kp_shift <= 4'd8;
-      cfg_fll_ki_shift <= 4'd10;
+      cfg_fll_scale_shift <= 4'd9;
+      cfg_fll_kp_shift <= 4'd2;
+      cfg_fll_ki_shift <= 4'd8;
       cfg_dac_init <= 16'h8000;
     end else if (write_strobe) begin
       case (reg_addr)
@@ -256,9 +256,9 @@ module regs #(
       cfg_fng_enable <= '0;
       cfg_fng_hyp <= '0;
       cfg_fng_chips <= {3{9'd64}};
-      cfg_fng_kp_shift <= {3{4'd8}};
-      cfg_fng_ki_shift <= {3{4'd8}};
-      cfg_fng_scale_shift <= {3{4'd10}};
+      cfg_fng_kp_shift <= {3{4'd5}};
+      cfg_fng_ki_shift <= {3{4'd1}};
+      cfg_fng_scale_shift <= {3{4'd9}};
       fng_assign <= '0;
     end else begin
       fng_assign <= '0;

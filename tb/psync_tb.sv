@@ -146,7 +146,7 @@ module psync_tb;
     return (4096 + lanes - 1) / lanes;
   endfunction
 
-  // clocks, mutually asynchronous
+  // clocks
   initial begin
     core_clk = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
@@ -199,7 +199,7 @@ module psync_tb;
     $finish;
   endtask
 
-  // short PN codes from the recursions of the specification
+  // short PN codes
   bit code_i [32768];
   bit code_q [32768];
 
@@ -264,11 +264,10 @@ module psync_tb;
   longint      adc_count = 0;
   logic [7:0]  adc_q_hold = 8'd0;
 
-  // pilot paths, delays in half ADC samples
-  real         pilot_amplitude [2] = '{0.0, 0.0};
-  int          pilot_delay [2] = '{0, 0};
+  // pilot, delay in half ADC samples
+  real         pilot_amplitude = 0.0;
+  int          pilot_delay = 0;
   int          pilot_chip0 = 0;
-  real         carrier_hz = 0.0;
   real         carrier_phase = 0.0;
   bit          oscillator_enable = 1'b0;
   real         oscillator_offset_hz = 0.0;
@@ -297,10 +296,10 @@ module psync_tb;
     value_q = 0.5 * (code_sign(code_q[chip_early]) + code_sign(code_q[chip_late]));
   endfunction
 
-  // code half-chip index of a path at an ADC sample, modulo 65,536
-  function automatic longint path_half_chip(input int path, input longint sample);
+  // code half-chip index of the pilot
+  function automatic longint pilot_half_chip(input longint sample);
     longint position;
-    position = half_sample_position(sample, pilot_delay[path]);
+    position = half_sample_position(sample, pilot_delay);
     return (2 * pilot_chip0 + position / 8) % 65536;
   endfunction
 
@@ -320,25 +319,17 @@ module psync_tb;
     if (oscillator_enable) begin
       return oscillator_offset_hz - oscillator_gain_hz * (real'(int'(u_dac.word)) - 32768.0);
     end
-    return carrier_hz;
+    return 0.0;
   endfunction
 
   task automatic pilot_pair(input longint sample, output logic [7:0] value_i, output logic [7:0] value_q);
     real sum_i;
     real sum_q;
-    real path_i;
-    real path_q;
     real cosine;
     real sine;
-    sum_i = 0.0;
-    sum_q = 0.0;
-    for (int path = 0; path < 2; path++) begin
-      if (pilot_amplitude[path] != 0.0) begin
-        chip_values(sample, pilot_delay[path], path_i, path_q);
-        sum_i = sum_i + pilot_amplitude[path] * path_i;
-        sum_q = sum_q + pilot_amplitude[path] * path_q;
-      end
-    end
+    chip_values(sample, pilot_delay, sum_i, sum_q);
+    sum_i = pilot_amplitude * sum_i;
+    sum_q = pilot_amplitude * sum_q;
     cosine = $cos(carrier_phase);
     sine = $sin(carrier_phase);
     value_i = to_sample(sum_i * cosine - sum_q * sine);
@@ -394,7 +385,7 @@ module psync_tb;
     endcase
   endtask
 
-  // I is launched on the rising edge and Q on the falling edge, 10 ns after each
+  // I after the rising edge, Q after the falling edge
   always @(posedge adc_clk) begin
     logic [7:0] value_i;
     logic [7:0] value_q;
@@ -417,11 +408,10 @@ module psync_tb;
     sts_done_rise_ns = $realtime;
   end
 
-  // ring master: bits go out 6 ns after a rising edge and are read back at 50 ns
+  // ring master, driving at 6 ns and sampling at 50 ns
   longint   ring_cycle = -1;
   longint   monitor_cycle = -1;
   bit       sent_fi [HISTORY];
-  bit       sent_di [HISTORY];
   bit       seen_do [HISTORY];
   bit       seen_fo [HISTORY];
   bit       reset_low [HISTORY];
@@ -460,7 +450,6 @@ module psync_tb;
     ring_fi = entry[1];
     ring_di = entry[0];
     sent_fi[slot(ring_cycle)] = entry[1];
-    sent_di[slot(ring_cycle)] = entry[0];
   end
 
   always @(negedge rst_n) begin
@@ -527,7 +516,7 @@ module psync_tb;
     return result;
   endfunction
 
-  // ring_fi is high on bit 0 and, for a discard test, on one more bit
+  // frames
   task automatic push_frame(input bit [55:0] bits, input int discard_at, output int tag);
     tag = next_tag;
     next_tag++;
@@ -695,6 +684,9 @@ module psync_tb;
     u_dac.word = dac_preset;
     u_dac.allow_repeat = 1'b1;
     #(length_ns);
+    if (dac_sclk !== 1'b0) begin
+      fail("dac_sclk not low at the end of rst_n");
+    end
     rst_n = 1'b1;
     reset_release_cycle = ring_cycle;
     expect_dac_frame(16'h8000, "DAC word after rst_n");
@@ -709,6 +701,9 @@ module psync_tb;
     end
     @(posedge ring_clk);
     #40.0;
+    if (dac_sclk !== 1'b0) begin
+      fail("dac_sclk not low at the end of the power-up reset");
+    end
     rst_n = 1'b1;
     reset_release_cycle = ring_cycle;
     expect_dac_frame(16'h8000, "DAC word after power-up reset");
@@ -753,7 +748,7 @@ module psync_tb;
     end
   endtask
 
-  // raw capture: marker, then 4,096 pairs, through CMD.search with one pass
+  // raw capture through CMD.search with one pass
   task automatic raw_capture(input logic [31:0] config_word, input string what);
     real start_ns;
     bit ok;
@@ -768,7 +763,6 @@ module psync_tb;
 
   task automatic search_case(input string name);
     string path;
-    logic [31:0] value;
     logic [31:0] snap_tb;
     logic [31:0] previous [8];
     int first;
@@ -815,7 +809,7 @@ module psync_tb;
     adc_vector_index = 4096;
     raw_capture(vec[0], {name, " capture"});
 
-    // snapshot layout, sample n at word n / 2
+    // snapshot layout
     for (int k = 0; k < 4; k++) begin
       int word;
       word = (k == 0) ? 0 : (k == 1) ? 511 : (k == 2) ? 1024 : 2047;
@@ -847,7 +841,7 @@ module psync_tb;
     end
     expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE | OVERLOAD, SEARCH_DONE | (vec[10][0] ? OVERLOAD : 32'h0), {name, " STATUS after the passes"});
 
-    // energies: all of a short search, else around the top 8 and a sample
+    // energies
     for (int h = 0; h < 4096; h++) begin
       chosen[h] = 1'b0;
     end
@@ -891,12 +885,12 @@ module psync_tb;
     end
   endtask
 
-  // pilot search through the front end
+  // pilot search
   task automatic locate_window(input int margin, output logic [15:0] base);
     logic [31:0] value;
     longint half_chip;
     reg_read(TB_NOW, value);
-    half_chip = path_half_chip(0, read_adc_count);
+    half_chip = pilot_half_chip(read_adc_count);
     base = 16'((half_chip - longint'(value[15:0]) - margin + 65536 * 4) % 65536);
   endtask
 
@@ -918,7 +912,7 @@ module psync_tb;
     return int'($signed(value));
   endfunction
 
-  // test: register defaults, access types, unlisted addresses
+  // registers
   task automatic test_regs();
     logic [31:0] value;
     logic [31:0] first_tb;
@@ -936,6 +930,9 @@ module psync_tb;
 
     // reset values
     read_lanes();
+    if (tst_so !== 4'h0) begin
+      fail($sformatf("tst_so reads %04b, expected low until scan is stitched", tst_so));
+    end
     expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset value");
     expect_reg(CMD, 32'hFFFF_FFFF, 32'h0, "CMD reads 0");
     expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS reset value");
@@ -950,7 +947,7 @@ module psync_tb;
     expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h0, "FE_NCO_BASE reset value");
     expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR reset value");
     expect_reg(TIMING_CORR, 32'hFFFF_FFFF, 32'h0, "TIMING_CORR reset value");
-    expect_reg(FLL_CFG, 32'hFFFF_FFFF, 32'h0000_0A8C, "FLL_CFG reset value");
+    expect_reg(FLL_CFG, 32'hFFFF_FFFF, 32'h0000_0829, "FLL_CFG reset value");
     expect_reg(DAC_WORD, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_WORD reset value");
     expect_reg(DAC_INIT, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_INIT reset value");
     for (int f = 0; f < 3; f++) begin
@@ -959,17 +956,16 @@ module psync_tb;
       expect_reg(FNG_CTRL + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_CTRL of finger %0d reset value", f));
       expect_reg(FNG_HYP + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_HYP of finger %0d reset value", f));
 
-      // the listed reset value 0x0008_8A40 sets bits 11 and 9 outside the fields, so only chips and the unused bits are checked
       reg_read(FNG_CFG + base, finger_cfg[f]);
-      if (finger_cfg[f][8:0] !== 9'd64 || finger_cfg[f][31:24] !== 8'h00 || finger_cfg[f][11:9] !== 3'b000) begin
-        fail($sformatf("FNG_CFG of finger %0d reads %08h after reset, expected 64 chips and unused bits 0", f, finger_cfg[f]));
+      if (finger_cfg[f] !== 32'h0091_5040) begin
+        fail($sformatf("FNG_CFG of finger %0d reads %08h after reset, expected 00915040", f, finger_cfg[f]));
       end
       expect_reg(FNG_STATUS + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_STATUS of finger %0d reset value", f));
       expect_reg(FNG_RATE + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_RATE of finger %0d reset value", f));
       expect_reg(FNG_PROMPT + base, 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_PROMPT of finger %0d reset value", f));
     end
 
-    // the time base counts one per four ADC pairs
+    // time base rate
     reg_read(TB_NOW, first_tb);
     first_adc = read_adc_count;
     reg_read(TB_NOW, value);
@@ -1003,7 +999,7 @@ module psync_tb;
     write_read(FE_NCO_BASE, 32'hA5A5_5A5A, 32'hA5A5_5A5A, "FE_NCO_BASE pattern");
     write_read(FE_NCO_BASE, 32'h5A5A_A5A5, 32'h5A5A_A5A5, "FE_NCO_BASE inverse pattern");
     write_read(FLL_CFG, 32'hFFFF_FFFF, 32'h0000_0FFF, "FLL_CFG fields");
-    write_read(FLL_CFG, 32'h0000_0A8C, 32'h0000_0A8C, "FLL_CFG restored");
+    write_read(FLL_CFG, 32'h0000_0829, 32'h0000_0829, "FLL_CFG restored");
     write_read(DAC_INIT, 32'hFFFF_1234, 32'h0000_1234, "DAC_INIT field");
     write_read(DAC_INIT, 32'h0000_8000, 32'h0000_8000, "DAC_INIT restored");
     for (int f = 0; f < 3; f++) begin
@@ -1019,6 +1015,19 @@ module psync_tb;
       write_read(FNG_CFG + base, 32'h0012_3080, 32'h0012_3080, $sformatf("FNG_CFG %0d pattern", f));
       reg_write(FNG_CFG + base, finger_cfg[f]);
     end
+
+    // commands in one write
+    reg_write(CTRL, SNAP_RAW);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    reg_write(CMD, CMD_SEARCH | CMD_PASSES);
+    wait_ns(60000.0);
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, SEARCH_BUSY, "CMD.search with CMD.passes runs the search, which waits for its marker");
+    reg_write(CMD, CMD_ABORT | CMD_SEARCH);
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "CMD.abort with CMD.search ends the busy search and starts none");
+    reg_write(CMD, CMD_ABORT | CMD_PASSES);
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "CMD.abort with CMD.passes starts no search");
+    reg_write(CTRL, 32'h0);
+    reg_write(SRCH_PASS, 32'h0);
 
     // read-only registers ignore writes
     reg_write(ID, 32'h0);
@@ -1074,14 +1083,15 @@ module psync_tb;
     expect_reg(STATUS, 32'hFFFF_F7FF, 32'h0, "STATUS after writes to unlisted addresses");
   endtask
 
-  // test: ring frames, forwarding, discards and the ring reset
+  // ring
   task automatic test_ring();
+    real search_start_ns;
+    bit ok;
     int tags [5];
     longint start;
     longint reset_start;
     bit [55:0] bits [5];
     bit [55:0] response;
-    logic [31:0] value;
     int tag;
     int discarded [56];
 
@@ -1091,7 +1101,7 @@ module psync_tb;
     wait_ns(3000.0);
     read_lanes();
 
-    // back-to-back frames, read data replaced in the frame
+    // back-to-back frames
     bits[0] = frame_bits(1'b1, 7'd0, FE_NCO_BASE, 32'h1357_9BDF);
     bits[1] = frame_bits(1'b0, 7'd0, FE_NCO_BASE, 32'hFFFF_0000);
     bits[2] = frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_2468);
@@ -1121,7 +1131,7 @@ module psync_tb;
       end
     end
 
-    // hop count: frames for other chips pass with the count decremented
+    // frames for other chips
     bits[0] = frame_bits(1'b1, 7'd3, WIN_BASE, 32'h0000_0BAD);
     bits[1] = frame_bits(1'b0, 7'd1, WIN_BASE, 32'h2222_3333);
     bits[2] = frame_bits(1'b0, 7'd127, FE_NCO_BASE, 32'h4444_5555);
@@ -1142,7 +1152,7 @@ module psync_tb;
     expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h1357_9BDF, "FE_NCO_BASE after frames for other chips");
     expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after frames for other chips");
 
-    // ring_fi high again on bit p discards the write, its remaining bits pass unchanged
+    // discard at every bit
     ring_align();
     for (int p = 1; p <= 55; p++) begin
       bit [55:0] sweep;
@@ -1155,25 +1165,20 @@ module psync_tb;
       longint frame_start;
       sweep = frame_bits(1'b1, 7'd0, FE_NCO_BASE, 32'hC000_0000 | p);
       frame_result(discarded[p], frame_start, response);
-      if (response[55] !== 1'b1) begin
-        fail($sformatf("discarded frame %0d: write flag not forwarded", p));
+      // the count is decremented only when bits 0 to 7 arrive without a discard
+      if (p >= 8) begin
+        sweep = forwarded_bits(sweep);
       end
-      for (int j = (p < 8 ? 8 : p + 1); j < 56; j++) begin
-        if (response[55 - j] !== sweep[55 - j]) begin
-          fail($sformatf("frame discarded at bit %0d: bit %0d forwarded as %b", p, j, response[55 - j]));
-        end
-      end
-      if (p < 8) begin
-        for (int j = p + 1; j < 8; j++) begin
-          if (response[55 - j] !== sweep[55 - j]) begin
-            fail($sformatf("frame discarded at bit %0d: hop bit %0d changed after the discard", p, j));
-          end
-        end
+      if (response !== sweep) begin
+        fail($sformatf("frame discarded at bit %0d forwarded as %014h, expected %014h", p, response, sweep));
       end
     end
     expect_reg(FE_NCO_BASE, 32'hFFFF_FFFF, 32'h1357_9BDF, "FE_NCO_BASE after 55 discarded writes");
 
-    // ring reset in the middle of a write frame, then a read in the first frame after it
+    // ring reset in mid-frame with a search running
+    reg_write(SRCH_PASS, 32'h0002_0000);
+    reg_write(CMD, CMD_PASSES);
+    search_start_ns = last_write_sampled_ns;
     ring_align();
     bits[0] = frame_bits(1'b1, 7'd0, FE_NCO_BASE, 32'hDEAD_BEEF);
     tag = next_tag;
@@ -1203,7 +1208,7 @@ module psync_tb;
       fail($sformatf("read in the first frame after a ring reset returned %014h, FE_NCO_BASE expected 13579bdf", response));
     end
 
-    // a write in the first frame after a ring reset between frames
+    // ring reset between frames
     ring_align();
     push_level(3, 1'b0, 1'b0);
     push_level(64, 1'b1, 1'b0);
@@ -1215,7 +1220,7 @@ module psync_tb;
     check_write_later(start, bits[0]);
     expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_0F0F, "write in the first frame after a ring reset");
 
-    // a read abandoned by a ring reset just after its address changes nothing
+    // read abandoned after its address
     ring_align();
     bits[0] = frame_bits(1'b0, 7'd0, CTRL, 32'h0);
     for (int j = 0; j < 24; j++) begin
@@ -1226,10 +1231,25 @@ module psync_tb;
     push_level(1, 1'b0, 1'b0);
     expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a read abandoned by a ring reset");
     expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_0F0F, "WIN_BASE after a read abandoned by a ring reset");
+    wait_search(search_start_ns, 9000.0 * core_period_ns + 20000.0, "passes through the ring resets", ok);
+
+    // a frame that starts during rst_n is neither taken nor forwarded
+    fork
+      pulse_rst_n(1000.0, 1'b0, 16'h7777);
+    join_none
+    wait_ns(400.0);
+    ring_align();
+    push_frame(frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_5555), 0, tag);
+    wait_tag(tag, start);
+    if (reset_low[slot(start)] !== 1'b1) begin
+      fail("the frame meant for rst_n started after the reset");
+    end
+    wait_cycle(start + 64);
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0, "WIN_BASE after a frame sent during rst_n");
     expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY, 32'h0, "STATUS after the ring tests");
   endtask
 
-  // test: each reset alone in mid-traffic at its minimum length, then all together
+  // resets
   task automatic test_resets();
     logic [31:0] value;
     real start_ns;
@@ -1245,7 +1265,7 @@ module psync_tb;
     wait_ns(3000.0);
     read_lanes();
 
-    // traffic: a long search, three fingers and a ring write in flight
+    // traffic
     reg_write(SRCH_PASS, 32'h0);
     start_command(CMD_PASSES, start_ns);
     for (int f = 0; f < 3; f++) begin
@@ -1255,7 +1275,7 @@ module psync_tb;
     reg_write(FE_NCO_BASE, 32'h0123_4567);
     expect_reg(STATUS, SEARCH_BUSY, SEARCH_BUSY, "search running before rst_n");
 
-    // rst_n alone for 1 us in the middle of a write frame
+    // rst_n alone in mid-frame
     ring_align();
     push_frame(frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_7777), 0, tag);
     wait_tag(tag, start);
@@ -1277,7 +1297,7 @@ module psync_tb;
     expect_reg(FNG_CTRL + 16'd8, 32'hFFFF_FFFF, 32'h0, "FNG_CTRL after rst_n");
     expect_reg(SRCH_CFG, 32'hFFFF_FFFF, 32'h0000_6909, "SRCH_CFG after rst_n");
 
-    // ADC reset alone while a raw capture waits for its marker
+    // ADC reset alone
     adc_mode = ADC_COUNTER;
     adc_counter = 15'h0100;
     reg_write(CTRL, SNAP_RAW);
@@ -1311,7 +1331,7 @@ module psync_tb;
     expect_reg(SNAP_MEM + 16'd1024, 32'hFFFF_FFFF, 32'h3801_3800, "snapshot word 1024 after an ADC reset");
     expect_reg(SNAP_MEM + 16'd2047, 32'hFFFF_FFFF, 32'h3FFF_3FFE, "last snapshot word after an ADC reset");
 
-    // DSP reset alone during a search with the fingers running
+    // DSP reset alone
     adc_mode = ADC_RANDOM;
     for (int f = 0; f < 3; f++) begin
       reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
@@ -1319,11 +1339,17 @@ module psync_tb;
     reg_write(SRCH_PASS, 32'h0);
     start_command(CMD_PASSES, start_ns);
     expect_reg(STATUS, SEARCH_BUSY | DAC_BUSY, SEARCH_BUSY, "search running before the DSP reset");
+    wait_ns(120000.0);
+    reg_read(FNG_STATUS, value);
+    if (value[15:8] < 8'd2) begin
+      fail($sformatf("FNG_STATUS of finger 0 reads %08h, expected dumps before the DSP reset", value));
+    end
     u_dac.word = 16'h2222;
     u_dac.allow_repeat = 1'b1;
     reg_write(CTRL, SNAP_RAW | DSP_RESET);
     reg_write(CMD, CMD_PASSES);
     expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "STATUS during the DSP reset");
+    expect_reg(SNAP_MEM + 16'd1, 32'hFFFF_FFFF, 32'h3003_3002, "SNAP_MEM read during the DSP reset");
     reg_write(CTRL, SNAP_RAW);
     release_ns = last_write_sampled_ns;
     expect_dac_frame(16'h8000, "DAC word after the DSP reset");
@@ -1332,13 +1358,17 @@ module psync_tb;
       fail($sformatf("TB_NOW reads %0d %0.0f ns after the DSP reset", value[15:0], read_sampled_ns - release_ns));
     end
     expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "search command during the DSP reset ignored");
+    reg_read(FNG_STATUS, value);
+    if (value[15:8] > 8'd1) begin
+      fail($sformatf("FNG_STATUS of finger 0 reads %08h soon after the DSP reset, expected a new assignment", value));
+    end
     reg_write(SRCH_PASS, 32'h0001_0000);
     start_command(CMD_PASSES, start_ns);
     wait_search(start_ns, 4300.0 * core_period_ns + 20000.0, "one pass after the DSP reset", ok);
     expect_reg(CTRL, 32'hFFFF_FFFF, SNAP_RAW, "CTRL kept through the DSP reset");
     expect_reg(FNG_CTRL, 32'hFFFF_FFFF, 32'h1, "FNG_CTRL kept through the DSP reset");
 
-    // all together: both register resets, then a ring reset that spans rst_n
+    // all resets together
     u_dac.allow_repeat = 1'b1;
     reg_write(CTRL, ADC_RESET | DSP_RESET);
     ring_align();
@@ -1366,7 +1396,7 @@ module psync_tb;
     end
   endtask
 
-  // test: the model's search vectors through a raw snapshot
+  // model vectors
   task automatic test_search(input string names);
     string cases [$];
     watchdog_ns = 4.0e6;
@@ -1385,7 +1415,7 @@ module psync_tb;
     end
   endtask
 
-  // samples a loop correction for about 3 to 4 ms; it must move, then settle
+  // loop correction trace
   task automatic track_loop(input int first, input string what);
     logic [31:0] value;
     real trace [2][$];
@@ -1411,7 +1441,7 @@ module psync_tb;
       end
     end
 
-    // a settled loop swings over less than half of the run's peak in the last quarter
+    // moved, then settled within half the peak
     for (int k = 0; k < loops; k++) begin
       real low;
       real high;
@@ -1432,7 +1462,7 @@ module psync_tb;
     end
   endtask
 
-  // test: snapshots through the front end, then the three fingers on the pilot
+  // snapshots and tracking
   task automatic test_track();
     logic [15:0] base;
     logic [31:0] value;
@@ -1451,9 +1481,8 @@ module psync_tb;
     power_up(1'b0);
     read_lanes();
     pilot_chip0 = 12345;
-    pilot_amplitude[0] = 40.0;
-    pilot_amplitude[1] = 0.0;
-    pilot_delay[0] = 5;
+    pilot_amplitude = 40.0;
+    pilot_delay = 5;
     adc_mode = ADC_PILOT;
     wait_ns(30000.0);
 
@@ -1472,7 +1501,7 @@ module psync_tb;
     if (!top[0][15] || h1 < 56 - 40 || h1 > 57 || e1 == 0) begin
       fail($sformatf("pilot found at hypothesis %0d with energy %0d, expected a valid entry at 16 to 57", h1, e1));
     end
-    // two snapshots accumulate at the same code phase
+    // two snapshots
     pilot_search(32'h0000_7919, passes, "pilot search, two snapshots", ok);
     reg_read(TOP, value);
     e2 = int'(value[31:16]);
@@ -1484,7 +1513,7 @@ module psync_tb;
       fail($sformatf("two snapshots give energy %0d, one snapshot %0d, expected about double", e2, e1));
     end
 
-    // move the pilot 3/8 half chip off the hypothesis grid from its measured peak
+    // pilot 3/8 half chip off the grid
     for (int k = 0; k < 3; k++) begin
       reg_read(EGY_MEM + 16'(h1 - 1 + k), value);
       energy[k] = real'(value[15:0]);
@@ -1492,16 +1521,10 @@ module psync_tb;
     end
     offset = (amplitude[2] - amplitude[0]) / (amplitude[0] + amplitude[2] > 0.0 ? amplitude[0] + amplitude[2] : 1.0);
     shift = int'($floor(-8.0 * (0.375 - offset) + 0.5));
-    pilot_delay[0] = pilot_delay[0] + shift;
-    pilot_delay[1] = pilot_delay[1] + shift;
+    pilot_delay = pilot_delay + shift;
     $display("peak offset %0.3f half chip from %0d, pilot moved by %0d half samples", offset, h1, shift);
 
-    // loop gains with kp above ki, since equal shifts leave the loops ringing for milliseconds
-    reg_write(FNG_CFG, 32'h00A5_9040);
-    reg_write(FNG_CFG + 16'd8, 32'h00A3_7040);
-    reg_write(FNG_CFG + 16'd16, 32'h00A3_7040);
-
-    // finger 0 alone steers the interpolator
+    // finger 0 on the interpolator
     reg_write(CTRL, TIMING_ENABLE);
     reg_write(FNG_HYP, 32'(h1));
     reg_write(FNG_CTRL, 32'h1);
@@ -1515,7 +1538,7 @@ module psync_tb;
       fail("sts[2] does not show finger 0 locked");
     end
 
-    // the interpolator held, fingers 1 and 2 start half a chip to either side and steer their own code NCOs
+    // fingers 1 and 2 half a chip to either side
     reg_write(CTRL, 32'h0);
     reg_write(FNG_HYP + 16'd8, 32'(h1 + 1));
     reg_write(FNG_HYP + 16'd16, 32'(h1 - 1));
@@ -1529,9 +1552,19 @@ module psync_tb;
         fail($sformatf("FNG_STATUS of finger %0d reads %08h, expected locked after eight or more dumps", f, value));
       end
     end
+
+    // a disabled finger clears its DLL
+    for (int f = 0; f < 3; f++) begin
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h0);
+    end
+    expect_reg(TIMING_CORR, 32'hFFFF_FFFF, 32'h0, "TIMING_CORR with finger 0 disabled");
+    for (int f = 0; f < 3; f++) begin
+      expect_reg(FNG_RATE + 16'(8 * f), 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_RATE of disabled finger %0d", f));
+    end
+    expect_reg(STATUS, LOCKED, 32'h0, "no finger locked once disabled");
   endtask
 
-  // test: the frequency loop disciplines a modelled oscillator through the DAC
+  // frequency loop and DAC
   task automatic test_fll();
     logic [15:0] base;
     logic [31:0] value;
@@ -1558,8 +1591,8 @@ module psync_tb;
     power_up(1'b0);
     read_lanes();
     pilot_chip0 = 777;
-    pilot_amplitude[0] = 48.0;
-    pilot_delay[0] = 3;
+    pilot_amplitude = 48.0;
+    pilot_delay = 3;
     oscillator_offset_hz = 1500.0;
     oscillator_gain_hz = 8.0;
     oscillator_enable = 1'b1;
@@ -1577,7 +1610,7 @@ module psync_tb;
       fail($sformatf("pilot with a carrier offset found at hypothesis %0d", h1));
     end
 
-    // finger 0 on the pilot with 32-chip dumps
+    // finger 0 on the pilot
     reg_read(FNG_CFG, finger_cfg);
     finger_cfg[8:0] = 9'd32;
     reg_write(FNG_CFG, finger_cfg);
@@ -1595,7 +1628,7 @@ module psync_tb;
       fail("finger 0 did not lock on the pilot with a carrier offset");
     end
 
-    // loop gains from the measured prompt: proportional 0.4 and integral 0.15 a dump
+    // loop gains from the prompt, 0.4 proportional and 0.15 integral a dump
     reg_read(FNG_PROMPT, value);
     prompt = $sqrt(real'(signed_value({{16{value[15]}}, value[15:0]})) ** 2 + real'(signed_value({{16{value[31]}}, value[31:16]})) ** 2);
     raw = prompt * (2.0 ** real'(finger_cfg[23:20]));
@@ -1646,7 +1679,7 @@ module psync_tb;
       fail($sformatf("FE_NCO_CORR averages %0.1f Hz at the end, expected near zero", final_corr_hz));
     end
 
-    // the register and the DAC agree once the loop holds
+    // register against the pins
     reg_write(CTRL, TIMING_ENABLE);
     wait_ns(8000.0);
     expect_reg(STATUS, DAC_BUSY, 32'h0, "DAC idle with the loop held");
@@ -1657,7 +1690,7 @@ module psync_tb;
     end
     expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR with fll_enable 0");
 
-    // a DSP reset resends the word even when it does not change
+    // resend after the DSP reset
     reg_write(DAC_INIT, {16'h0, converged});
     u_dac.word = converged ^ 16'h5A5A;
     u_dac.allow_repeat = 1'b1;
@@ -1670,14 +1703,14 @@ module psync_tb;
       fail($sformatf("DAC holds %04h after the DSP reset, expected %04h", u_dac.word, converged));
     end
 
-    // rst_n restores DAC_INIT and resends 0x8000
+    // resend after rst_n
     pulse_rst_n(1000.0, 1'b1, 16'hBEEF);
     wait_ns(7000.0);
     expect_reg(DAC_INIT, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_INIT after rst_n");
     expect_reg(DAC_WORD, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_WORD after rst_n");
   endtask
 
-  // test: memory BIST in bist mode after reset, then on command in func mode
+  // memory BIST
   task automatic test_bist();
     logic [31:0] value;
     real deadline;
@@ -1687,7 +1720,7 @@ module psync_tb;
     watchdog_ns = 4.0e6;
     power_up(1'b1);
 
-    // sts[3:0] shows busy, fail, pass and done
+    // bist mode
     deadline = $realtime + 2000.0;
     while (sts[3] !== 1'b1 && $realtime < deadline) begin
       #20.0;
@@ -1734,7 +1767,7 @@ module psync_tb;
       fail($sformatf("sts reads %04b in func mode after BIST, expected no search", sts));
     end
 
-    // a BIST command during a search is ignored
+    // BIST command during a search
     reg_write(SRCH_PASS, 32'h0002_0000);
     start_command(CMD_PASSES, start_ns);
     reg_write(CMD, CMD_BIST);
@@ -1743,7 +1776,7 @@ module psync_tb;
     expect_reg(STATUS, BIST_BUSY, 32'h0, "no BIST after the search");
   endtask
 
-  // test: power virus, full-scale random samples with every lane, finger and macro busy
+  // power virus
   task automatic test_virus();
     logic [31:0] value;
     logic [31:0] finger_cfg;
@@ -1761,7 +1794,7 @@ module psync_tb;
     read_lanes();
     raw_capture(32'h0000_6909, "virus capture");
 
-    // fingers on 16-chip dumps, both loops on
+    // fingers and loops
     for (int f = 0; f < 3; f++) begin
       reg_read(FNG_CFG + 16'(8 * f), finger_cfg);
       finger_cfg[8:0] = 9'd16;
@@ -1771,7 +1804,7 @@ module psync_tb;
     end
     reg_write(CTRL, SNAP_RAW | FLL_ENABLE | TIMING_ENABLE);
 
-    // throughput over eight passes, from the command frame to sts[0]
+    // pass throughput
     reg_write(SRCH_PASS, 32'h0008_0000);
     start_command(CMD_PASSES, start_ns);
     check_done_cleared(start_ns, "eight passes");
@@ -1784,7 +1817,7 @@ module psync_tb;
       fail($sformatf("a pass takes %0.1f core cycles, more than 4,200", cycles));
     end
 
-    // whole window, with the macros also read through the ring
+    // virus window
     reg_write(SRCH_PASS, 32'h0);
     start_command(CMD_PASSES, start_ns);
     virus_start_ns = start_ns + 100.0 * core_period_ns;
@@ -1814,7 +1847,7 @@ module psync_tb;
     expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "STATUS after CMD.abort");
   endtask
 
-  // run selection, one process a test so that each stays a separate coroutine
+  // run selection, one process a test to keep each coroutine small
   int selected = -1;
   bit finished = 1'b0;
 
@@ -1849,7 +1882,7 @@ module psync_tb;
       finished = 1'b1;
     end
     wait (finished);
-    wait_ns(2000.0);
+    wait_ns(8000.0);
     finish_run();
   end
 

@@ -123,7 +123,7 @@ module pn_gen_tb;
     end
   endtask
 
-  // load then advance k times against the table and against a load of index + k
+  // load then advance k times, in runs and with gaps, against the table and against a load of index + k
   task automatic check_load_advance(input logic [15:0] start, input int count);
     logic [15:0] position;
     start_load(start);
@@ -134,7 +134,7 @@ module pn_gen_tb;
       end
       if (k < count) begin
         step();
-        @(negedge clk);
+        repeat ($urandom_range(0, 2)) @(negedge clk);
       end
     end
     start_load(position);

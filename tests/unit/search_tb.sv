@@ -665,6 +665,11 @@ module search_tb;
     logic [31:0] word;
     int started;
     int window_start;
+    int position;
+    int sample_word;
+    int early_reads;
+    int early_hypothesis [24];
+    int early_energy [24];
 
     build_code();
     repeat (4) @(negedge clk);
@@ -814,6 +819,35 @@ module search_tb;
     started = passes_started;
     window_start = cycle;
     command(1'b0, 1'b1, 1'b0);
+
+    // snapshot reads, mostly on the macro that the pass reads at the time
+    for (int read = 0; read < 48; read++) begin
+      repeat ($urandom_range(1, 300)) @(negedge clk);
+      position = last_pass_start < 0 ? 0 : (cycle - last_pass_start - 40) / 1024;
+      if (read % 4 == 3 || position < 0 || position > 3) begin
+        position = $urandom_range(0, 3);
+      end
+      sample_word = 512 * position + $urandom_range(0, 511);
+      read_snapshot(sample_word, word);
+      if (word != {8'(stored_q[2 * sample_word + 1]), 8'(stored_i[2 * sample_word + 1]),
+                   8'(stored_q[2 * sample_word]), 8'(stored_i[2 * sample_word])}) begin
+        fail($sformatf("snapshot word %0d read during a pass is %h", sample_word, word));
+      end
+    end
+
+    // energy reads of finished passes while a dump burst is accumulated
+    early_reads = 0;
+    while (early_reads < 24) begin
+      wait (dump_valid);
+      repeat ($urandom_range(0, 8)) @(negedge clk);
+      if (progress_passes >= 8'd2) begin
+        early_hypothesis[early_reads] = $urandom_range(0, LANES * (int'(progress_passes) - 1) - 1);
+        read_energy(early_hypothesis[early_reads], early_energy[early_reads]);
+        early_reads++;
+      end
+      wait (!dump_valid);
+    end
+
     wait_done(800000);
     $display("whole window: %0d passes in %0d cycles", passes_started - started, cycle - window_start);
     if (passes_started - started != PASSES) begin
@@ -822,6 +856,12 @@ module search_tb;
     use_stored();
     expect_search(1, 0, PASSES - 1);
     check_results("whole window", 0, PASSES - 1);
+    for (int read = 0; read < 24; read++) begin
+      if (early_energy[read] != expected_energy[early_hypothesis[read]]) begin
+        fail($sformatf("hypothesis %0d read during the search as %0d, expected %0d", early_hypothesis[read],
+                       early_energy[read], expected_energy[early_hypothesis[read]]));
+      end
+    end
 
     // a range past the window searches nothing
     started = passes_started;
