@@ -122,7 +122,10 @@ from the second.
        so a strong pilot at 225 degrees lost its energy.
      - high
      - Scaled dumps saturate symmetrically to -511 and +511.
-     - the egy unit testbench at all four sign combinations, and the model
+     - bench run test=search_r2, case search_sat: four saturated pilots,
+       one in each quadrant, all reach 65,280 against the model. An egy that
+       lets -512 through fails it (energy of hypothesis 25 reads 0xBC93
+       instead of 0xC08F)
    * - S5
      - A ring reset starting after bit 1 of a frame let the receiver take
        arbitrary bits as the data of a write.

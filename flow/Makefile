@@ -12,13 +12,13 @@ CONSTRAINTS := $(wildcard $(ROOT)/constraints/*.sdc)
 # runs a tool with its log, and shows the log's end when the tool fails
 log = > $(BUILD)/$(1).log 2>&1 || { tail -n 40 $(BUILD)/$(1).log; exit 1; }
 
-.PHONY: synth floorplan pdn global_place place timing picture check check-broken clean FORCE
+.PHONY: synth floorplan pdn global_place place timing picture check check-broken checks checks-broken clean FORCE
 
 synth: $(BUILD)/synth.odb
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 global_place: $(BUILD)/global_place.odb
-place: $(BUILD)/detail_place.odb timing
+place: $(BUILD)/detail_place.odb timing checks
 timing: $(BUILD)/timing_func_slow.rpt
 picture: $(BUILD)/placed.png
 
@@ -76,6 +76,27 @@ $(BUILD)/placed.png: $(BUILD)/picture.stamp
 check: $(BUILD)/detail_place.odb
 	openroad -python -no_splash -exit -threads $(THREADS) $(ROOT)/scripts/check_floorplan.py $<
 
+# an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
+MODES := func bist shift capture
+checks: $(BUILD)/detail_place.odb
+	for mode in $(MODES); do \
+	  CHECK_DB=$< CHECK_OUT=$(BUILD) MODE=$$mode $(OPENROAD) checks.tcl > $(BUILD)/checks_$$mode.log 2>&1 || exit 1; \
+	done
+	python3 checks.py $(BUILD)
+
+checks-broken: $(BUILD)/detail_place.odb
+	mkdir -p $(BUILD)/broken_flow
+	openroad -python -no_splash -exit -threads $(THREADS) $(ROOT)/tests/cases/broken_flow.py $< $(BUILD)/broken_flow/placed.odb $(call log,broken_flow)
+	for mode in $(MODES); do \
+	  CHECK_DB=$(BUILD)/broken_flow/placed.odb CHECK_OUT=$(BUILD)/broken_flow MODE=$$mode EXTRA_SDC=$(ROOT)/tests/cases/broken_flow.sdc \
+	    $(OPENROAD) checks.tcl > $(BUILD)/broken_flow/checks_$$mode.log 2>&1 || exit 1; \
+	done
+	! python3 checks.py $(BUILD)/broken_flow > $(BUILD)/broken_flow/checks.txt
+	@for kind in "not found" "overlaps" "off the 5 nm" "is not on a power net" "unconstrained endpoints"; do \
+	  grep -q "$$kind" $(BUILD)/broken_flow/checks.txt || { echo "flow checks missed: $$kind"; exit 1; }; \
+	done
+	@grep "^FAIL" $(BUILD)/broken_flow/checks.txt
+
 clean:
 	rm -rf $(BUILD)
 
@@ -87,3 +108,7 @@ check-broken: $(BUILD)/detail_place.odb
 	  grep -q "^FAIL $$name:" $(BUILD)/check_broken.log || { echo "check_floorplan missed: $$name"; exit 1; }; \
 	done
 	@grep "^FAIL\|passed" $(BUILD)/check_broken.log
+
+# scan stitching and clock tree, then routing and the GDS
+include scan_cts.mk
+include route.mk

@@ -32,14 +32,19 @@ site = next(library.findSite("CoreSite") for library in design.getDb().getLibs()
 site_width = site.getWidth() / 1000
 row_height = site.getHeight() / 1000
 
-die_side = 2300.0
 seal_offset = 70.0
 bond_pad = 70.0
 pad_height = 180.0
 pad_width = 80.0
 ring_inner = seal_offset + bond_pad + pad_height
 
-core_side = 1600.0
+# 53% of the core less the keep-out, from 848,315 um2 of placed cells and 619,086 um2 of macros
+core_side = 1690.0
+
+# the 30 um between pads and core hold the core ring and the south signals that run west under it
+pad_gap = 30.0
+die_side = core_side + 2 * (ring_inner + pad_gap)
+
 core_width = snap(core_side, site_width, math.floor)
 core_height = snap(core_side, row_height)
 core_x = snap((die_side - core_width) / 2, site_width)

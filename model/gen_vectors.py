@@ -21,10 +21,12 @@ NOT_SEARCHED = 0xFFFFFFFF
 class Pilot:
     """A pilot that the given hypothesis matches at code offset 0. A number
     as amplitude scales the code (+1 for a bit 0). "full" sends 127 for +1
-    and -128 for -1, and "full_negative" the opposite."""
+    and -128 for -1, and "full_negative" the opposite. A phase in degrees
+    turns the pilot by that carrier phase."""
 
     hypothesis: int
     amplitude: object
+    phase: float = 0.0
 
 
 @dataclass(frozen=True)
@@ -55,6 +57,8 @@ CASES = (
          (Pilot(71, "full"),), checks=("top0", "no_overload")),
     Case("search_r2_over", settings(6, 5, search.software_energy_shift(6) - 2, first=2, count=2),
          (Pilot(71, "full"),), checks=("top0", "overload")),
+    Case("search_sat", settings(7, 0, search.software_energy_shift(7), first=0, count=2),
+         tuple(Pilot(5 + 12 * k, 20, 45 + 90 * k) for k in range(4)), checks=("saturated_quadrants",)),
     Case("search_r3", settings(9, 9, 6, first=170, count=1),
          (Pilot(4090, 12), Pilot(4100, 24)), noise=40.0, seed=13, checks=("top0",)),
     Case("search_r6", settings(12, 11, search.software_energy_shift(12), first=4, count=1),
@@ -93,7 +97,10 @@ def pilot_samples(pilot):
         return np.where(code_i > 0, 127, -128), np.where(code_q > 0, 127, -128)
     if pilot.amplitude == "full_negative":
         return np.where(code_i > 0, -128, 127), np.where(code_q > 0, -128, 127)
-    return pilot.amplitude * code_i, pilot.amplitude * code_q
+    angle = np.deg2rad(pilot.phase)
+    pilot_i = pilot.amplitude * (np.cos(angle) * code_i - np.sin(angle) * code_q)
+    pilot_q = pilot.amplitude * (np.sin(angle) * code_i + np.cos(angle) * code_q)
+    return pilot_i, pilot_q
 
 
 def snapshot(case):
@@ -132,6 +139,12 @@ def check_case(case, sample_i, sample_q, result):
         elif check == "full_accumulator":
             dumps = search.lane_dumps(sample_i, sample_q, 0, [target], settings.log2_len)
             assert np.abs(dumps).max() > (1 << 20) - (1 << 13)
+        elif check == "saturated_quadrants":
+            hypotheses = sorted(pilot.hypothesis for pilot in case.pilots)
+            full = (2 * 511 * 511) // 8
+            assert all(result.energies[h] == full for h in hypotheses), result.energies[hypotheses]
+            dumps = search.lane_dumps(sample_i, sample_q, 0, hypotheses, settings.log2_len)
+            assert (np.abs(dumps) > 511).all()
         elif check == "dither":
             dumps = search.lane_dumps(sample_i, sample_q, 0, result.hypotheses, settings.log2_len)
             plain = search.dump_energy(dumps, settings.dump_shift).sum(axis=1) >> settings.energy_shift

@@ -1406,7 +1406,7 @@ module psync_tb;
     if (names == "r1") begin
       cases = '{"search_r1"};
     end else if (names == "r2") begin
-      cases = '{"search_r2_l64", "search_r2_l512", "search_r2_over"};
+      cases = '{"search_r2_l64", "search_r2_l512", "search_r2_over", "search_sat"};
     end else begin
       cases = '{"search_r3", "search_r6", "search_weak"};
     end

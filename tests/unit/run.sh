@@ -1,8 +1,4 @@
 #!/usr/bin/env bash
-# Builds and runs each unit testbench with Verilator. A bench passes when it
-# exits cleanly and its last line is PASS. Every tests/unit/*_tb.sv must have a
-# line below, and any failure, or a bench without a line, fails the script.
-# Usage: tests/unit/run.sh [bench ...]
 set -u
 cd "$(dirname "$0")/../.."
 

@@ -1,0 +1,47 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at slow_1p08V_125C in func mode
+with 5% derate and 0.25 ns (setup) and 0.05 ns (hold) uncertainty, on
+placement wire estimates with ideal clocks until the clock tree exists.
+Utilization is standard cells and macros over the core less the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Utilization
+   * - trial placement
+     - 4ec0fa8
+     - detailed placement
+     - -1.62
+     - -112.89
+     - -0.34
+     - not routed
+     - not routed
+     - 817,716
+     - 58.2% (core 1,600 um)
+   * - placed timing closed
+     - da81878
+     - detailed placement
+     - 0.00 (worst +0.08)
+     - 0.00
+     - -0.24
+     - not routed
+     - not routed
+     - 848,315
+     - 59.4% (core 1,600 um)
+
+Records
+-------
+
+- `First synthesis and LANES <first_synthesis.rst>`_
+- `Timing at placement <placement_timing.rst>`_
