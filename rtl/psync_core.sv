@@ -511,7 +511,9 @@ module psync_core #(
   logic [2:0]       fng_dump_first;
   logic [2:0][21:0] fng_dump_value;
 
-  for (genvar f = 0; f < 3; f++) begin : g_finger
+  genvar f;
+
+  for (f = 0; f < 3; f++) begin : g_finger
     finger u_finger (
       .clk             (clk),
       .rst_n           (core_rst_n),

@@ -127,7 +127,7 @@ module regs #(
         3'd2: read_value = {8'd0, cfg_fng_scale_shift[finger], cfg_fng_ki_shift[finger], cfg_fng_kp_shift[finger], 3'd0, cfg_fng_chips[finger]};
         3'd3: read_value = {16'd0, fng_dumps[finger], 7'd0, fng_locked[finger]};
         3'd4: read_value = fng_rate[finger];
-        3'd5: read_value = {{6{fng_prompt_q[finger][9]}}, fng_prompt_q[finger], {6{fng_prompt_i[finger][9]}}, fng_prompt_i[finger]};
+        3'd5: read_value = {16'($signed(fng_prompt_q[finger])), 16'($signed(fng_prompt_i[finger]))};
         default: read_value = '0;
       endcase
     end else if (reg_addr[15:3] == 13'h0002) begin
