@@ -77,3 +77,44 @@ hold = { tst_se = 0 }
 ports = ["tst_si*", "tst_so*"]
 stage = "layout"
 reason = "scan flops replace plain ones at the floorplan, with their enable on tst_se; the chains are stitched after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_adc_if.read_gray", "u_core.u_adc_if.write_gray", "u_core.u_ring_if.done", "u_core.u_ring_if.request"]
+reason = "the sample FIFO's Gray pointers, and the request and done levels of the ring's four-phase handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "the pad reset, asserted at once and released into each domain through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_regs.ctrl_adc_reset", "u_core.u_ring_if.ring_reset"]
+modes = ["func", "bist"]
+reason = "the ADC reset bit and the ring reset, each released through the synchronizer of the domain that it resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_adc_if.entries"]
+to = ["u_core.u_adc_if.raw_i", "u_core.u_adc_if.raw_q"]
+reason = "FIFO words, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.address", "u_core.u_ring_if.data", "u_core.u_ring_if.request_write"]
+reason = "held by the ring side from before the request level rises until done returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring_if.read_hold"]
+to = ["u_core.u_ring_if.data"]
+reason = "read data held by the core side while done is high, loaded by the ring side after it has synchronized done"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "in test mode the reset synchronizers are bypassed and rst_n is a static tester input, inactive while the test clock runs"
