@@ -74,14 +74,17 @@
       "+test=track",
       "+test=fll",
       "+test=bist",
-      "+test=virus"
+      "+test=virus",
+      "+test=frontend",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",
   "model": [
     "model/pncode.py",
     "model/search.py",
-    "model/loops.py"
+    "model/loops.py",
+    "model/frontend.py"
   ],
   "macros": [
     "RM_IHPSG13_1P_512x32_c2_bm_bist",

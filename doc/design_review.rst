@@ -56,7 +56,8 @@ from the second.
      - Each snapshot records the time base at its first sample and its passes
        start from that count.
      - bench run test=track (two snapshots through the front end, energy ratio
-       from 1.8 to 2.2 at the same hypothesis)
+       from 1.8 to 2.2 at the same hypothesis); bench run test=search_r1, case
+       search_two (two raw snapshots against the model's energies)
    * - R6
      - A full-scale matched pilot over 4,096 samples reaches -2^20, outside a
        20-bit accumulator.
@@ -72,7 +73,8 @@ from the second.
        handshake in the core domain, and a frame with ring_fi high after its
        first bit is discarded.
      - bench run test=ring (reset in mid-frame, pattern on ring_fo, no
-       register change, access in the first frame after)
+       register change, access in the first frame after, resets of 63 to 90
+       cycles, a write aborted while core_clk is stopped)
    * - R8
      - The lane rule allowed 16 or 20 lanes (256 or 205 passes), and the cell
        budget did not add up.

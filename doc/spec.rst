@@ -171,6 +171,15 @@ Modes
 In test mode the reset synchronizers are bypassed, so rst_n resets every flop
 directly, and the clock gates are opened by tst_se.
 
+In capture mode the logic works as in func mode, at the rate of the test clock.
+adc_if then takes I on the falling edge of the test clock and Q on the next
+rising edge, so a tester drives adc_d against that clock as the ADC drives it
+against adc_clk, and the core reads up to one pair a cycle. The memory enables
+are held low, so captures, passes and BIST reach no macro and the contents stay
+as they were, while the sequencer runs its rounds and passes as usual. The ring
+takes writes there. A read cannot return its data, because the core side of
+the handshake runs at the ring's own rate and misses the data field.
+
 Resets
 ------
 
@@ -226,9 +235,11 @@ reset, because ring_fi is high. After a DSP reset the DAC port sends the
 current DAC word once, whether or not it changed, before any search can start
 (see `DAC port`_).
 
-A ring reset is synchronized into core_clk and aborts any register handshake
-in flight, so no register changes. The forward path is reset by rst_n only,
-so the 64-cycle pattern reaches the next chip on the ring.
+A ring reset is synchronized into core_clk and aborts any register handshake in
+flight, so no register changes. The abort is asserted asynchronously, so it
+also clears a handshake whose core side is still waiting for core_clk. The
+forward path is reset by rst_n only, so the 64-cycle pattern reaches the next
+chip on the ring.
 
 Ring frames
 -----------
@@ -377,11 +388,13 @@ passes run so far are then undefined and search_done stays low.
 **Snapshot.** In normal mode the snapshot takes 4,096 consecutive samples of
 the decimated stream. In raw mode (CTRL.snap_raw = 1) it takes 4,096
 consecutive ADC sample pairs straight from the FIFO, bypassing the front end,
-for production test and bring-up. A raw capture is armed by the search
-command and starts with the pair after the first pair whose I and Q are both
--128 (0x80), so that a tester knows the first sample. Each snapshot's passes
-use its own SNAP_TB, so every snapshot's hypothesis h refers to the same code
-phase.
+for production test and bring-up. A raw capture is armed by the search command
+and starts with the pair after the first pair whose I and Q are both -128
+(0x80), so that a tester knows the first sample. In a search of several
+snapshots each capture is armed when its round starts, after the passes of the
+round before, and a marker that arrives earlier is ignored. Each snapshot's
+passes use its own SNAP_TB, so every snapshot's hypothesis h refers to the same
+code phase.
 
 Front end
 ---------
@@ -409,8 +422,10 @@ shift, the outputs are
 
 which stay within -362 to +362, so they need no saturation. theta then
 advances by FE_NCO_BASE plus carrier_corr, both as they are in the cycle after
-the sample, modulo 2^32. One multiplier serves the four products, so a sample
-takes 8 cycles, and derot_valid follows raw_valid by 8 cycles.
+the sample, modulo 2^32. theta is 0 after rst_n and after the DSP reset, so
+the first sample after a reset is taken at angle 0. One multiplier serves the
+four products, so a sample takes 8 cycles, and derot_valid follows raw_valid
+by 8 cycles.
 
 fe_interp is a cubic Farrow interpolator on the four newest derotated samples
 x(-1), x(0), x(1) and x(2), x(2) the newest. Its timing NCO holds the position
@@ -433,11 +448,13 @@ code of fingers 1 and 2. Each output is the Lagrange cubic in Newton form,
 
   y = x(0) + floor((t mu + 512) / 1024)
 
-saturated to -512 to +511. It is within 1.5 of the exact interpolant at
-x(0) + mu / 1024. One multiplier serves the seven products of an output, so
-outputs are at least 8 cycles apart, and a sample that arrives while the
-interpolator is busy waits in a one-sample buffer. The stream feeds the
-fingers and fe_decim.
+saturated to -512 to +511. It is within 1.5 of the exact interpolant at x(0) +
+mu / 1024. After rst_n or a DSP reset the position is 0 and the samples before
+the first are taken as 0, so with c at 0 every output has mu = 0 and equals
+x(0), the sample two before the newest. One multiplier serves the seven
+products of an output, so outputs are at least 8 cycles apart, and a sample
+that arrives while the interpolator is busy waits in a one-sample buffer. The
+stream feeds the fingers and fe_decim.
 
 fe_decim numbers the interp samples from the DSP reset, and decim_phase is the
 number of the current sample modulo 4. At each sample j with phase 1 it
@@ -491,13 +508,16 @@ the code at the same index on the same time base as the search. The load and
 the two steps that fill the prompt and late codes take at most 19 cycles, and
 an RTL assertion checks that they end before that boundary. A finger that is
 disabled clears its DLL, so TIMING_CORR and FNG_RATE read 0, and then its
-clock gate stops it. After a DSP reset an enabled finger assigns itself again.
+clock gate stops it. After a DSP reset an enabled finger assigns itself again
+and loads at the first interp sample, whose decim_phase is 0.
 
 At each dump the DLL scales the six sums to 10 bits with saturation, forms the
 early energy less the late energy, and runs a second-order loop filter with
 shift gains. A finger is locked when its prompt energy exceeds the sum of its
 early and late energies for four consecutive dumps, and unlocked after four
 that don't. FNG_STATUS counts the dumps since assignment, saturating at 255.
+The DLL takes the shifts of FNG_CFG at each dump, so a change to them applies
+from the next dump without an assignment.
 
 The frequency loop forms P_I(k-1) P_Q(k) - P_Q(k-1) P_I(k) from finger 0's
 prompt sums, scaled by its own FLL_CFG.scale_shift. Its proportional path
@@ -582,6 +602,16 @@ their BIST ports. It raises A_BIST_EN only after both memory enables have been
 low for a cycle and lowers them for a cycle before it drops A_BIST_EN. It starts
 on CMD.bist_start, or after reset when tst_bist is 1. In bist mode sts[2:0]
 show done, pass and fail, and the same bits are in STATUS.
+
+A run takes one operation a cycle, 10,240 cycles for ten operations on each of
+512 addresses with two backgrounds, plus 4 cycles of setup and 8 to finish.
+STATUS.bist_busy (sts[3] in bist mode) is therefore high for exactly 10,252
+core cycles, and bist_done rises as it falls. The checkerboard background is
+the second, so a run leaves every word of every macro holding the value of the
+last element: bit b of the word at address a is 1 when a + b is odd. Even
+addresses hold 0xAAAA_AAAA (0xAAAA in each energy), odd addresses 0x5555_5555.
+In test mode the memory enables are held low, so a run reaches no macro and
+leaves the contents as they were.
 
 Test
 ----

@@ -6,6 +6,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
+from model import frontend
 from model import pncode
 from model import search
 from model.loops import DelayLockedLoop, FrequencyLoop
@@ -307,6 +308,211 @@ def fll_records():
     return words
 
 
+# The front-end file drives two snapshots in normal mode. The limit run comes
+# first, with the carrier NCO at rest and the timing correction held at its
+# limit of -2^29, so the interpolator alternates mu = 0 and mu = 512 and skips
+# every third input. The reset run follows a DSP reset with a carrier step, no
+# timing correction and all three fingers assigned by the reset.
+FRONTEND_HEADER_WORDS = 32
+FRONTEND_END = 0x0FE0_E0D0
+FRONTEND_RESET = {
+    "nco_base": 0x1D4A_7C35,
+    "win_base": 0x2345,
+    "hypotheses": (901, 3333, 17),
+    "finger_cfg": (0x0091_5040, 0x00A3_6100, 0x0091_5010),
+    "lead": 20,
+    "first_candidate": 16,
+    "candidates": 24,
+    "vector": 3200,
+    "stream": 240,
+    "finger0_dumps": 8,
+    "samples": 4400,
+}
+FRONTEND_LIMIT = {
+    "lead": 40,
+    "vector": 900,
+    "stream": 150,
+    "zeros": 4,
+    "tail": 24,
+}
+POSITIONS = (0, 1 << 29, 1 << 30)
+
+
+def strong_pairs(seed, count):
+    """ADC pairs of random sign and magnitude 100 to 127. Neighbouring
+    samples then often differ by most of the range, which exercises the
+    interpolator's differences and the low bits of the sine table, and no
+    pair is a capture marker."""
+    words = splitmix(seed, 4 * count)
+    magnitude = (words[:2 * count] % np.uint64(28)).astype(np.int64) + 100
+    sign = np.where((words[2 * count:] >> np.uint64(7)) & np.uint64(1), 1, -1)
+    values = magnitude * sign
+    return values[:count], values[count:]
+
+
+def pair_word(value_i, value_q):
+    return (int(value_q) & 0xFF) << 8 | (int(value_i) & 0xFF)
+
+
+def finger_fields(cfg):
+    """chips, scale_shift, kp_shift and ki_shift of an FNG_CFG word."""
+    return cfg & 0x1FF, cfg >> 20 & 15, cfg >> 12 & 15, cfg >> 16 & 15
+
+
+def frontend_reset_blocks(vector_i, vector_q):
+    """One block a candidate u, the number of zero samples that the
+    derotator takes after the DSP reset before the first vector pair: the
+    decimated stream from the reset, then FNG_PROMPT, FNG_RATE and FNG_STATUS
+    after each of the first dumps of finger 0, then those of finger 1 after
+    its first dump. The fingers are assigned by the reset, so both load at
+    interp sample 0 and correlate from sample 4 with prompt index
+    2 + WIN_BASE + FNG_HYP."""
+    settings = FRONTEND_RESET
+    blocks = []
+    for u in range(settings["first_candidate"], settings["first_candidate"] + settings["candidates"]):
+        tail = settings["samples"] - u - len(vector_i)
+        samples_i = np.concatenate([np.zeros(u, dtype=np.int64), vector_i, np.zeros(tail, dtype=np.int64)])
+        samples_q = np.concatenate([np.zeros(u, dtype=np.int64), vector_q, np.zeros(tail, dtype=np.int64)])
+        interp, decim = frontend.front_end(samples_i, samples_q, step=settings["nco_base"])
+        words = [pair_word(value_i, value_q) for value_i, value_q in decim[:settings["stream"]]]
+        for finger, dumps in ((0, settings["finger0_dumps"]), (1, 1)):
+            chips, scale_shift, kp_shift, ki_shift = finger_fields(settings["finger_cfg"][finger])
+            first_index = (2 + settings["win_base"] + settings["hypotheses"][finger]) % pncode.HALF_CHIPS
+            sums = frontend.finger_sums(interp, 4, first_index, chips, dumps)
+            for record in frontend.finger_registers(sums, scale_shift, kp_shift, ki_shift):
+                words.extend(record)
+        blocks.append(words)
+    return blocks
+
+
+def frontend_limit_blocks(vector_i, vector_q):
+    """One block a candidate state of the interpolator (position between
+    samples, in the order of POSITIONS) and of the decimator (number of
+    interp samples modulo 4) at the first of a few zero samples that lead the
+    vector. The NCO is at rest and TIMING_CORR is far below -2^29, so the
+    interpolator takes its limit."""
+    settings = FRONTEND_LIMIT
+    zeros = np.zeros(settings["zeros"], dtype=np.int64)
+    tail = np.zeros(settings["tail"], dtype=np.int64)
+    samples_i = np.concatenate([zeros, vector_i, tail])
+    samples_q = np.concatenate([zeros, vector_q, tail])
+    blocks = []
+    for position in POSITIONS:
+        for count in range(4):
+            _, decim = frontend.front_end(samples_i, samples_q, timing_corr=-(1 << 31), timing_enable=True,
+                                          position=position, count=count)
+            assert len(decim) >= settings["stream"]
+            blocks.append([pair_word(value_i, value_q) for value_i, value_q in decim[:settings["stream"]]])
+    return blocks
+
+
+def frontend_vectors():
+    """Words of frontend.hex.
+
+    Header: 0 FE_NCO_BASE, 1 WIN_BASE, 2 to 4 FNG_HYP of fingers 0 to 2, 5 to
+    7 their FNG_CFG, all for the reset run; 8 its lead (ADC pairs from the
+    DSP reset's release to the vector), 9 first candidate u, 10 number of
+    candidates, 11 vector length, 12 stream length, 13 dumps of finger 0 in a
+    block; 14 lead of the limit run (ADC pairs from the search command to the
+    vector), 15 number of candidates, 16 vector length, 17 stream length.
+    Then the reset run's vector (ADC pairs, I in 7:0 and Q in 15:8) and
+    blocks, the limit run's vector and blocks, and an end word.
+    """
+    reset = FRONTEND_RESET
+    limit = FRONTEND_LIMIT
+    reset_vector = strong_pairs(301, reset["vector"])
+    limit_vector = strong_pairs(302, limit["vector"])
+    header = [reset["nco_base"], reset["win_base"], *reset["hypotheses"], *reset["finger_cfg"],
+              reset["lead"], reset["first_candidate"], reset["candidates"], reset["vector"],
+              reset["stream"], reset["finger0_dumps"],
+              limit["lead"], len(POSITIONS) * 4, limit["vector"], limit["stream"]]
+    words = header + [0] * (FRONTEND_HEADER_WORDS - len(header))
+    words += [pair_word(value_i, value_q) for value_i, value_q in zip(*reset_vector)]
+    for block in frontend_reset_blocks(*reset_vector):
+        words += block
+    words += [pair_word(value_i, value_q) for value_i, value_q in zip(*limit_vector)]
+    for block in frontend_limit_blocks(*limit_vector):
+        words += block
+    words.append(FRONTEND_END)
+    return words
+
+
+# Two raw snapshots accumulate in one search. The capture of the second is
+# armed only when the passes of the first are done, so a decoy marker sent
+# during those passes must be ignored. The time base counts from a DSP reset,
+# and the blocks cover the values of SNAP_TB that the bench can see.
+TWO_SNAPSHOTS = {
+    "settings": search.Settings(log2_len=9, dump_shift=9, energy_shift=search.software_energy_shift(9, 2),
+                                first=0, count=3),
+    "win_base": 0x1000,
+    "lead": 96,
+    "decoy": 4096 + 600,
+    "spacing": 4096 + 1152,
+    "first_tb": 22,
+    "tb_candidates": 5,
+    "delta_candidates": 3,
+    "pilot": 40,
+    "amplitude": 14,
+    "noise": 40.0,
+}
+TWO_SNAPSHOTS_HEADER_WORDS = 16
+
+
+def two_snapshot_samples(offset, seed):
+    case = TWO_SNAPSHOTS
+    index = offset + case["pilot"] + np.arange(search.SNAPSHOT_SAMPLES)
+    code_i = pncode.half_chip_signs("I")[index % pncode.HALF_CHIPS]
+    code_q = pncode.half_chip_signs("Q")[index % pncode.HALF_CHIPS]
+    sample_i = case["amplitude"] * code_i + case["noise"] * gaussian(2 * seed, search.SNAPSHOT_SAMPLES)
+    sample_q = case["amplitude"] * code_q + case["noise"] * gaussian(2 * seed + 1, search.SNAPSHOT_SAMPLES)
+    sample_i = np.clip(np.rint(sample_i), -127, 127).astype(np.int64)
+    sample_q = np.clip(np.rint(sample_q), -127, 127).astype(np.int64)
+    return sample_i, sample_q
+
+
+def two_snapshot_vectors():
+    """Words of search_two.hex.
+
+    Header: 0 SRCH_CFG, 1 SRCH_PASS, 2 WIN_BASE, 3 lead (ADC pairs from the
+    DSP reset's release to the first marker), 4 spacing (pairs from the first
+    marker to the second), 5 decoy (pairs from the first marker to the decoy
+    marker), 6 first candidate SNAP_TB of the first snapshot, 7 number of
+    those candidates, 8 first candidate difference of the two SNAP_TB values,
+    9 number of those. Then the two snapshots as ADC pairs, a block for each
+    candidate pair (first SNAP_TB major) with TOP0 to TOP7, overload and the
+    energies of the searched hypotheses, and an end word.
+
+    The pilot sits at the same hypothesis in both snapshots for the middle
+    candidates, which the generator checks.
+    """
+    case = TWO_SNAPSHOTS
+    settings = case["settings"]
+    first_delta = case["spacing"] // 4 - case["delta_candidates"] // 2
+    nominal_tb = case["first_tb"] + case["tb_candidates"] // 2
+    nominal_offset = (nominal_tb + case["win_base"]) % pncode.HALF_CHIPS
+    first = two_snapshot_samples(nominal_offset, 41)
+    second = two_snapshot_samples((nominal_offset + case["spacing"] // 4) % pncode.HALF_CHIPS, 42)
+    header = [search.srch_cfg_word(settings, snapshots=2), search.srch_pass_word(settings), case["win_base"],
+              case["lead"], case["spacing"], case["decoy"], case["first_tb"], case["tb_candidates"],
+              first_delta, case["delta_candidates"]]
+    words = header + [0] * (TWO_SNAPSHOTS_HEADER_WORDS - len(header))
+    for sample_i, sample_q in (first, second):
+        words += [pair_word(value_i, value_q) for value_i, value_q in zip(sample_i, sample_q)]
+    for tb in range(case["first_tb"], case["first_tb"] + case["tb_candidates"]):
+        for delta in range(first_delta, first_delta + case["delta_candidates"]):
+            offset = (tb + case["win_base"]) % pncode.HALF_CHIPS
+            result = search.search([(*first, offset), (*second, (offset + delta) % pncode.HALF_CHIPS)], settings)
+            if tb == nominal_tb and delta == case["spacing"] // 4:
+                single = search.search([(*first, offset)], search.Settings(9, 9, 6, first=0, count=3))
+                assert result.top[0][0] == case["pilot"] == single.top[0][0]
+                assert not result.overload
+            words += result.top_registers()
+            words.append(int(result.overload))
+            words += [int(energy) for energy in result.energies]
+    words.append(FRONTEND_END)
+    return words
+
+
 def write(path, words):
     with open(path, "w") as handle:
         handle.write(HEADER + "\n")
@@ -324,6 +530,14 @@ def main(argv):
         entries = ", ".join(f"{entry[0]}:{entry[1]}" for entry in result.top if entry)
         print(f"{case.name}: cfg {words[0]:08x} pass {words[1]:08x} overload {words[10]} "
               f"top {entries} ({time.perf_counter() - start:.2f} s)")
+    start = time.perf_counter()
+    words = frontend_vectors()
+    write(directory / "frontend.hex", words)
+    print(f"frontend: {len(words)} words ({time.perf_counter() - start:.2f} s)")
+    start = time.perf_counter()
+    words = two_snapshot_vectors()
+    write(directory / "search_two.hex", words)
+    print(f"search_two: {len(words)} words ({time.perf_counter() - start:.2f} s)")
     start = time.perf_counter()
     words = loop_vectors()
     write(directory / "loops.hex", words)

@@ -1,11 +1,13 @@
 import contextlib
 import io
+import math
 import pathlib
 import sys
 import tempfile
 
 import numpy as np
 
+from model import frontend
 from model import gen_vectors
 from model import loops
 from model import pncode
@@ -354,6 +356,148 @@ def test_loop_file_coverage():
     assert {record[5] for record in fll} >= {0x7FFFFFFF, 0x80000000}
     assert {record[6] for record in fll} >= {0, 0xFFFFFFFF}
     assert any(record[3] == 0 and record[0] >> 28 & 1 for record in fll)
+
+
+def test_sine_table():
+    assert frontend.SINE_TABLE[0] == 2 and frontend.SINE_TABLE[255] == 511
+    for angle in range(1024):
+        assert frontend.sine(angle) == -frontend.sine(angle + 512)
+        assert frontend.sine(angle) == frontend.sine(511 - angle)
+        exact = 511 * math.sin(2 * math.pi * (angle + 0.5) / 1024)
+        assert abs(frontend.sine(angle) - exact) <= 0.5
+        assert frontend.cosine(angle) == frontend.sine(angle + 256)
+
+
+def test_derotation():
+    derotator = frontend.Derotator()
+    assert derotator.push(127, -128, 1 << 30) == ((127 * 511 - 128 * 2 + 128) >> 8, (-128 * 511 - 127 * 2 + 128) >> 8)
+    assert derotator.theta == 1 << 30
+    assert derotator.push(100, 0, 0) == ((-100 * 2 + 128) >> 8, (-100 * 511 + 128) >> 8)
+    extremes = [frontend.Derotator().push(value_i, value_q, 0) for value_i in (-128, 127) for value_q in (-128, 127)]
+    assert max(abs(value) for pair in extremes for value in pair) <= 362
+
+
+def test_interpolator_exact():
+    """The Newton form against the exact Lagrange cubic (within 1.5), the
+    output count at the corrections, and the pure delay at c = 0."""
+    values = [int(v) for v in (gen_vectors.splitmix(5, 4000) % np.uint64(725)).astype(np.int64) - 362]
+    for index in range(0, 3996, 4):
+        window = values[index:index + 4]
+        for mu in (0, 1, 100, 511, 512, 1023):
+            x = mu / 1024
+            exact = (window[0] * -x * (x - 1) * (x - 2) / 6 + window[1] * (x + 1) * (x - 1) * (x - 2) / 2
+                     - window[2] * (x + 1) * x * (x - 2) / 2 + window[3] * (x + 1) * x * (x - 1) / 6)
+            if -512 <= exact <= 511:
+                assert abs(frontend.cubic(window, mu) - exact) <= 1.5, (window, mu)
+    interpolator = frontend.Interpolator()
+    outputs = [interpolator.push(v, -v, 0) for v in values[:50]]
+    assert [len(out) for out in outputs] == [1] * 50
+    assert [out[0][0] for out in outputs[2:]] == values[:48]
+    interpolator = frontend.Interpolator()
+    counts = [len(interpolator.push(v, v, -frontend.CORRECTION_LIMIT)) for v in values[:30]]
+    assert counts == [1, 1, 0] * 10
+    interpolator = frontend.Interpolator()
+    counts = [len(interpolator.push(v, v, frontend.CORRECTION_LIMIT - 1)) for v in values[:30]]
+    assert sum(counts) in (59, 60) and set(counts) <= {1, 2}
+
+
+def test_decimator():
+    decimator = frontend.Decimator()
+    outputs = [decimator.push(100, -100) for _ in range(40)]
+    assert [k for k, out in enumerate(outputs) if out is not None] == list(range(1, 40, 4))
+    assert outputs[-3] == ((32 * 100 + 64) >> 7, (-32 * 100 + 64) >> 7)
+    assert outputs[1] == ((4 * 100 + 64) >> 7, (-4 * 100 + 64) >> 7)
+    decimator = frontend.Decimator()
+    outputs = [decimator.push(511, -512) for _ in range(12)]
+    assert outputs[-3] == (127, -128)
+
+
+def frontend_file_errors(words):
+    """Differences between frontend.hex and a direct evaluation, one sample
+    at a time, of its first block of each part and of the first dump of both
+    fingers in that block."""
+    errors = []
+    settings = gen_vectors.FRONTEND_RESET
+    first_u, candidates, length, stream, dumps = words[9], words[10], words[11], words[12], words[13]
+    vector = [(word & 0xFF) - (word & 0x80) * 2 for word in words[32:32 + length]]
+    vector_q = [(word >> 8 & 0xFF) - (word & 0x8000) // 128 for word in words[32:32 + length]]
+    samples_i = [0] * first_u + vector + [0] * 3000
+    samples_q = [0] * first_u + vector_q + [0] * 3000
+    derotator = frontend.Derotator()
+    interpolator = frontend.Interpolator()
+    interp = []
+    for sample_i, sample_q in zip(samples_i, samples_q):
+        interp += interpolator.push(*derotator.push(sample_i, sample_q, words[0]), 0)
+    decim = []
+    for index in range(1, len(interp), 4):
+        taps = [interp[index - k] if index >= k else (0, 0) for k in range(8)]
+        total_i = sum(weight * tap[0] for weight, tap in zip(frontend.DECIM_TAPS, taps))
+        total_q = sum(weight * tap[1] for weight, tap in zip(frontend.DECIM_TAPS, taps))
+        decim.append((frontend.narrow(total_i) & 0xFF) | (frontend.narrow(total_q) & 0xFF) << 8)
+    block = 32 + length
+    if words[block:block + stream] != decim[:stream]:
+        errors.append("stream of the first candidate")
+    for finger, offset in ((0, stream), (1, stream + 3 * dumps)):
+        chips, scale_shift, kp_shift, ki_shift = gen_vectors.finger_fields(settings["finger_cfg"][finger])
+        first_index = 2 + words[1] + words[2 + finger]
+        sums = []
+        for lag in (1, 0, -1):
+            sum_i = sum_q = 0
+            for sample in range(4, 4 + 8 * chips):
+                index = first_index + (sample - 4) // 4 + lag
+                code_i = 1 - 2 * pncode.code_half(index, "I")
+                code_q = 1 - 2 * pncode.code_half(index, "Q")
+                value_i, value_q = interp[sample]
+                sum_i += value_i * code_i + value_q * code_q
+                sum_q += value_q * code_i - value_i * code_q
+            sums.append((sum_i, sum_q))
+        loop = loops.DelayLockedLoop()
+        out = loop.dump(*sums, scale_shift, kp_shift, ki_shift)
+        expected = [frontend.prompt_word(out["prompt"]), out["corr"] & 0xFFFFFFFF, out["dumps"] << 8]
+        if words[block + offset:block + offset + 3] != expected:
+            errors.append(f"first dump of finger {finger}")
+    return errors
+
+
+def test_frontend_file():
+    words = read_words(gen_vectors.CASES_DIRECTORY / "frontend.hex")
+    assert frontend_file_errors(words) == []
+    assert words[-1] == gen_vectors.FRONTEND_END
+    bad = list(words)
+    bad[32 + 40] ^= 0x4040
+    assert "stream of the first candidate" in frontend_file_errors(bad)
+    stream_end = 32 + words[11] + words[12]
+    for offset, name in ((1, "first dump of finger 0"), (3 * words[13] + 1, "first dump of finger 1")):
+        bad = list(words)
+        bad[stream_end + offset] ^= 1
+        assert frontend_file_errors(bad) == [name]
+
+
+def test_two_snapshot_file():
+    words = read_words(gen_vectors.CASES_DIRECTORY / "search_two.hex")
+    case = gen_vectors.TWO_SNAPSHOTS
+    settings = case["settings"]
+    assert words[0] == search.srch_cfg_word(settings, snapshots=2) and words[-1] == gen_vectors.FRONTEND_END
+
+    def pairs(start):
+        chunk = words[start:start + 4096]
+        return (np.array([(w & 0xFF) - (w & 0x80) * 2 for w in chunk]),
+                np.array([(w >> 8 & 0xFF) - (w & 0x8000) // 128 for w in chunk]))
+
+    first, second = pairs(16), pairs(16 + 4096)
+    assert 0x8080 not in words[16:16 + 8192]
+    hypotheses = len(settings.hypotheses())
+    block_words = 9 + hypotheses
+    blocks = words[16 + 8192:-1]
+    assert len(blocks) == words[7] * words[9] * block_words
+    tb, delta = words[6] + words[7] // 2, words[8] + words[9] // 2
+    offset = (tb + words[2]) % 65536
+    snapshots = [(*first, offset), (*second, (offset + delta) % 65536)]
+    energies, overload = reference_search(snapshots, settings)
+    block = blocks[((tb - words[6]) * words[9] + delta - words[8]) * block_words:][:block_words]
+    assert block[9:] == [energies[h] for h in range(hypotheses)]
+    assert block[8] == int(overload) == 0
+    assert block[0] & 0xFFF == case["pilot"] and block[0] >> 16 == max(energies.values())
 
 
 def main(argv):

@@ -32,9 +32,23 @@ module dac_monitor (
   logic [15:0] shift = 16'h0000;
   bit          in_frame = 1'b0;
 
+  // set by the testbench while it stops core_clk
+  bit          paused = 1'b0;
+  real         pause_end_ns = 0.0;
+
   function automatic bit settled();
-    return rst_n && ($realtime - reset_end_ns > 40.0 * core_period_ns);
+    return rst_n && !paused && ($realtime - reset_end_ns > 40.0 * core_period_ns)
+           && ($realtime - pause_end_ns > 40.0 * core_period_ns);
   endfunction
+
+  task automatic pause(input bit stop);
+    paused = stop;
+    if (!stop) begin
+      pause_end_ns = $realtime;
+      last_rise_ns = -1.0;
+      last_fall_ns = -1.0;
+    end
+  endtask
 
   task automatic report(string message);
     errors++;

@@ -51,6 +51,7 @@ module psync_tb;
 
   localparam real ADC_PERIOD_NS = 101.725;
   localparam real RING_PERIOD_NS = 100.0;
+  localparam real TEST_PERIOD_NS = 40.0;
   localparam real SAMPLE_RATE_HZ = 1.0e9 / ADC_PERIOD_NS;
   localparam real CHIP_RATE_HZ = 1.2288e6;
   localparam real PI = 3.141592653589793;
@@ -60,10 +61,22 @@ module psync_tb;
   localparam int ADC_VECTOR = 2;
   localparam int ADC_COUNTER = 3;
   localparam int ADC_PILOT = 4;
+  localparam int ADC_PROGRAM = 5;
+
+  // segments of an ADC program
+  localparam int SEGMENT_ZERO = 0;
+  localparam int SEGMENT_RANDOM = 1;
+  localparam int SEGMENT_MARKER = 2;
+  localparam int SEGMENT_FRONTEND = 3;
+  localparam int SEGMENT_TWO = 4;
+  localparam int SEGMENT_PATTERN = 5;
 
   localparam int HISTORY = 8192;
   localparam int VECTOR_WORDS = 8203;
   localparam int ENERGY_BASE = 4107;
+  localparam int FRONTEND_WORDS = 16384;
+  localparam int TWO_WORDS = 10240;
+  localparam logic [31:0] FRONTEND_END = 32'h0FE0_E0D0;
 
   // pins
   logic       core_clk;
@@ -115,12 +128,16 @@ module psync_tb;
 
   // run state
   real         core_period_ns = 8.477;
+  real         ring_period_ns = RING_PERIOD_NS;
+  bit          core_hold = 1'b0;
   real         watchdog_ns = 1.0e6;
   bit          verbose = 1'b0;
   int          errors = 0;
   int          lanes = 24;
   int unsigned random_state = 32'h1234_5678;
   logic [31:0] vec [0:VECTOR_WORDS-1];
+  logic [31:0] fe_words [0:FRONTEND_WORDS-1];
+  logic [31:0] two_words [0:TWO_WORDS-1];
 
   function automatic void fail(input string message);
     errors++;
@@ -155,7 +172,9 @@ module psync_tb;
     #3.3;
     forever begin
       #(core_period_ns / 2.0);
-      core_clk = ~core_clk;
+      if (!core_hold || core_clk) begin
+        core_clk = ~core_clk;
+      end
     end
   end
 
@@ -172,7 +191,7 @@ module psync_tb;
     ring_clk = 1'b0;
     #41.0;
     forever begin
-      #(RING_PERIOD_NS / 2.0);
+      #(ring_period_ns / 2.0);
       ring_clk = ~ring_clk;
     end
   end
@@ -263,6 +282,12 @@ module psync_tb;
   logic [14:0] adc_counter_after_marker = 15'd0;
   longint      adc_count = 0;
   logic [7:0]  adc_q_hold = 8'd0;
+  bit          adc_test_clock = 1'b0;
+  int          segment_kind [$];
+  int          segment_length [$];
+  int          segment_base [$];
+  int          segment_position = 0;
+  longint      program_count = 0;
 
   // pilot, delay in half ADC samples
   real         pilot_amplitude = 0.0;
@@ -343,6 +368,67 @@ module psync_tb;
     end
   endtask
 
+  // a program plays its segments in order, then zeros
+  task automatic program_pair(output logic [7:0] value_i, output logic [7:0] value_q);
+    logic [31:0] word;
+    int unsigned draw;
+    value_i = 8'h00;
+    value_q = 8'h00;
+    program_count++;
+    if (segment_kind.size() == 0) begin
+      return;
+    end
+    case (segment_kind[0])
+      SEGMENT_RANDOM: begin
+        draw = next_random();
+        value_i = draw[7:0];
+        value_q = draw[15:8];
+        if (value_i == 8'h80 && value_q == 8'h80) begin
+          value_q = 8'h7F;
+        end
+      end
+      SEGMENT_MARKER: begin
+        value_i = 8'h80;
+        value_q = 8'h80;
+      end
+      SEGMENT_FRONTEND: begin
+        word = fe_words[segment_base[0] + segment_position];
+        value_i = word[7:0];
+        value_q = word[15:8];
+      end
+      SEGMENT_TWO: begin
+        word = two_words[segment_base[0] + segment_position];
+        value_i = word[7:0];
+        value_q = word[15:8];
+      end
+      SEGMENT_PATTERN: begin
+        // no byte is ever 0x80, so only a marker segment carries one
+        value_i = 8'((segment_position % 97) + 1);
+        value_q = 8'(((segment_position * 7) % 101) + 2);
+      end
+      default: ;
+    endcase
+    segment_position++;
+    if (segment_position >= segment_length[0]) begin
+      void'(segment_kind.pop_front());
+      void'(segment_length.pop_front());
+      void'(segment_base.pop_front());
+      segment_position = 0;
+    end
+  endtask
+
+  task automatic add_segment(input int kind, input int length, input int base);
+    segment_kind.push_back(kind);
+    segment_length.push_back(length);
+    segment_base.push_back(base);
+  endtask
+
+  task automatic start_program();
+    program_count = 0;
+    segment_position = 0;
+    adc_mode = ADC_PROGRAM;
+  endtask
+
   task automatic next_pair(output logic [7:0] value_i, output logic [7:0] value_q);
     logic [31:0] word;
     int unsigned draw;
@@ -381,6 +467,9 @@ module psync_tb;
       ADC_PILOT: begin
         pilot_pair(adc_count, value_i, value_q);
       end
+      ADC_PROGRAM: begin
+        program_pair(value_i, value_q);
+      end
       default: ;
     endcase
   endtask
@@ -389,26 +478,71 @@ module psync_tb;
   always @(posedge adc_clk) begin
     logic [7:0] value_i;
     logic [7:0] value_q;
-    next_pair(value_i, value_q);
-    adc_count++;
-    #10.0;
-    adc_d = value_i;
-    adc_q_hold = value_q;
+    if (!adc_test_clock) begin
+      next_pair(value_i, value_q);
+      adc_count++;
+      #10.0;
+      adc_d = value_i;
+      adc_q_hold = value_q;
+    end
   end
 
   always @(negedge adc_clk) begin
-    #10.0;
-    adc_d = adc_q_hold;
+    if (!adc_test_clock) begin
+      #10.0;
+      adc_d = adc_q_hold;
+    end
+  end
+
+  // in test mode the tester drives the pairs against the test clock in the same way
+  always @(posedge ring_clk) begin
+    logic [7:0] value_i;
+    logic [7:0] value_q;
+    if (adc_test_clock) begin
+      next_pair(value_i, value_q);
+      adc_count++;
+      #(0.25 * ring_period_ns);
+      adc_d = value_i;
+      adc_q_hold = value_q;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (adc_test_clock) begin
+      #(0.25 * ring_period_ns);
+      adc_d = adc_q_hold;
+    end
   end
 
   // status pins
   real sts_done_rise_ns = -1.0;
+  real sts_busy_rise_ns = -1.0;
+  real sts_busy_fall_ns = -1.0;
 
   always @(posedge sts[0]) begin
     sts_done_rise_ns = $realtime;
   end
 
-  // ring master, driving at 6 ns and sampling at 50 ns
+  // sts[3] is bist_busy in bist mode, timed in periods of the clock as applied
+  real core_rise_ns = -1.0;
+  real applied_core_period_ns = 8.477;
+
+  always @(posedge core_clk) begin
+    if (core_rise_ns > 0.0 && $realtime - core_rise_ns < 1.5 * core_period_ns) begin
+      applied_core_period_ns = $realtime - core_rise_ns;
+    end
+    core_rise_ns = $realtime;
+  end
+
+  always @(posedge sts[3]) begin
+    sts_busy_rise_ns = $realtime;
+  end
+
+  always @(negedge sts[3]) begin
+    sts_busy_fall_ns = $realtime;
+  end
+
+  // ring master, driving at 6 ns and sampling at half the period
   longint   ring_cycle = -1;
   longint   monitor_cycle = -1;
   bit       sent_fi [HISTORY];
@@ -463,7 +597,7 @@ module psync_tb;
     longint cycle;
     bit lost;
     bit expected;
-    #50.0;
+    #(ring_period_ns / 2.0);
     cycle = ring_cycle;
     seen_do[slot(cycle)] = ring_do;
     seen_fo[slot(cycle)] = ring_fo;
@@ -484,7 +618,7 @@ module psync_tb;
 
   task automatic ring_step();
     @(posedge ring_clk);
-    #30.0;
+    #(0.3 * ring_period_ns);
   endtask
 
   task automatic ring_align();
@@ -494,7 +628,7 @@ module psync_tb;
       return;
     end
     offset = $realtime - cycle_start_ns[slot(ring_cycle)];
-    if (offset < 20.0 || offset > 45.0) begin
+    if (offset < 0.2 * ring_period_ns || offset > 0.45 * ring_period_ns) begin
       ring_step();
     end
   endtask
@@ -576,7 +710,7 @@ module psync_tb;
     push_frame(bits, 0, tag);
     wait_tag(tag, start);
     wait_cycle(start + 55);
-    last_write_sampled_ns = cycle_start_ns[slot(start + 55)] + RING_PERIOD_NS;
+    last_write_sampled_ns = cycle_start_ns[slot(start + 55)] + ring_period_ns;
     if (verbose) begin
       $display("write %04h %08h taken at %0.1f ns", address, value, last_write_sampled_ns);
     end
@@ -1094,6 +1228,7 @@ module psync_tb;
     bit [55:0] response;
     int tag;
     int discarded [56];
+    int lengths [6] = '{63, 64, 65, 66, 67, 90};
 
     watchdog_ns = 1.5e6;
     power_up(1'b0);
@@ -1232,6 +1367,37 @@ module psync_tb;
     expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after a read abandoned by a ring reset");
     expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_0F0F, "WIN_BASE after a read abandoned by a ring reset");
     wait_search(search_start_ns, 9000.0 * core_period_ns + 20000.0, "passes through the ring resets", ok);
+
+    // ring reset while a write waits for a stopped core clock, so its handshake is in flight
+    ring_align();
+    bits[0] = frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_6666);
+    push_frame(bits[0], 0, tag);
+    push_level(70, 1'b1, 1'b0);
+    push_level(1, 1'b0, 1'b0);
+    wait_tag(tag, start);
+    wait_cycle(start + 40);
+    u_dac.pause(1'b1);
+    core_hold = 1'b1;
+    wait_cycle(start + 56 + 72);
+    core_hold = 1'b0;
+    wait_ns(10.0 * core_period_ns);
+    u_dac.pause(1'b0);
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_0F0F, "WIN_BASE after a ring reset aborted its write");
+
+    // ring resets around 64 cycles, each followed by a write that starts in the cycle after ring_fi falls
+    foreach (lengths[k]) begin
+      ring_align();
+      push_level(2, 1'b0, 1'b0);
+      push_level(lengths[k], 1'b1, 1'b0);
+      push_level(1, 1'b0, 1'b0);
+      bits[0] = frame_bits(1'b1, 7'd0, WIN_BASE, 32'h0000_7100 + 32'(lengths[k]));
+      push_frame(bits[0], 0, tag);
+      wait_tag(tag, start);
+      wait_cycle(start + 55);
+      check_write_later(start, bits[0]);
+      expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_7100 + 32'(lengths[k]),
+                 $sformatf("write in the first frame after ring_fi was high for %0d cycles", lengths[k]));
+    end
 
     // a frame that starts during rst_n is neither taken nor forwarded
     fork
@@ -1412,6 +1578,9 @@ module psync_tb;
     end
     foreach (cases[k]) begin
       search_case(cases[k]);
+    end
+    if (names == "r1") begin
+      search_two();
     end
   endtask
 
@@ -1745,6 +1914,22 @@ module psync_tb;
                "STATUS after BIST in bist mode");
     read_lanes();
 
+    // length of a run and the checkerboard it leaves
+    if (sts_busy_rise_ns < 0.0 || sts_busy_fall_ns < sts_busy_rise_ns) begin
+      fail("sts[3] did not show bist_busy for the run in bist mode");
+    end else if (magnitude((sts_busy_fall_ns - sts_busy_rise_ns) / applied_core_period_ns - 10252.0) > 0.05) begin
+      fail($sformatf("bist_busy high for %0.2f core cycles, expected 10,252",
+                     (sts_busy_fall_ns - sts_busy_rise_ns) / applied_core_period_ns));
+    end
+    expect_reg(SNAP_MEM, 32'hFFFF_FFFF, 32'hAAAA_AAAA, "snapshot word 0 after BIST");
+    expect_reg(SNAP_MEM + 16'd1, 32'hFFFF_FFFF, 32'h5555_5555, "snapshot word 1 after BIST");
+    expect_reg(SNAP_MEM + 16'd1023, 32'hFFFF_FFFF, 32'h5555_5555, "snapshot word 1023 after BIST");
+    expect_reg(SNAP_MEM + 16'd1536, 32'hFFFF_FFFF, 32'hAAAA_AAAA, "snapshot word 1536 after BIST");
+    expect_reg(EGY_MEM, 32'hFFFF_FFFF, 32'h0000_AAAA, "energy 0 after BIST");
+    expect_reg(EGY_MEM + 16'd5, 32'hFFFF_FFFF, 32'h0000_AAAA, "energy 5 after BIST");
+    expect_reg(EGY_MEM + 16'd9, 32'hFFFF_FFFF, 32'h0000_5555, "energy 9 after BIST");
+    expect_reg(EGY_MEM + 16'd4095, 32'hFFFF_FFFF, 32'h0000_5555, "energy 4095 after BIST");
+
     // func mode, BIST on command
     tst_bist = 1'b0;
     pulse_rst_n(1000.0, 1'b1, 16'h1111);
@@ -1847,13 +2032,568 @@ module psync_tb;
     expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "STATUS after CMD.abort");
   endtask
 
+  // vector files beside the search cases
+  function automatic string case_path(input string name);
+    string path;
+    if (!$value$plusargs("cases=%s", path)) begin
+      path = "tests/cases";
+    end
+    return {path, "/", name, ".hex"};
+  endfunction
+
+  task automatic wait_program(input longint count);
+    while (program_count < count) begin
+      #200.0;
+    end
+  endtask
+
+  // front end against the model
+  int fe_vector_a;
+  int fe_blocks_a;
+  int fe_block_a;
+  int fe_vector_b;
+  int fe_blocks_b;
+
+  task automatic load_frontend(output bit ok);
+    int last;
+    fe_words[0] = 32'hDEAD_0001;
+    $readmemh(case_path("frontend"), fe_words);
+    ok = 1'b0;
+    if (fe_words[0] === 32'hDEAD_0001) begin
+      fail("frontend.hex missing");
+      return;
+    end
+    fe_vector_a = 32;
+    fe_blocks_a = fe_vector_a + int'(fe_words[11]);
+    fe_block_a = int'(fe_words[12]) + 3 * int'(fe_words[13]) + 3;
+    fe_vector_b = fe_blocks_a + int'(fe_words[10]) * fe_block_a;
+    fe_blocks_b = fe_vector_b + int'(fe_words[16]);
+    last = fe_blocks_b + int'(fe_words[15]) * int'(fe_words[17]);
+    if (last >= FRONTEND_WORDS || fe_words[last] !== FRONTEND_END) begin
+      fail($sformatf("frontend.hex does not end at word %0d", last));
+      return;
+    end
+    ok = 1'b1;
+  endtask
+
+  // the timing correction held at -2^29, so mu is 0 and 512 and every third input gives no output
+  task automatic frontend_limit();
+    logic [31:0] value;
+    logic [15:0] samples [$];
+    logic [15:0] expected;
+    real start_ns;
+    bit held;
+    int lead;
+    int length;
+    int stream;
+    int candidates;
+    int first;
+    int start;
+    int best;
+    int best_errors;
+    int matched;
+
+    lead = int'(fe_words[14]);
+    candidates = int'(fe_words[15]);
+    length = int'(fe_words[16]);
+    stream = int'(fe_words[17]);
+
+    // finger 0 drives TIMING_CORR to the negative limit, then a scale of 2^15 keeps its updates small
+    adc_mode = ADC_RANDOM;
+    reg_write(FNG_CFG, 32'h003F_F010);
+    reg_write(FNG_CTRL, 32'h1);
+    held = 1'b0;
+    for (int attempt = 0; attempt < 40 && !held; attempt++) begin
+      reg_read(TIMING_CORR, value);
+      if (signed_value(value) <= -(1 << 30)) begin
+        reg_write(FNG_CFG, 32'h00FF_F010);
+        adc_mode = ADC_QUIET;
+        reg_read(TIMING_CORR, value);
+        held = signed_value(value) <= -(1 << 30);
+        if (!held) begin
+          reg_write(FNG_CFG, 32'h003F_F010);
+          adc_mode = ADC_RANDOM;
+        end
+      end
+    end
+    if (!held) begin
+      fail("TIMING_CORR did not settle at or below -2^30 for the interpolator run");
+      return;
+    end
+    $display("frontend: TIMING_CORR %0d, interpolator at the limit", signed_value(value));
+
+    // capture from zeros into the vector
+    reg_write(CTRL, TIMING_ENABLE);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    start_command(CMD_SEARCH, start_ns);
+    add_segment(SEGMENT_ZERO, lead, 0);
+    add_segment(SEGMENT_FRONTEND, length, fe_vector_b);
+    start_program();
+    wait_program(longint'(lead + length + 40));
+    reg_read(TIMING_CORR, value);
+    if (signed_value(value) > -(1 << 29)) begin
+      fail($sformatf("TIMING_CORR left the limit during the capture: %0d", signed_value(value)));
+    end
+    for (int word = 0; word < 56; word++) begin
+      reg_read(SNAP_MEM + 16'(word), value);
+      samples.push_back(value[15:0]);
+      samples.push_back(value[31:16]);
+    end
+    reg_write(CMD, CMD_ABORT);
+    reg_write(CTRL, 32'h0);
+    reg_write(FNG_CTRL, 32'h0);
+
+    // align the first nonzero sample with each candidate's
+    first = -1;
+    foreach (samples[n]) begin
+      if (first < 0 && samples[n] != 16'h0) begin
+        first = n;
+      end
+    end
+    if (first <= 0) begin
+      fail($sformatf("interpolator run: snapshot starts without zeros before the vector (first nonzero %0d)", first));
+      return;
+    end
+    matched = -1;
+    best = 0;
+    best_errors = samples.size() + 1;
+    for (int candidate = 0; candidate < candidates && matched < 0; candidate++) begin
+      int base;
+      int errors_here;
+      base = fe_blocks_b + candidate * stream;
+      start = -1;
+      for (int m = 0; m < stream && start < 0; m++) begin
+        if (fe_words[base + m][15:0] != 16'h0) begin
+          start = m;
+        end
+      end
+      errors_here = 0;
+      foreach (samples[n]) begin
+        int m;
+        m = n - first + start;
+        expected = (m < 0) ? 16'h0 : (m < stream) ? fe_words[base + m][15:0] : 16'hXXXX;
+        if (samples[n] !== expected) begin
+          errors_here++;
+        end
+      end
+      if (errors_here == 0) begin
+        matched = candidate;
+      end else if (errors_here < best_errors) begin
+        best = candidate;
+        best_errors = errors_here;
+      end
+    end
+    if (matched < 0) begin
+      fail($sformatf("interpolator run: %0d samples from word 0 match no candidate of the model (best %0d with %0d wrong)",
+                     samples.size(), best, best_errors));
+    end else begin
+      $display("frontend: interpolator run matches candidate %0d over %0d samples, first nonzero at %0d", matched,
+               samples.size(), first);
+    end
+  endtask
+
+  // after a DSP reset, with a carrier step and the three fingers assigned by the reset
+  task automatic frontend_reset();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] again;
+    logic [31:0] prompt;
+    logic [31:0] rate;
+    logic [31:0] timing;
+    logic [31:0] finger0 [8][4];
+    int          timing_dump;
+    bit          seen0 [8];
+    logic [31:0] finger1 [3];
+    bit          seen1;
+    logic [15:0] samples [$];
+    logic [31:0] tb_first;
+    logic [31:0] tb_last;
+    real start_ns;
+    int lead;
+    int first_u;
+    int candidates;
+    int stream;
+    int dumps0;
+    int count;
+    int seen_count;
+    int capture_start;
+    int matched;
+    int best;
+    int best_errors;
+    int base;
+    int low;
+    int high;
+
+    lead = int'(fe_words[8]);
+    first_u = int'(fe_words[9]);
+    candidates = int'(fe_words[10]);
+    stream = int'(fe_words[12]);
+    dumps0 = int'(fe_words[13]);
+
+    reg_write(FE_NCO_BASE, fe_words[0]);
+    reg_write(WIN_BASE, fe_words[1]);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    for (int f = 0; f < 3; f++) begin
+      reg_write(FNG_CFG + 16'(8 * f), fe_words[5 + f]);
+      reg_write(FNG_HYP + 16'(8 * f), fe_words[2 + f]);
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
+    end
+    adc_mode = ADC_QUIET;
+    u_dac.allow_repeat = 1'b1;
+    reg_write(CTRL, DSP_RESET);
+    reg_write(CTRL, 32'h0);
+    expect_dac_frame(16'h8000, "DAC word after the DSP reset of the front-end run");
+    add_segment(SEGMENT_ZERO, lead, 0);
+    add_segment(SEGMENT_FRONTEND, int'(fe_words[11]), fe_vector_a);
+    start_program();
+    start_command(CMD_SEARCH, start_ns);
+
+    // finger 0 after its first six dumps and finger 1 after its first, each read between two equal FNG_STATUS
+    foreach (seen0[k]) begin
+      seen0[k] = 1'b0;
+    end
+    seen1 = 1'b0;
+    seen_count = 0;
+    count = 0;
+    for (int iteration = 0; iteration < 60 && count < 6; iteration++) begin
+      reg_read(FNG_STATUS, status);
+      reg_read(FNG_PROMPT, prompt);
+      reg_read(FNG_RATE, rate);
+      reg_read(FNG_STATUS, again);
+      count = int'(status[15:8]);
+      if (status == again && count >= 1 && count <= dumps0 && !seen0[count - 1]) begin
+        seen0[count - 1] = 1'b1;
+        finger0[count - 1] = '{prompt, rate, status, 32'h0};
+        seen_count++;
+      end
+    end
+    timing_dump = 0;
+    for (int iteration = 0; iteration < 8 && timing_dump == 0; iteration++) begin
+      reg_read(FNG_STATUS, status);
+      reg_read(TIMING_CORR, timing);
+      reg_read(FNG_STATUS, again);
+      if (status == again && status[15:8] >= 8'd1 && int'(status[15:8]) <= dumps0) begin
+        timing_dump = int'(status[15:8]);
+      end
+    end
+    for (int iteration = 0; iteration < 20 && !seen1; iteration++) begin
+      reg_read(FNG_STATUS + 16'd8, status);
+      reg_read(FNG_PROMPT + 16'd8, prompt);
+      reg_read(FNG_RATE + 16'd8, rate);
+      reg_read(FNG_STATUS + 16'd8, again);
+      if (status == again && status[15:8] == 8'd1) begin
+        seen1 = 1'b1;
+        finger1 = '{prompt, rate, status};
+      end else if (status[15:8] > 8'd1) begin
+        break;
+      end
+    end
+    if (seen_count < 4 || timing_dump == 0 || !seen1) begin
+      fail($sformatf("frontend: finger 0 read after %0d dumps (4 needed), TIMING_CORR %0s, finger 1 %0s", seen_count,
+                     timing_dump > 0 ? "read" : "missed", seen1 ? "read" : "missed"));
+    end
+
+    // snapshot from SNAP_TB on, against the stream of each candidate
+    reg_read(SNAP_TB, value);
+    capture_start = int'(value[15:0]);
+    for (int word = 0; word < 64; word++) begin
+      reg_read(SNAP_MEM + 16'(word), value);
+      samples.push_back(value[15:0]);
+      samples.push_back(value[31:16]);
+    end
+    if (capture_start + samples.size() > stream) begin
+      fail($sformatf("frontend: SNAP_TB %0d lies beyond the model's stream", capture_start));
+      return;
+    end
+    matched = -1;
+    best = 0;
+    best_errors = samples.size() + 1;
+    for (int candidate = 0; candidate < candidates && matched < 0; candidate++) begin
+      int errors_here;
+      base = fe_blocks_a + candidate * fe_block_a;
+      errors_here = 0;
+      foreach (samples[n]) begin
+        if (samples[n] !== fe_words[base + capture_start + n][15:0]) begin
+          errors_here++;
+        end
+      end
+      if (errors_here == 0) begin
+        matched = candidate;
+      end else if (errors_here < best_errors) begin
+        best = candidate;
+        best_errors = errors_here;
+      end
+    end
+    if (matched < 0) begin
+      fail($sformatf("frontend: %0d samples from SNAP_TB %0d match no candidate of the model (best u = %0d with %0d wrong)",
+                     samples.size(), capture_start, first_u + best, best_errors));
+      return;
+    end
+    $display("frontend: stream matches u = %0d from SNAP_TB %0d over %0d samples, finger 0 read after %0d dumps",
+             first_u + matched, capture_start, samples.size(), seen_count);
+
+    // finger registers of that candidate
+    base = fe_blocks_a + matched * fe_block_a + stream;
+    foreach (seen0[k]) begin
+      if (seen0[k]) begin
+        for (int field = 0; field < 3; field++) begin
+          if (finger0[k][field] !== fe_words[base + 3 * k + field]) begin
+            fail($sformatf("finger 0 after dump %0d: %s reads %08h, model %08h", k + 1,
+                           field == 0 ? "FNG_PROMPT" : field == 1 ? "FNG_RATE" : "FNG_STATUS", finger0[k][field],
+                           fe_words[base + 3 * k + field]));
+          end
+        end
+      end
+    end
+    if (timing_dump > 0 && timing !== fe_words[base + 3 * (timing_dump - 1) + 1]) begin
+      fail($sformatf("TIMING_CORR after dump %0d of finger 0 reads %08h, model %08h", timing_dump, timing,
+                     fe_words[base + 3 * (timing_dump - 1) + 1]));
+    end
+    base = base + 3 * dumps0;
+    for (int field = 0; field < 3; field++) begin
+      if (seen1 && finger1[field] !== fe_words[base + field]) begin
+        fail($sformatf("finger 1 after its first dump: %s reads %08h, model %08h",
+                       field == 0 ? "FNG_PROMPT" : field == 1 ? "FNG_RATE" : "FNG_STATUS", finger1[field], fe_words[base + field]));
+      end
+    end
+
+    // finger 2 dumps every 2 N half chips of the time base, its small rate aside
+    reg_read(TB_NOW, tb_first);
+    reg_read(FNG_STATUS + 16'd16, status);
+    reg_read(TB_NOW, tb_last);
+    count = int'(fe_words[7][8:0]);
+    low = (4 * int'(tb_first[15:0]) - 6) / (8 * count) - 1;
+    high = (4 * int'(tb_last[15:0])) / (8 * count) + 1;
+    if (int'(status[15:8]) < low || int'(status[15:8]) > high) begin
+      fail($sformatf("finger 2 made %0d dumps of %0d chips by time base %0d, expected %0d to %0d", status[15:8], count,
+                     tb_last[15:0], low, high));
+    end
+    reg_write(CMD, CMD_ABORT);
+    for (int f = 0; f < 3; f++) begin
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h0);
+    end
+  endtask
+
+  task automatic test_frontend();
+    bit ok;
+    watchdog_ns = 3.0e6;
+    power_up(1'b0);
+    read_lanes();
+    load_frontend(ok);
+    if (!ok) begin
+      return;
+    end
+    frontend_limit();
+    frontend_reset();
+  endtask
+
+  // two raw snapshots with their own SNAP_TB, and a decoy marker while the first one's passes run
+  task automatic search_two();
+    logic [31:0] value;
+    logic [31:0] progress;
+    real start_ns;
+    bit ok;
+    int lead;
+    int spacing;
+    int decoy;
+    int first_tb;
+    int tb_candidates;
+    int first_delta;
+    int delta_candidates;
+    int passes;
+    int hypotheses;
+    int tb0;
+    int tb1;
+    int delta;
+    int block;
+    int base;
+    int last;
+    int checks [$];
+
+    $display("case search_two");
+    two_words[0] = 32'hDEAD_0001;
+    $readmemh(case_path("search_two"), two_words);
+    passes = int'(two_words[1][23:16]);
+    hypotheses = passes * lanes;
+    tb_candidates = int'(two_words[7]);
+    delta_candidates = int'(two_words[9]);
+    last = 16 + 8192 + tb_candidates * delta_candidates * (9 + hypotheses);
+    if (two_words[0] === 32'hDEAD_0001 || last >= TWO_WORDS || two_words[last] !== FRONTEND_END) begin
+      fail($sformatf("search_two.hex missing, or not made for %0d lanes", lanes));
+      return;
+    end
+    lead = int'(two_words[3]);
+    spacing = int'(two_words[4]);
+    decoy = int'(two_words[5]);
+    first_tb = int'(two_words[6]);
+    first_delta = int'(two_words[8]);
+
+    // the time base restarts, then the program sends marker, snapshot, decoy, marker, snapshot
+    adc_mode = ADC_QUIET;
+    reg_write(SRCH_CFG, two_words[0]);
+    reg_write(SRCH_PASS, two_words[1]);
+    reg_write(WIN_BASE, two_words[2]);
+    u_dac.allow_repeat = 1'b1;
+    reg_write(CTRL, SNAP_RAW | DSP_RESET);
+    reg_write(CTRL, SNAP_RAW);
+    expect_dac_frame(16'h8000, "DAC word after the DSP reset of search_two");
+    add_segment(SEGMENT_ZERO, lead, 0);
+    add_segment(SEGMENT_MARKER, 1, 0);
+    add_segment(SEGMENT_TWO, 4096, 16);
+    add_segment(SEGMENT_RANDOM, decoy - 4097, 0);
+    add_segment(SEGMENT_MARKER, 1, 0);
+    add_segment(SEGMENT_RANDOM, spacing - decoy - 1, 0);
+    add_segment(SEGMENT_MARKER, 1, 0);
+    add_segment(SEGMENT_TWO, 4096, 16 + 4096);
+    start_program();
+    start_command(CMD_SEARCH, start_ns);
+
+    // the decoy must come after the first pass of the first round and before its last
+    wait_program(longint'(lead + decoy - 80));
+    reg_read(SRCH_PROGRESS, progress);
+    if (progress[19:16] != 4'd0 || progress[7:0] < 8'd1) begin
+      fail($sformatf("search_two: SRCH_PROGRESS reads %08h before the decoy, expected round 0 after its first pass", progress));
+    end
+    wait_program(longint'(lead + decoy + 10));
+    reg_read(SRCH_PROGRESS, progress);
+    if (progress[19:16] != 4'd0 || progress[7:0] >= 8'(passes)) begin
+      fail($sformatf("search_two: SRCH_PROGRESS reads %08h after the decoy, expected round 0 still in its passes", progress));
+    end
+    reg_read(SNAP_TB, value);
+    tb0 = int'(value[15:0]);
+    wait_program(longint'(lead + spacing - 80));
+    reg_read(SRCH_PROGRESS, progress);
+    if (progress[19:16] != 4'd1) begin
+      fail($sformatf("search_two: SRCH_PROGRESS reads %08h before the second marker, expected round 1", progress));
+    end
+    wait_search(start_ns, real'(lead + spacing + 4400) * ADC_PERIOD_NS + real'(passes) * 4200.0 * core_period_ns + 50000.0,
+                "search_two", ok);
+    reg_read(SNAP_TB, value);
+    tb1 = int'(value[15:0]);
+    delta = (tb1 - tb0) & 16'hFFFF;
+    $display("search_two: SNAP_TB %0d then %0d", tb0, tb1);
+    if (tb0 < first_tb || tb0 >= first_tb + tb_candidates || delta < first_delta || delta >= first_delta + delta_candidates) begin
+      fail($sformatf("search_two: SNAP_TB %0d and %0d lie outside the model's blocks", tb0, tb1));
+      return;
+    end
+    block = (tb0 - first_tb) * delta_candidates + (delta - first_delta);
+    base = 16 + 8192 + block * (9 + hypotheses);
+
+    // top 8, status and a sample of the energies
+    for (int k = 0; k < 8; k++) begin
+      expect_reg(TOP + 16'(k), 32'hFFFF_FFFF, two_words[base + k], $sformatf("search_two TOP%0d", k));
+    end
+    expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE | OVERLOAD, SEARCH_DONE | (two_words[base + 8][0] ? OVERLOAD : 32'h0),
+               "search_two STATUS after the search");
+    checks = '{0, hypotheses - 1};
+    for (int k = 0; k < 5; k++) begin
+      checks.push_back(int'(two_words[base][11:0]) - 2 + k);
+    end
+    for (int k = 0; k < 10; k++) begin
+      checks.push_back(int'(next_random() % hypotheses));
+    end
+    foreach (checks[k]) begin
+      if (checks[k] >= 0 && checks[k] < hypotheses) begin
+        expect_reg(EGY_MEM + 16'(checks[k]), 32'hFFFF_FFFF, two_words[base + 9 + checks[k]],
+                   $sformatf("search_two energy of hypothesis %0d", checks[k]));
+      end
+    end
+
+    // the snapshot is the second one
+    checks = '{0, 1, 2047, int'(next_random() % 2048), int'(next_random() % 2048)};
+    foreach (checks[k]) begin
+      expect_reg(SNAP_MEM + 16'(checks[k]), 32'hFFFF_FFFF,
+                 {two_words[16 + 4096 + 2 * checks[k] + 1][15:0], two_words[16 + 4096 + 2 * checks[k]][15:0]},
+                 $sformatf("search_two snapshot word %0d", checks[k]));
+    end
+  endtask
+
+  // capture mode from the 25 MHz test clock
+  task automatic switch_mode(input bit test);
+    @(posedge ring_clk);
+    #(0.4 * ring_period_ns);
+    rst_n = 1'b0;
+    transmit_queue.delete();
+    transmit_tag.delete();
+    u_dac.allow_repeat = 1'b1;
+    tst_mode = test;
+    adc_test_clock = test;
+    ring_period_ns = test ? TEST_PERIOD_NS : RING_PERIOD_NS;
+    u_dac.core_period_ns = test ? TEST_PERIOD_NS : core_period_ns;
+    #(1000.0);
+    if (dac_sclk !== 1'b0) begin
+      fail("dac_sclk not low at the end of rst_n");
+    end
+    rst_n = 1'b1;
+    reset_release_cycle = ring_cycle;
+    if (!test) begin
+      expect_dac_frame(16'h8000, "DAC word after leaving test mode");
+    end
+    ring_step();
+    ring_step();
+  endtask
+
+  task automatic test_test_mode();
+    logic [15:0] addresses [8] = '{SNAP_MEM, SNAP_MEM + 16'd1, SNAP_MEM + 16'd40, SNAP_MEM + 16'd1024, SNAP_MEM + 16'd2047,
+                                   EGY_MEM, EGY_MEM + 16'd4, EGY_MEM + 16'd4095};
+    logic [31:0] original [8];
+    real start_ns;
+    bit ok;
+
+    watchdog_ns = 3.0e6;
+    power_up(1'b0);
+    read_lanes();
+
+    // known words in the first snapshot macro, from a raw capture cut short
+    adc_mode = ADC_COUNTER;
+    adc_counter_after_marker = 15'h1000;
+    reg_write(CTRL, SNAP_RAW);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    start_command(CMD_SEARCH, start_ns);
+    wait_ns(1000.0);
+    adc_marker = 1'b1;
+    wait_ns(150.0 * ADC_PERIOD_NS);
+    reg_write(CMD, CMD_ABORT);
+    foreach (addresses[k]) begin
+      reg_read(addresses[k], original[k]);
+    end
+    if (original[0] !== 32'h1001_1000 || original[1] !== 32'h1003_1002 || original[2] !== 32'h1051_1050) begin
+      fail($sformatf("snapshot words 0, 1 and 40 read %08h %08h %08h before test mode", original[0], original[1], original[2]));
+    end
+
+    // raw capture in test mode, its marker one test-clock cycle long
+    switch_mode(1'b1);
+    reg_write(CTRL, SNAP_RAW);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    start_command(CMD_SEARCH, start_ns);
+    add_segment(SEGMENT_PATTERN, 200, 0);
+    add_segment(SEGMENT_MARKER, 1, 0);
+    add_segment(SEGMENT_PATTERN, 4600, 0);
+    start_program();
+    wait_search(start_ns, (200.0 + 4096.0 + 4200.0) * TEST_PERIOD_NS + 40000.0, "raw capture in test mode", ok);
+    if (sts[1:0] !== 2'b01) begin
+      fail($sformatf("sts reads %04b after a search in test mode, expected done and not busy", sts));
+    end
+
+    // BIST in test mode reaches no macro; its status is not on sts here, so the run is given its full length
+    start_command(CMD_BIST, start_ns);
+    wait_ns(10400.0 * TEST_PERIOD_NS);
+
+    // the contents are as before
+    switch_mode(1'b0);
+    foreach (addresses[k]) begin
+      expect_reg(addresses[k], 32'hFFFF_FFFF, original[k], $sformatf("memory word %04h after test mode", addresses[k]));
+    end
+  endtask
+
   // run selection, one process a test to keep each coroutine small
   int selected = -1;
   bit finished = 1'b0;
 
   initial begin : main
     string test_name;
-    string names [10] = '{"regs", "ring", "resets", "search_r1", "search_r2", "search_r3", "track", "fll", "bist", "virus"};
+    string names [12] = '{"regs", "ring", "resets", "search_r1", "search_r2", "search_r3", "track", "fll", "bist", "virus",
+                          "frontend", "test_mode"};
     rst_n = 1'b0;
     ring_di = 1'b0;
     ring_fi = 1'b0;
@@ -1931,6 +2671,18 @@ module psync_tb;
   initial begin
     wait (selected == 9);
     test_virus();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 10);
+    test_frontend();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 11);
+    test_test_mode();
     finished = 1'b1;
   end
 
