@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/detail_place.odb"
+odb = "build/flow/final.odb"
+gds = "build/flow/final.gds"
 
 # the pad ring's views, beside the kit's cells
 [[corner]]
@@ -76,7 +77,12 @@ reason = "the board's 10 pF lies above the output pads' Liberty limits (2.1 and 
 hold = { tst_se = 0 }
 ports = ["tst_si*", "tst_so*"]
 stage = "layout"
-reason = "scan flops replace plain ones at the floorplan, with their enable on tst_se; the chains are stitched after placement"
+reason = "scan flops replace plain ones at the floorplan with their enable on tst_se, and four chains from tst_si to tst_so are stitched after placement in place of the ties that held tst_so low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
 
 # clock-domain crossings
 [[crossing]]
