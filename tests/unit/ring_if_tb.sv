@@ -281,8 +281,8 @@ module ring_if_tb;
     read_register(16'h0010, 32'h00ee_80ab);
     read_register(16'h0011, 32'h00ee_00ab);
     read_register(16'h0021, 32'hfedc_ba98);
-    read_register(16'h0028, 32'h0000_0a8c);
-    read_register(16'h0032, 32'h00a8_8040);
+    read_register(16'h0028, 32'h0000_0829);
+    read_register(16'h0032, 32'h0091_5040);
     read_register(16'h0100, 32'h0);
 
     // finger registers and clamps

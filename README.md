@@ -17,28 +17,34 @@ between them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup at slow_1p08V_125C, func mode, placed | WNS at least -0.42 ns | 0.00 ns (worst +0.08 ns), TNS 0 | flow `place`, da81878 |
-| setup and hold in every mode, slow and fast, routed | 0 | not run | open |
-| pass length | at most 4,200 core cycles | 4,146 | bench test=virus, da81878 |
-| passes a window | at most 171 | 171 (707,632 cycles) | tests/unit/search_tb, da81878 |
+| setup at slow_1p08V_125C, func mode, placed | WNS at least -0.42 ns | 0.00 ns (worst +0.08 ns), TNS 0, at the 1,600 um trial core | flow `place`, da81878 |
+| setup and hold after the clock tree, func mode | 0 | setup +0.030 ns at slow, hold +0.050 ns at fast, estimated wires | flow `cts`, f973047 |
+| setup and hold in every mode, slow and fast, routed and extracted | 0 | not run | open |
+| SRAM clock lead at slow | 0.6 to 1.0 ns | 0.738 to 0.858 ns | scripts/clock_lead.py, f973047 |
+| clock-pin slew at typ | 150 ps | 148 ps in the trees, 92 ps at sinks | flow `cts`, f973047 |
+| pass length | at most 4,200 core cycles | 4,146 | bench test=virus, 5f20979 |
+| passes a window | at most 171 | 171 (904,205 cycles with the capture, 4,138 a pass) | scripts/window.sh, 774efd0 |
 | logic cells | about 33,000 (bar 66,000) | 44,543 | `signoff --only size`, da81878 |
-| utilization at RTL freeze | 53% | 59.4% at a 1,600 um core | flow `place`, da81878 |
+| utilization at RTL freeze | 53% | 53.1% after placement, 54.3% after scan and tree, core 1,690 um | flow `cts`, f973047 |
 | static IR drop at the virus's power | 1.6% a rail | not run | open |
-| memory BIST, final netlist | every macro passes | passes on RTL | bench test=bist, da81878 |
-| bench runs | all pass | 10 of 10 | `signoff --only lock,design,bench`, da81878 |
+| memory BIST, final netlist | every macro passes | passes on RTL | bench test=bist, 5f20979 |
+| bench runs | all pass | 12 of 12 | `signoff --only lock,design,bench`, 5f20979 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants`, 5f20979 |
 | line and branch coverage | 90% | passes | `signoff --only coverage`, da81878 |
+| scan chains | four, balanced | 1,755 to 1,756 flops, 8 lockup latches, flushed | scripts/scan_shift.py, f973047 |
 | DRC, LVS | no marker | not run | open |
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the RTL of every unit at full
-size with LANES = 24, the top-level testbench (ten runs) and the unit benches,
-the constraints of all four modes, and the flow through detailed placement,
-whose timing meets the placement target.
+size with LANES = 24, the top-level testbench (twelve runs) and the unit
+benches, the constraints of all four modes, the clock-domain crossings, and
+the flow through scan stitching and the clock trees on the 1,690 um core.
 
-Open: scan stitching, the clock trees, routing, the GDS with seal ring and
-fill, and the whole sign-off. The chip is not signed off. The logic is 35%
-over the planned 33,000 cells (see runs/first_synthesis.rst).
+Open: routing, the GDS with seal ring and fill, and the whole sign-off
+(timing on extracted parasitics, power, IR, DRC and LVS). The chip is not
+signed off. The logic is 35% over the planned 33,000 cells (see
+runs/first_synthesis.rst).
 
 ## Use
 
