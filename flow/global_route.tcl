@@ -1,18 +1,55 @@
 source $::env(ROOT)/flow/kit.tcl
+source $::env(ROOT)/flow/corners.tcl
 read_db $::env(ROUTE_START)
-read_sdc $::env(ROOT)/constraints/func.sdc
-set_propagated_clock [all_clocks]
 source $::env(ROOT)/flow/routing.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Each port net joins a pad to its bond pad, whose pins abut and whose obstruction covers every layer.
+# The routers skip these nets as special, since they need no wire and would only overflow there.
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "COVER"} {
+      $net setSpecial
+    }
+  }
+}
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
 
-# slack on the router's wires
+# port budgets follow the tree, as in the clock tree stage
+read_sdc $::env(ROOT)/constraints/func.sdc
 estimate_parasitics -global_routing
-set report $::env(BUILD)/timing_global_route.rpt
-report_tns > $report
-report_wns >> $report
-report_worst_slack -max >> $report
-report_worst_slack -min >> $report
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/func.sdc
+estimate_parasitics -global_routing
+set report [open $::env(BUILD)/timing_global_route.rpt w]
+proc report_slack {report title} {
+  puts $report $title
+  foreach scene {slow typ fast} {
+    puts $report [format "%-4s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f ns" $scene \
+      [expr {min(0, [sta::worst_slack_scene $scene max]) * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
+      [expr {min(0, [sta::worst_slack_scene $scene min]) * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
+  }
+}
+report_slack $report "before repair"
+
+# Nets that the router takes around the macros, out of the energy channel for one, are far longer than
+# placement estimated. They are buffered on the router's own wires, and the moved cells routed again.
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0.05 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
+check_placement -verbose
+source $::env(ROOT)/flow/supplies.tcl
+
+estimate_parasitics -global_routing
+report_slack $report "after repair"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD)/electrical_global_route.rpt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(BUILD)/timing_global_route_paths.rpt
+close $report
 
 write_db $::env(BUILD)/global_route.odb

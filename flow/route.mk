@@ -1,0 +1,78 @@
+ROUTE_START ?= $(BUILD)/cts.odb
+DROUTE_END_ITER ?= 64
+export ROUTE_START DROUTE_END_ITER
+
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+.PHONY: global_route route final gds pictures keepout-broken
+
+global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+pictures: $(BUILD)/congestion.png $(BUILD)/routed.png
+
+$(BUILD)/global_route.stamp: $(ROUTE_START) FORCE
+	@$(STAMP) $@ $< global_route.tcl routing.tcl corners.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+
+$(BUILD)/congestion.stamp: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $< congestion.py congestion_picture.py routing.tcl
+
+$(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
+	@$(STAMP) $@ $< detail_route.tcl routing.tcl supplies.tcl kit.tcl
+
+$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< final.tcl supplies.tcl kit.tcl
+
+$(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $< stream.py fill.py $(ROOT)/scripts/keepout_gds.py
+
+$(BUILD)/routed.stamp: $(BUILD)/final.gds FORCE
+	@$(STAMP) $@ $< routed_picture.py
+
+# global route, with the overflow from the router's own report
+$(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
+	$(OPENROAD) global_route.tcl $(call log,global_route)
+	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/global_route.log
+	@cat $(BUILD)/timing_global_route.rpt
+
+$(BUILD)/congestion.png: $(BUILD)/congestion.stamp
+	openroad -python -no_splash -exit -threads $(THREADS) congestion.py $(call log,congestion)
+	klayout -b -r congestion_picture.py -rd boxes=$(BUILD)/congestion_boxes.txt -rd image=$@ $(call log,congestion_picture)
+	@cat $(BUILD)/congestion.txt
+
+# antennas, fill and detailed routing, with the violations left after each iteration
+$(BUILD)/route.odb: $(BUILD)/route.stamp
+	$(OPENROAD) detail_route.tcl $(call log,detail_route)
+	@awk '/DRT-0195/ {sub(/.*Start /, ""); sub(/\.$$/, ""); step = $$0} /DRT-0199/ {print step ":", $$NF + 0, "violations"} /DRT-0198/ {print "detailed route complete"}' $(BUILD)/detail_route.log
+	@grep "ANT-000" $(BUILD)/detail_route.log | tail -n 2
+
+$(BUILD)/final.odb: $(BUILD)/final.stamp
+	$(OPENROAD) final.tcl $(call log,final)
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/outline.txt: $(BUILD)/final.odb ;
+
+# GDS from the DEF, then seal ring and fill, which the keep-out check must pass before the file is named final
+$(BUILD)/final.gds: $(BUILD)/gds.stamp
+	klayout -b -r stream.py -rd def_file=$(BUILD)/final.def -rd top_name=psync_chip -rd gds_file=$(BUILD)/final_stream.gds $(call log,stream)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/final_stream.gds -rd output=$(BUILD)/final_sealed.gds \
+	  -rd width=$$(awk '/^die/ {print $$4 - $$2}' $(BUILD)/outline.txt) \
+	  -rd height=$$(awk '/^die/ {print $$5 - $$3}' $(BUILD)/outline.txt) $(call log,sealring)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd no_metal -rd output_file=$(BUILD)/final_top.gds $(BUILD)/final_sealed.gds $(call log,fill_top)
+	klayout -b -r fill.py -rd source=$(BUILD)/final_top.gds -rd target=$(BUILD)/final_filled.gds -rd outline=$(BUILD)/outline.txt $(call log,fill)
+	python3 $(ROOT)/scripts/keepout_gds.py $(BUILD)/final_filled.gds $(BUILD)/outline.txt
+	mv $(BUILD)/final_filled.gds $@
+	rm -f $(BUILD)/final_sealed.gds $(BUILD)/final_top.gds
+
+$(BUILD)/routed.png: $(BUILD)/routed.stamp
+	klayout -b -r routed_picture.py -rd layout=$(BUILD)/final_stream.gds -rd image=$@ $(call log,routed_picture)
+
+# the keep-out check must fail on a copy of the GDS with shapes planted in the keep-out
+keepout-broken: $(BUILD)/final.gds
+	python3 $(ROOT)/tests/cases/keepout_planted.py $< $(BUILD)/outline.txt $(BUILD)/keepout_planted.gds
+	! python3 $(ROOT)/scripts/keepout_gds.py $(BUILD)/keepout_planted.gds $(BUILD)/outline.txt > $(BUILD)/keepout_broken.log 2>&1
+	@for name in Metal3 Activ; do \
+	  grep -q "^FAIL keep-out: $$name " $(BUILD)/keepout_broken.log || { echo "keepout_gds missed: $$name"; exit 1; }; \
+	done
+	@cat $(BUILD)/keepout_broken.log

@@ -48,8 +48,7 @@ if empty:
     sys.exit(f"stream: cells without layout {empty[:10]}")
 
 # pin shapes on the drawing datatype too, where the map left them on the pin datatype alone
-metals = {8: "Metal1", 10: "Metal2", 30: "Metal3", 50: "Metal4", 67: "Metal5", 126: "TopMetal1", 134: "TopMetal2"}
-for number in metals:
+for number in (8, 10, 30, 50, 67, 126, 134):
     pins = pya.Region(top.shapes(layout.layer(number, 2)))
     drawing = layout.layer(number, 0)
     missing = pins - pya.Region(top.shapes(drawing))

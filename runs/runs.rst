@@ -39,9 +39,30 @@ Utilization is standard cells and macros over the core less the keep-out.
      - not routed
      - 848,315
      - 59.4% (core 1,600 um)
+   * - scan and clock tree
+     - f973047
+     - clock tree, repaired
+     - +0.030 (estimated wires)
+     - 0.00
+     - +0.050 at fast
+     - not routed
+     - not routed
+     - 883,223
+     - 54.3% (core 1,690 um)
+   * - first global route
+     - f973047 and the routing stages in progress
+     - global route, after timing repair
+     - not read
+     - not read
+     - not read
+     - congestion (GRT-0116)
+     - not routed
+     - not read
+     - 54.3% (core 1,690 um)
 
 Records
 -------
 
 - `First synthesis and LANES <first_synthesis.rst>`_
 - `Timing at placement <placement_timing.rst>`_
+- `Scan and clock tree <clock_tree.rst>`_

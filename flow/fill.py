@@ -1,0 +1,68 @@
+import pya
+
+with open(outline) as lines:
+    boxes = {name: [float(value) for value in values] for name, *values in (line.split() for line in lines)}
+
+layout = pya.Layout()
+layout.read(source)
+top = layout.top_cell()
+micron = round(1 / layout.dbu)
+
+
+def region(*layers):
+    shapes = pya.Region()
+    for number, datatype in layers:
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            shapes += pya.Region(top.begin_shapes_rec(index))
+    return shapes
+
+
+def fill_cell(name, shapes):
+    cell = layout.create_cell(name)
+    for number, box in shapes:
+        cell.shapes(layout.layer(number, 22)).insert(pya.DBox(*box).to_itype(layout.dbu))
+    return cell
+
+
+# everything stays inside the seal ring and out of the keep-out
+inside = region((39, 0)).merged().holes().sized(-2 * micron)
+keepout = pya.Region(pya.DBox(*boxes["keepout"]).enlarged(1.0, 1.0).to_itype(layout.dbu))
+transistors = region((26, 0)).sized(1 * micron)
+placed = []
+
+# Metal1 to Metal5 in 1 um squares, 0.42 um from each other and from every wire, pin and fill shape.
+# The kit's metal fill keeps 1.5 to 2 um between its squares and left Metal2 at 33% of the die, under
+# the global 35%, so it fills TopMetal1 and TopMetal2 alone.
+square = pya.Box(0, 0, micron, micron)
+pitch = round(1.42 * micron)
+for number in (8, 10, 30, 50, 67):
+    taken = region((number, 0), (number, 2), (number, 22)).sized(round(0.42 * micron))
+    ground = inside - taken - transistors - keepout
+    cell = fill_cell(f"metal{number}_fill", [(number, (0, 0, 1, 1))])
+    top.fill_region(ground, cell.cell_index(), square, pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(0, 0))
+    placed.append(cell)
+
+# Activ and GatPoly on open ground 1.1 um from every cell, pad and macro, where the bond pads count as
+# open since they hold metal alone
+metal_only = ("VIA_", "sealring", "bondpad_70x70", "metal")
+cells = pya.Region()
+for instance in top.each_inst():
+    if not instance.cell.name.startswith(metal_only) and not instance.cell.name.endswith("FILL_CELL"):
+        cells.insert(instance.bbox())
+ground = inside - cells.sized(round(1.1 * micron)) - keepout
+
+# One 5 um tile holds a 4.2 um Activ square and two GatPoly bars across it, which end 0.4 um beyond it.
+# Abutting tiles join the bars into stripes. The kit's own patterns, laid side by side, give too little
+# GatPoly for the global 15% on this die, where rows, pads and macros leave about a fifth of it open.
+tile = fill_cell("feol_fill", [(1, (0.4, 0.4, 4.6, 4.6)), (5, (0.0, 0.6, 5.0, 2.1)), (5, (0.0, 2.9, 5.0, 4.4))])
+top.fill_region(ground, tile.cell_index(), pya.Box(0, 0, 5 * micron, 5 * micron), pya.Vector(5 * micron, 0),
+                pya.Vector(0, 5 * micron), pya.Point(0, 0))
+placed.append(tile)
+
+options = pya.SaveLayoutOptions()
+options.write_context_info = False
+layout.write(target, options)
+for cell in placed:
+    count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+    print(f"fill: {count} {cell.name} cells")

@@ -1,0 +1,24 @@
+import pya
+
+# the routing layers and the supply mesh, without fill
+style = {(10, 0): ("Metal2", 0x3060d0), (30, 0): ("Metal3", 0x20a040), (50, 0): ("Metal4", 0xe08020),
+         (67, 0): ("Metal5", 0xc02020), (126, 0): ("TopMetal1", 0x808080), (134, 0): ("TopMetal2", 0x404040)}
+
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("cell-box-visible", "false")
+view.set_config("text-visible", "false")
+view.load_layout(layout, False)
+view.clear_layers()
+for (number, datatype), (name, color) in style.items():
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{number}/{datatype}"
+    properties.name = name
+    properties.fill_color = color
+    properties.frame_color = color
+    properties.dither_pattern = 1 if number in (126, 134) else 0
+    view.insert_layer(view.end_layers(), properties)
+view.max_hier()
+view.zoom_fit()
+view.save_image(image, 900, 900)

@@ -9,7 +9,7 @@ through a serial DAC. The core runs at 117.96 MHz with six SRAM macros in a
 
 ![placed chip](runs/placed.png)
 
-The placed chip: snapshot macros in the northwest corner, energy macros in the
+The placed chip on the 1,690 um core (commit f973047): snapshot macros in the northwest corner, energy macros in the
 southeast, the process-monitor keep-out in the northeast corner, the lane bank
 between them.
 
@@ -32,6 +32,7 @@ between them.
 | mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | `signoff --only mutants`, 5f20979 |
 | line and branch coverage | 90% | passes | `signoff --only coverage`, da81878 |
 | scan chains | four, balanced | 1,755 to 1,756 flops, 8 lockup latches, flushed | scripts/scan_shift.py, f973047 |
+| global route overflow, including the south pads in front of the energy block | 0 | 0 gcells over capacity on an earlier tree database; the repaired one ended in congestion | flow `global_route`, in progress |
 | DRC, LVS | no marker | not run | open |
 
 ## What is closed and what is open
@@ -41,7 +42,10 @@ size with LANES = 24, the top-level testbench (twelve runs) and the unit
 benches, the constraints of all four modes, the clock-domain crossings, and
 the flow through scan stitching and the clock trees on the 1,690 um core.
 
-Open: routing, the GDS with seal ring and fill, and the whole sign-off
+Open: routing (the stages stand in flow/route.mk; the first global route
+of the tree database had no overflow, but the incremental route after timing
+repair ended in congestion, and setup at global route read -4.6 ns on the
+energy collar before repair, see runs/clock_tree.rst), the GDS with seal ring and fill, and the whole sign-off
 (timing on extracted parasitics, power, IR, DRC and LVS). The chip is not
 signed off. The logic is 35% over the planned 33,000 cells (see
 runs/first_synthesis.rst).
