@@ -39,6 +39,16 @@ Utilization is standard cells and macros over the core less the keep-out.
      - not routed
      - 848,315
      - 59.4% (core 1,600 um)
+   * - placement at 53%, clean checkout
+     - acc30f7
+     - detailed placement
+     - 0.00 (worst +0.05)
+     - 0.00
+     - -0.16
+     - not routed
+     - not routed
+     - 846,831
+     - 53.0% (core 1,690 um)
    * - scan and clock tree
      - f973047
      - clock tree, repaired

@@ -17,7 +17,7 @@ between them.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup at slow_1p08V_125C, func mode, placed | WNS at least -0.42 ns | 0.00 ns (worst +0.08 ns), TNS 0, at the 1,600 um trial core | flow `place`, da81878 |
+| setup at slow_1p08V_125C, func mode, placed | WNS at least -0.42 ns | 0.00 ns (worst +0.05 ns), TNS 0, on the 1,690 um core | flow `place` from a clean checkout, acc30f7 |
 | setup and hold after the clock tree, func mode | 0 | setup +0.030 ns at slow, hold +0.050 ns at fast, estimated wires | flow `cts`, f973047 |
 | setup and hold in every mode, slow and fast, routed and extracted | 0 | not run | open |
 | SRAM clock lead at slow | 0.6 to 1.0 ns | 0.738 to 0.858 ns | scripts/clock_lead.py, f973047 |
