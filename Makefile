@@ -4,10 +4,10 @@ export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/psync.toml -j $(THREADS)
 
-.PHONY: ci model units bench mutants coverage place early floorplan-check clean
+.PHONY: ci model units bench mutants coverage place early floorplan-check signoff clean
 
 # what every landing runs
-ci: model units bench place early floorplan-check
+ci: model units bench coverage place early floorplan-check
 
 model:
 	python3 -m model.test_model
@@ -29,6 +29,23 @@ early: place
 
 floorplan-check: place
 	$(MAKE) -C flow check check-broken checks-broken THREADS=$(THREADS)
+
+# The chip from this checkout to GDS, then the whole sign-off and the project's own checks, each of which
+# must also fail on its planted fault. Every step runs, and the verdicts are listed in build/signoff.txt.
+signoff:
+	@rm -f build/signoff.txt
+	@run() { name=$$1; shift; if "$$@" > build/signoff_$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$name" | tee -a build/signoff.txt; tail -n 3 build/signoff_$$name.log; }; \
+	mkdir -p build; \
+	run flow $(MAKE) -C flow gds pictures THREADS=$(THREADS); \
+	run final_checks $(MAKE) -C flow final-checks THREADS=$(THREADS); \
+	run xcheck bash scripts/xcheck.sh; \
+	run xcheck_broken bash -c '! bash scripts/xcheck.sh --patch tests/cases/xcheck_ring_busy_reset.patch'; \
+	run window bash scripts/window.sh; \
+	run window_broken bash -c '! bash scripts/window.sh +max_passes=170'; \
+	run signoff signoff run signoff/psync.toml -j $(THREADS) --record; \
+	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt
+	@! grep -q "^FAIL\|^NOT" build/signoff.txt
 
 clean:
 	rm -rf build/*

@@ -619,7 +619,9 @@ Test
 Flops are scan flops (sg13g2_sdfrbp) in four balanced chains from tst_si[3:0]
 to tst_so[3:0]. Falling-edge flops come first in their chain, and a chain that
 crosses clock trees gets a lockup latch (sg13g2_dllrq_1). Until the chains are
-stitched, tst_so is driven low.
+stitched, tst_so is driven low. Once they are, tst_so shows the last flop of
+each chain in every mode, so outside shift mode it follows that flop's state
+and carries no meaning.
 
 Unit boundaries
 ---------------
@@ -800,10 +802,30 @@ strobes are one core cycle wide. Signal names between units:
 Floorplan
 ---------
 
-The core is square. Its side is set at RTL freeze for 53% utilization,
-counting standard cells and macros over the core area less the keep-out, and
-is 1,600 um until then. The pad ring of 180 um pads, the bond pads and the
-seal ring bring the die to about 2,300 um.
+The core is square, with its side set at RTL freeze for 53% utilization,
+counting standard cells and macros over the core area less the keep-out. The
+placed cells of the frozen RTL take 848,315 um2 and the macros 619,086 um2,
+so the core is 1,690 um on a side. The pad ring of 180 um pads, the 70 um
+bond pads and the seal ring bring the die to 2,390 um.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Area
+   * - die
+     - 2,390 x 2,390 um
+     - 5.712 mm2
+   * - core
+     - 1,690 x 1,690 um
+     - 2.855 mm2
+   * - core less the 300 x 300 um keep-out
+     - 
+     - 2.765 mm2
+   * - standard cells and macros at placement
+     - 
+     - 1.466 mm2 (53.0%)
 
 .. list-table::
    :header-rows: 1

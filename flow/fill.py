@@ -31,17 +31,20 @@ keepout = pya.Region(pya.DBox(*boxes["keepout"]).enlarged(1.0, 1.0).to_itype(lay
 transistors = region((26, 0)).sized(1 * micron)
 placed = []
 
-# Metal1 to Metal5 in 1 um squares, 0.42 um from each other and from every wire, pin and fill shape.
-# The kit's metal fill keeps 1.5 to 2 um between its squares and left Metal2 at 33% of the die, under
-# the global 35%, so it fills TopMetal1 and TopMetal2 alone.
-square = pya.Box(0, 0, micron, micron)
-pitch = round(1.42 * micron)
+# Metal1 to Metal5 in 1 um squares, 0.42 um from each other and from every wire, pin and fill shape, then
+# 0.5 um squares in the gaps between wires that the large ones miss. The kit's metal fill keeps 1.5 to 2 um
+# between its squares and left Metal2 at 33% of the die, under the global 35%, so it fills TopMetal1 and
+# TopMetal2 alone. The lane bank's wires leave Metal2 and Metal3 at about 11% there, and the large squares
+# alone brought them to 23%, under the 25% of each 800 um window.
 for number in (8, 10, 30, 50, 67):
-    taken = region((number, 0), (number, 2), (number, 22)).sized(round(0.42 * micron))
-    ground = inside - taken - transistors - keepout
-    cell = fill_cell(f"metal{number}_fill", [(number, (0, 0, 1, 1))])
-    top.fill_region(ground, cell.cell_index(), square, pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(0, 0))
-    placed.append(cell)
+    for size in (1.0, 0.5):
+        taken = region((number, 0), (number, 2), (number, 22)).sized(round(0.42 * micron))
+        ground = inside - taken - transistors - keepout
+        cell = fill_cell(f"metal{number}_fill{round(size * 10)}", [(number, (0, 0, size, size))])
+        pitch = round((size + 0.42) * micron)
+        square = pya.Box(0, 0, round(size * micron), round(size * micron))
+        top.fill_region(ground, cell.cell_index(), square, pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(0, 0))
+        placed.append(cell)
 
 # Activ and GatPoly on open ground 1.1 um from every cell, pad and macro, where the bond pads count as
 # open since they hold metal alone

@@ -37,10 +37,11 @@ report_slack $report "before repair"
 
 # Nets that the router takes around the macros, out of the energy channel for one, are far longer than
 # placement estimated. They are buffered on the router's own wires, and the moved cells routed again.
+# Hold stays with the clock tree stage: its repair here undid moves whose wires the incremental router
+# could not restore (GRT-0304), and the final reroute then stopped on GRT-0116.
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
-repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
 check_placement -verbose

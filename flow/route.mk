@@ -5,11 +5,12 @@ export ROUTE_START DROUTE_END_ITER
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-.PHONY: global_route route final gds pictures keepout-broken
+.PHONY: global_route route route_eco final gds pictures keepout-broken
 
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
 route: $(BUILD)/route.odb
-final: $(BUILD)/final.odb
+route_eco: $(BUILD)/route_eco.odb
+final: $(BUILD)/final.odb $(BUILD)/timing_final.rpt
 gds: $(BUILD)/final.gds
 pictures: $(BUILD)/congestion.png $(BUILD)/routed.png
 
@@ -22,8 +23,14 @@ $(BUILD)/congestion.stamp: $(BUILD)/global_route.odb FORCE
 $(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $< detail_route.tcl routing.tcl supplies.tcl kit.tcl
 
-$(BUILD)/final.stamp: $(BUILD)/route.odb FORCE
+$(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
+	@$(STAMP) $@ $< extract.tcl route_eco.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+
+$(BUILD)/final.stamp: $(BUILD)/route_eco.odb FORCE
 	@$(STAMP) $@ $< final.tcl supplies.tcl kit.tcl
+
+$(BUILD)/timing_final.stamp: $(BUILD)/final.odb FORCE
+	@$(STAMP) $@ $< extract.tcl extracted_timing.tcl corners.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $< stream.py fill.py $(ROOT)/scripts/keepout_gds.py
@@ -48,8 +55,22 @@ $(BUILD)/route.odb: $(BUILD)/route.stamp
 	@awk '/DRT-0195/ {sub(/.*Start /, ""); sub(/\.$$/, ""); step = $$0} /DRT-0199/ {print step ":", $$NF + 0, "violations"} /DRT-0198/ {print "detailed route complete"}' $(BUILD)/detail_route.log
 	@grep "ANT-000" $(BUILD)/detail_route.log | tail -n 2
 
+# the last slew, capacitance and hold misses, repaired on the extracted routed database
+$(BUILD)/route_eco.odb: $(BUILD)/route_eco.stamp
+	EXTRACT=route $(OPENROAD) extract.tcl $(call log,extract_route)
+	$(OPENROAD) route_eco.tcl $(call log,route_eco)
+	@grep "^route_eco:" $(BUILD)/route_eco.log
+	@awk '/DRT-0199/ {count = $$NF + 0} END {print "route_eco: " count " violations after detailed route"}' $(BUILD)/route_eco.log
+	@grep "ANT-000" $(BUILD)/route_eco.log | tail -n 2
+
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(OPENROAD) final.tcl $(call log,final)
+
+# timing in every mode on the extracted final database
+$(BUILD)/timing_final.rpt: $(BUILD)/timing_final.stamp
+	EXTRACT=final $(OPENROAD) extract.tcl $(call log,extract_final)
+	EXTRACT=final $(OPENROAD) extracted_timing.tcl $(call log,timing_final)
+	@cat $@
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/outline.txt: $(BUILD)/final.odb ;
 
@@ -76,3 +97,22 @@ keepout-broken: $(BUILD)/final.gds
 	  grep -q "^FAIL keep-out: $$name " $(BUILD)/keepout_broken.log || { echo "keepout_gds missed: $$name"; exit 1; }; \
 	done
 	@cat $(BUILD)/keepout_broken.log
+
+# the project's own checks on the final layout and netlist, each with the planted fault that must fail it
+.PHONY: final-checks clock-lead-final scan-shift-final
+final-checks: clock-lead-final clock-lead-broken scan-shift-final scan-shift-final-broken keepout-broken
+
+clock-lead-final: $(BUILD)/timing_final.rpt
+	openroad -python -no_splash -exit -threads $(THREADS) $(ROOT)/scripts/clock_lead.py $(BUILD)/final.odb \
+	  $(foreach corner,slow typ fast,--spef $(corner) $(BUILD)/final_$(corner).spef) > $(BUILD)/clock_lead_final.rpt 2>&1 || { tail -n 30 $(BUILD)/clock_lead_final.rpt; exit 1; }
+	@tail -n 2 $(BUILD)/clock_lead_final.rpt
+
+scan-shift-final: $(BUILD)/final.v
+	python3 $(ROOT)/scripts/scan_shift.py $< $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final
+
+# the flush must fail on the final netlist with chain 2 cut halfway
+.PHONY: scan-shift-final-broken
+scan-shift-final-broken: $(BUILD)/final.v
+	! python3 $(ROOT)/scripts/scan_shift.py $< $(BUILD)/scan_chains.json --work $(BUILD)/scan_shift_final_broken --break 2 > $(BUILD)/scan_shift_final_broken.log 2>&1
+	@grep "^chain 2: FAIL" $(BUILD)/scan_shift_final_broken.log
+	@grep -c "^chain [013]: PASS" $(BUILD)/scan_shift_final_broken.log | grep -q 3

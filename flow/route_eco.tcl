@@ -1,0 +1,120 @@
+source $::env(ROOT)/flow/kit.tcl
+source $::env(ROOT)/flow/corners.tcl
+read_db $::env(BUILD)/route.odb
+source $::env(ROOT)/flow/routing.tcl
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# The port nets join pads to bond pads by abutment, so the routers leave them as special nets again.
+set port_nets {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  $net setSpecial
+  lappend port_nets $net
+}
+
+foreach scene {slow typ fast} {
+  read_spef -corner $scene $::env(BUILD)/route_${scene}.spef
+}
+
+# masters before the repair, so that only new and resized cells move afterwards
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# The routed wires showed slew and capacitance misses at the energy macros' pins and a few hold misses
+# that the estimates of earlier stages did not. They are repaired on the extracted parasitics.
+remove_fillers
+foreach net $port_nets {
+  $net setDoNotTouch 1
+}
+global_route -start_incremental
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/func.sdc
+
+# Much of the energy logic lies north of the upper energy macro, so its nets reach the macros' pins in the
+# channel over several hundred microns, and the resizer's buffers stay at the driver's end. Each net whose
+# slew at a macro pin nears the slow limit (0.6 ns) gets a buffer beside those pins.
+set macro_buffers 0
+set slow_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] > 0.45} {
+      dict lappend slow_pins [$net getName] $iterm
+    }
+  }
+}
+dict for {name iterms} $slow_pins {
+  set x 0
+  set y 0
+  set pins {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  }
+  set micron [$block getDbUnitsPerMicron]
+  set location [list [expr {double($x) / [llength $iterms] / $micron}] [expr {double($y) / [llength $iterms] / $micron}]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name macro_buffer -net_name macro_buffer_net
+  incr macro_buffers
+}
+puts "route_eco: $macro_buffers buffers beside macro pins"
+
+repair_design -verbose
+repair_timing -setup -setup_margin 0.02 -verbose
+foreach mode {capture shift func} {
+  read_sdc $::env(ROOT)/constraints/$mode.sdc
+  repair_timing -hold -hold_margin 0.05 -verbose
+}
+
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "route_eco: [llength $changed] new or resized cells"
+
+# every net on a new or resized cell is routed again
+set rerouted 0
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+}
+puts "route_eco: $rerouted wires removed"
+global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_route_eco.rpt
+
+fill_and_route route_eco
+
+foreach net $port_nets {
+  $net setDoNotTouch 0
+  $net clearSpecial
+}
+
+write_db $::env(BUILD)/route_eco.odb
