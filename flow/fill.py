@@ -32,18 +32,21 @@ transistors = region((26, 0)).sized(1 * micron)
 placed = []
 
 # Metal1 to Metal5 in 1 um squares, 0.42 um from each other and from every wire, pin and fill shape, then
-# 0.5 um squares in the gaps between wires that the large ones miss. The kit's metal fill keeps 1.5 to 2 um
-# between its squares and left Metal2 at 33% of the die, under the global 35%, so it fills TopMetal1 and
-# TopMetal2 alone. The lane bank's wires leave Metal2 and Metal3 at about 11% there, and the large squares
-# alone brought them to 23%, under the 25% of each 800 um window.
+# 0.5 um squares and 0.3 x 1.5 um bars along the routing direction in the gaps between wires that the
+# large squares miss. The kit's metal fill keeps 1.5 to 2 um between its squares and left Metal2 at 33%
+# of the die, under the global 35%, so it fills TopMetal1 and TopMetal2 alone. The lane bank's wires leave
+# Metal2 and Metal3 at 9 to 16% there, and squares on one grid brought them to 23 to 25% of an 800 um
+# window. Without a common origin, each gap gets the pattern aligned to itself, which adds about a third.
+horizontal = (8, 30, 67)
 for number in (8, 10, 30, 50, 67):
-    for size in (1.0, 0.5):
+    bar = (1.5, 0.3) if number in horizontal else (0.3, 1.5)
+    for width, height in ((1.0, 1.0), (0.5, 0.5), bar):
         taken = region((number, 0), (number, 2), (number, 22)).sized(round(0.42 * micron))
         ground = inside - taken - transistors - keepout
-        cell = fill_cell(f"metal{number}_fill{round(size * 10)}", [(number, (0, 0, size, size))])
-        pitch = round((size + 0.42) * micron)
-        square = pya.Box(0, 0, round(size * micron), round(size * micron))
-        top.fill_region(ground, cell.cell_index(), square, pya.Vector(pitch, 0), pya.Vector(0, pitch), pya.Point(0, 0))
+        cell = fill_cell(f"metal{number}_fill_{round(width * 10)}x{round(height * 10)}", [(number, (0, 0, width, height))])
+        footprint = pya.Box(0, 0, round(width * micron), round(height * micron))
+        top.fill_region(ground, cell.cell_index(), footprint, pya.Vector(round((width + 0.42) * micron), 0),
+                        pya.Vector(0, round((height + 0.42) * micron)), None)
         placed.append(cell)
 
 # Activ and GatPoly on open ground 1.1 um from every cell, pad and macro, where the bond pads count as
@@ -62,6 +65,12 @@ tile = fill_cell("feol_fill", [(1, (0.4, 0.4, 4.6, 4.6)), (5, (0.0, 0.6, 5.0, 2.
 top.fill_region(ground, tile.cell_index(), pya.Box(0, 0, 5 * micron, 5 * micron), pya.Vector(5 * micron, 0),
                 pya.Vector(0, 5 * micron), pya.Point(0, 0))
 placed.append(tile)
+
+# a fill cell that found no room would stand as a second top cell
+for cell in list(placed):
+    if cell.parent_cells() == 0:
+        layout.delete_cell(cell.cell_index())
+        placed.remove(cell)
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False

@@ -1,0 +1,90 @@
+Routing and the first full sign-off
+===================================
+
+First routed database
+---------------------
+
+With hold repair left to the tree stage, the global route of the tree
+database of f973047 repaired without congestion. Setup at global route read
+-5.259 ns before repair and -0.160 ns after it, and hold at fast -0.626 ns on
+the router's estimates. Detailed routing then ended with no violation and no
+antenna, and the GDS was streamed with seal ring and fill, the keep-out check
+passing on it. The whole flow from the tree database took 72 minutes with
+four threads. The global route script of that run is the one committed in
+f4dc0c7.
+
+A full `signoff run signoff/psync.toml` on that database (six cores, 45
+minutes) was the first sign-off in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Verdict
+     - Figure or first item
+   * - placement, grid, routing, antenna, macros, corners, parasitics
+     - pass
+     - 0 router violations, 2,841,149 um of wire
+   * - lvs
+     - pass
+     - macros, pads and bond pads as black boxes
+   * - power, ir
+     - pass
+     - 63.67 mW from the virus run, IR drop 0.78% (9.3 mV)
+   * - slack
+     - fail
+     - setup -0.072 ns at slow (energy read data to A_DIN); hold -0.231 ns at
+       fast (a scan hop between the energy collars); output hold -0.353 ns on
+       ring_fo
+   * - electrical
+     - fail
+     - 54 pins over their slew limit at slow, the worst the energy macros'
+       A_ADDR[1] at 1.228 ns against 0.595 ns
+   * - sdc
+     - fail
+     - ADC, ring and scan port delays read against the clock pin were
+       [5.016, 23.02] ns where the limits ask for a minimum of at most 2 ns
+   * - clocks
+     - fail
+     - port skew 1.217 ns against 1.2 ns in shift and capture, on the
+       falling-edge ADC capture flops
+   * - gatesim
+     - fail
+     - run test=regs on the final netlist: tst_so read 1000 where the bench
+       expected it low
+   * - drc
+     - fail
+     - M2Fil.h in 5 and M3Fil.h in 3 windows of 800 um, Metal2 and Metal3
+       under 25%
+   * - record
+     - fail
+     - no row in runs/signoff.csv yet
+
+Causes and fixes
+----------------
+
+The port constraints used the mean register arrival as their reference, but
+at pads sign-off judges port budgets against the clock pin. The ADC, ring and
+scan ports now use -clock alone, and the clocks are propagated once the trees
+exist, so the ring outputs' hold is met by the tree's own latency and the
+ADC inputs get hold delay at the tree stage.
+
+The energy logic was placed largely north of the upper energy macro, so its
+nets run several hundred microns round it into the macros' channel. The
+resizer's buffers stayed at the driver's end, and the wire alone broke the
+macros' 0.6 ns slew limit. The new routed repair stage (flow/route_eco.tcl)
+puts a buffer beside the macro pins of each such net, then repairs slew,
+setup and hold on an extraction of the routed database and routes the changed
+nets again. On the database above it added 62 buffers beside the macro pins.
+
+The bench expected tst_so low in functional mode, which holds only before the
+chains are stitched. The specification now says that tst_so shows the last
+flop of each chain once stitched, and the bench asks for a known value after
+reset.
+
+The fill placed only 1 um squares, which did not fit between the lane bank's
+Metal2 and Metal3 wires. A window read 11.1% of drawn Metal2 and 11.6% of
+fill. Smaller squares and bars along the routing direction now fill the gaps.
+
+Still open from this run: the port skew of the falling-edge ADC capture flops
+in the test modes, whose clock comes through the input pad's slow falling edge.
