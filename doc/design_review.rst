@@ -87,8 +87,10 @@ from the second.
      - medium
      - The pads there are tst_mode, tst_bist, VDD, VSS and tst_so[3:0], routed
        west under the core ring.
-     - the floorplan check of pad sides and order; global route without
-       overflow there (open until routing)
+     - the floorplan check of pad sides and order; the congestion report of
+       global route for the gap in front of the energy block, with no gcell
+       over capacity there on the first routed chip (Metal3 at 45.8% of its
+       tracks, run record Routing and the first full sign-off)
    * - R10
      - dac_sdo is a core_clk register and dac_sclk is core_clk divided by 12,
        so without an exception the timer reports about -11.5 ns of setup and
@@ -98,14 +100,18 @@ from the second.
        gives a multicycle path with its reason, and an RTL assertion checks the
        rule.
      - the assertion in every bench run; sign-off timing of dac_sdo and dac_csn
-       in func mode (open until routing)
+       in func mode on the first routed chip: setup +29.29 ns and hold
+       +29.54 ns at slow, hold +30.06 ns at fast (run record Routing and the
+       first full sign-off)
    * - S1
      - The keep-out was protected only by database blockages. Metal fill added
        to the GDS would put Metal1 to Metal5 dummies into it.
      - medium
      - The fill step excludes the keep-out, and make signoff fails on any shape
        below TopMetal1 there in the filled GDS.
-     - not built yet; the rule stands in the specification's Floorplan section
+     - scripts/keepout_gds.py in make signoff, on the filled GDS: clear on the
+       first routed chip, and failing on a copy with a Metal3 and an Activ
+       shape planted inside
    * - S2
      - After a reset the DAC port kept the old word on the board, because words
        were sent only on a change.

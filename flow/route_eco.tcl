@@ -4,6 +4,7 @@ read_db $::env(BUILD)/route.odb
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # The port nets join pads to bond pads by abutment, so the routers leave them as special nets again.
 set port_nets {}
@@ -60,7 +61,6 @@ dict for {name iterms} $slow_pins {
     incr y $pin_y
     lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   }
-  set micron [$block getDbUnitsPerMicron]
   set location [list [expr {double($x) / [llength $iterms] / $micron}] [expr {double($y) / [llength $iterms] / $micron}]]
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name macro_buffer -net_name macro_buffer_net
   incr macro_buffers
@@ -68,6 +68,32 @@ dict for {name iterms} $slow_pins {
 puts "route_eco: $macro_buffers buffers beside macro pins"
 
 repair_design -verbose
+
+# The resizer leaves drivers whose extracted load is over their limit, the SRAMs' data outputs (64 fF at
+# typical) and flops ahead of long nets among them. Each gets a buffer beside it that drives the net.
+# The pads' own pins face the board's load and are left out.
+report_check_types -max_capacitance -violators > $::env(BUILD)/route_eco_capacitance.rpt
+set report [open $::env(BUILD)/route_eco_capacitance.rpt]
+set drivers {}
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && ![string match u_pad_* $name]} {
+    lappend drivers $name
+  }
+}
+close $report
+foreach name $drivers {
+  set pin [sta::find_pin $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set cell [expr {[[[$iterm getInst] getMaster] isBlock] ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+  insert_buffer -buffer_cell $cell -net [get_nets -of_objects $pin] -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
+    -buffer_name load_buffer -net_name load_buffer_net
+}
+puts "route_eco: [llength $drivers] buffers beside drivers over their capacitance limit"
+
+# the fanout of the nets that those buffers took over
+repair_design -verbose
+
 repair_timing -setup -setup_margin 0.02 -verbose
 foreach mode {capture shift func} {
   read_sdc $::env(ROOT)/constraints/$mode.sdc

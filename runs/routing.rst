@@ -13,6 +13,18 @@ passing on it. The whole flow from the tree database took 72 minutes with
 four threads. The global route script of that run is the one committed in
 f4dc0c7.
 
+The router's congestion report, read by flow/congestion.py, had no gcell over
+capacity anywhere, also in the gap in front of the energy block where the
+south pads' signals run west under the core ring:
+
+.. code-block:: text
+
+   south gap in front of the energy block: (1255.2, 320.0) to (2040.0, 351.5) um, 550 gcells
+     Metal2  usage  20.0% of    2750 tracks, peak gcell 100.0%, 0 gcells over capacity
+     Metal3  usage  45.8% of    4400 tracks, peak gcell 100.0%, 0 gcells over capacity
+     Metal4  usage  19.9% of    6600 tracks, peak gcell 100.0%, 0 gcells over capacity
+     Metal5  usage  19.9% of    7700 tracks, peak gcell  85.7%, 0 gcells over capacity
+
 A full `signoff run signoff/psync.toml` on that database (six cores, 45
 minutes) was the first sign-off in every mode.
 
