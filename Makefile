@@ -44,6 +44,7 @@ signoff:
 	run window bash scripts/window.sh; \
 	run window_broken bash -c '! bash scripts/window.sh +max_passes=170'; \
 	run signoff signoff run signoff/psync.toml -j $(THREADS) --record; \
+	run ir_map python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_map.png; \
 	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt
 	@! grep -q "^FAIL\|^NOT" build/signoff.txt
 

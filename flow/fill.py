@@ -31,23 +31,42 @@ keepout = pya.Region(pya.DBox(*boxes["keepout"]).enlarged(1.0, 1.0).to_itype(lay
 transistors = region((26, 0)).sized(1 * micron)
 placed = []
 
-# Metal1 to Metal5 in 1 um squares, 0.42 um from each other and from every wire, pin and fill shape, then
+# Metal1 to Metal5 in 1 um squares, 0.43 um from each other and from every wire, pin and fill shape, then
 # 0.5 um squares and 0.3 x 1.5 um bars along the routing direction in the gaps between wires that the
 # large squares miss. The kit's metal fill keeps 1.5 to 2 um between its squares and left Metal2 at 33%
 # of the die, under the global 35%, so it fills TopMetal1 and TopMetal2 alone. The lane bank's wires leave
 # Metal2 and Metal3 at 9 to 16% there, and squares on one grid brought them to 23 to 25% of an 800 um
 # window. Without a common origin, each gap gets the pattern aligned to itself, which adds about a third.
+# Each gap's own alignment leaves the pattern off the 5 nm grid, so every fill instance is moved onto it,
+# and the spacing carries 10 nm for that move. Each pattern is fitted with half the spacing round it,
+# into ground that keeps half the spacing from wires and earlier fill, so that patterns aligned to two
+# neighbouring gaps also keep the full spacing between them.
+grid = round(0.005 * micron)
+space = 0.43
+half = round(space / 2 * micron)
+
+
+def snap(holder):
+    for instance in list(holder.each_inst()):
+        shift = instance.trans.disp
+        instance.trans = pya.Trans(pya.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid))
+
+
 horizontal = (8, 30, 67)
 for number in (8, 10, 30, 50, 67):
     bar = (1.5, 0.3) if number in horizontal else (0.3, 1.5)
     for width, height in ((1.0, 1.0), (0.5, 0.5), bar):
-        taken = region((number, 0), (number, 2), (number, 22)).sized(round(0.42 * micron))
+        taken = region((number, 0), (number, 2), (number, 22)).sized(half)
         ground = inside - taken - transistors - keepout
-        cell = fill_cell(f"metal{number}_fill_{round(width * 10)}x{round(height * 10)}", [(number, (0, 0, width, height))])
-        footprint = pya.Box(0, 0, round(width * micron), round(height * micron))
-        top.fill_region(ground, cell.cell_index(), footprint, pya.Vector(round((width + 0.42) * micron), 0),
-                        pya.Vector(0, round((height + 0.42) * micron)), None)
-        placed.append(cell)
+        name = f"metal{number}_fill_{round(width * 10)}x{round(height * 10)}"
+        cell = fill_cell(name, [(number, (0, 0, width, height))])
+        holder = layout.create_cell(f"{name}_array")
+        footprint = pya.Box(-half, -half, round(width * micron) + half, round(height * micron) + half)
+        holder.fill_region(ground, cell.cell_index(), footprint, pya.Vector(round((width + space) * micron), 0),
+                           pya.Vector(0, round((height + space) * micron)), None)
+        snap(holder)
+        top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
+        placed.append(holder)
 
 # Activ and GatPoly on open ground 1.1 um from every cell, pad and macro, where the bond pads count as
 # open since they hold metal alone
@@ -66,15 +85,19 @@ top.fill_region(ground, tile.cell_index(), pya.Box(0, 0, 5 * micron, 5 * micron)
                 pya.Vector(0, 5 * micron), pya.Point(0, 0))
 placed.append(tile)
 
-# a fill cell that found no room would stand as a second top cell
-for cell in list(placed):
-    if cell.parent_cells() == 0:
+# a pattern that found no room would stand as a second top cell
+for holder in placed:
+    if holder.name.endswith("_array"):
+        count = sum(instance.size() for instance in holder.each_inst())
+    else:
+        count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == holder.cell_index())
+    print(f"fill: {count} {holder.name} cells")
+    if count == 0:
+        layout.delete_cell(holder.cell_index())
+for cell in list(layout.each_cell()):
+    if cell.name.startswith("metal") and cell.parent_cells() == 0 and cell.cell_index() != top.cell_index():
         layout.delete_cell(cell.cell_index())
-        placed.remove(cell)
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 layout.write(target, options)
-for cell in placed:
-    count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
-    print(f"fill: {count} {cell.name} cells")

@@ -18,7 +18,7 @@ $(BUILD)/global_route.stamp: $(ROUTE_START) FORCE
 	@$(STAMP) $@ $< global_route.tcl routing.tcl corners.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/congestion.stamp: $(BUILD)/global_route.odb FORCE
-	@$(STAMP) $@ $< congestion.py congestion_picture.py routing.tcl
+	@$(STAMP) $@ $< congestion.py map_picture.py routing.tcl
 
 $(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $< detail_route.tcl routing.tcl supplies.tcl kit.tcl
@@ -46,7 +46,7 @@ $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
 
 $(BUILD)/congestion.png: $(BUILD)/congestion.stamp
 	openroad -python -no_splash -exit -threads $(THREADS) congestion.py $(call log,congestion)
-	klayout -b -r congestion_picture.py -rd boxes=$(BUILD)/congestion_boxes.txt -rd image=$@ $(call log,congestion_picture)
+	klayout -b -r map_picture.py -rd boxes=$(BUILD)/congestion_boxes.txt -rd image=$@ $(call log,congestion_picture)
 	@cat $(BUILD)/congestion.txt
 
 # antennas, fill and detailed routing, with the violations left after each iteration

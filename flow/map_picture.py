@@ -1,12 +1,13 @@
 import pya
 
-# gcell boxes written by congestion.py, in database units, drawn in order so that outlines stay on top
+# boxes written by congestion.py or scripts/ir_map.py, in database units, drawn in order so that outlines
+# stay on top
 kinds = ["blocked", "level0", "level1", "level2", "level3", "level4", "level5", "macro", "core", "die"]
 style = {"blocked": 0xc8c8c8, "level0": 0xd8e4f0, "level1": 0x7cc47c, "level2": 0xf0e040, "level3": 0xf0a030, "level4": 0xe04020,
          "level5": 0x900090, "macro": 0x202020, "core": 0x606060, "die": 0x202020}
 layout = pya.Layout()
 layout.dbu = 0.001
-top = layout.create_cell("congestion")
+top = layout.create_cell("map")
 layers = {kind: layout.layer(index + 1, 0, kind) for index, kind in enumerate(kinds)}
 with open(boxes) as lines:
     for line in lines:
