@@ -100,3 +100,66 @@ fill. Smaller squares and bars along the routing direction now fill the gaps.
 
 Still open from this run: the port skew of the falling-edge ADC capture flops
 in the test modes, whose clock comes through the input pad's slow falling edge.
+
+make signoff from a clean checkout
+----------------------------------
+
+`make signoff THREADS=8` ran in a clean checkout that started at f4dc0c7 and
+was brought to d7047c9 before it reached the routed repair stage; the later
+commits changed only that stage, the fill and documents. The flow took about
+two hours and ten minutes to the GDS, the global route alone 45 minutes, most
+of it in repair_design's incremental legalizations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - global route, before and after repair
+     - setup -3.946 and -0.580 ns at slow, hold -0.367 and -0.310 ns at fast,
+       router estimates; 0 gcells over capacity
+   * - detailed route
+     - 0 violations, 0 antennas
+   * - routed repair
+     - 59 buffers beside macro pins, 44 beside drivers over their capacitance
+       limit, 138 new or resized cells; 0 violations, 0 antennas
+   * - flow's own extraction, final database
+     - setup -0.119 ns at slow (func), hold +0.051 ns at fast, all modes
+   * - scripts of the project
+     - clock lead 0.612 to 0.900 ns at slow, scan flush of the four chains,
+       four-state reset check, whole window, keep-out; each planted fault
+       failed as it should
+
+The sign-off run then gave:
+
+.. code-block:: text
+
+   FAIL  slack        76 of 78 items passed
+           fail setup/func/slow_1p08V_125C: -0.052479 ns (at least 0), u_core.u_collar_egy1.read_data[22]$_DFFE_PN0P_/Q to u_core.u_collar_egy1.fail$_DFFE_PN0P_/D; 1 of 14835 endpoints miss
+   FAIL  electrical   33 of 37 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_egy_ram1.u_macro/A_DOUT[28] 68.35 fF (at most 64)
+   FAIL  clocks       30 of 32 items passed
+           fail port_skew/shift/slow_1p08V_125C/ring_clk: 1.2163 ns (at most 1.2), u_core.u_adc_if.capture_i[6]$_DFF_NN0_/CLK at 5.023, mean 3.807
+   PASS  sdc          40 of 40 items passed
+   PASS  power, ir, lvs, rtl, gatesim (24 of 24), mutants, coverage, routing, antenna, grid, macros
+   Killed
+
+Every check before DRC finished. The sign-off command itself was then killed
+for memory (41 GB) while reading its DRC report of 3.5 GB, which held 11.4
+million off-grid markers on Metal1, Metal3, Metal4 and Metal5 fill: aligning
+fill to each gap, which raised the lane bank's Metal2 and Metal3 over 25%,
+had put the squares off the 5 nm grid. DRC, record and goals gave no verdict,
+and no report or record row was written.
+
+Commit 1a85456 moves every fill instance onto the grid and fits each pattern
+with half the spacing round it, since patterns aligned to two neighbouring
+gaps had come as close as 15 nm. The fill then has no off-grid point and no
+fill pair closer than 0.425 um in a 300 um window of the lane bank.
+
+The remaining misses have one cause in common with the first routed chip.
+The energy logic and its collars are placed largely north of the upper energy
+macro, so the collar compare (leaf clock buffer at 0.91 ns, an o21ai_1 at
+2.02 ns on a long net) and the SRAM outputs' nets are long. Next comes a
+placement region for the energy logic in the macros' channel. The port skew
+of the falling-edge ADC capture flops comes from the pad's slow falling edge
+under the 1 ns input transition, behind the ADC tree's test-mode delay.

@@ -69,6 +69,26 @@ Utilization is standard cells and macros over the core less the keep-out.
      - not routed
      - not read
      - 54.3% (core 1,690 um)
+   * - first routed chip, full sign-off
+     - f973047 with the global route of f4dc0c7
+     - GDS with seal ring and fill
+     - -0.072 (sign-off)
+     - -0.12
+     - -0.353 at fast (sign-off)
+     - 0
+     - 8 (M2Fil.h, M3Fil.h)
+     - 888,441
+     - 54.5% (core 1,690 um)
+   * - make signoff, clean checkout
+     - d7047c9
+     - GDS with seal ring and fill; sign-off killed in DRC
+     - -0.052 (sign-off)
+     - -0.05
+     - met (sign-off)
+     - 0
+     - not judged (off-grid fill)
+     - not read
+     - not read
 
 Records
 -------
@@ -76,3 +96,4 @@ Records
 - `First synthesis and LANES <first_synthesis.rst>`_
 - `Timing at placement <placement_timing.rst>`_
 - `Scan and clock tree <clock_tree.rst>`_
+- `Routing and the first full sign-off <routing.rst>`_
