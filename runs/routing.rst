@@ -153,8 +153,11 @@ and no report or record row was written.
 
 Commit 1a85456 moves every fill instance onto the grid and fits each pattern
 with half the spacing round it, since patterns aligned to two neighbouring
-gaps had come as close as 15 nm. The fill then has no off-grid point and no
-fill pair closer than 0.425 um in a 300 um window of the lane bank.
+gaps had come as close as 15 nm. An earlier form of that fix, with the grid
+move alone, left no off-grid point in a 300 um window of the lane bank, and
+it was that check that found the 15 nm pairs. The fill of 1a85456 on the
+whole chip, rerun on this checkout's final database, had not finished after
+40 minutes (the fill before it took about a quarter hour), so no DRC has run on it yet.
 
 The remaining misses have one cause in common with the first routed chip.
 The energy logic and its collars are placed largely north of the upper energy

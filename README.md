@@ -26,7 +26,8 @@ killed for memory during DRC, while reading 11.4 million off-grid markers on
 the Metal3 to Metal5 fill, so its DRC, record and goals checks gave no
 verdict and no report was written; every other check finished, and the
 figures below are from its printed results. Commit 1a85456 puts the fill on
-the grid. The first routed chip is the run of the same flow before the routed
+the grid; its fill step on this chip had not finished after 40 minutes, and
+no DRC has run on it yet. The first routed chip is the run of the same flow before the routed
 repair stage, in runs/routing.rst.
 
 | Target | Limit | Measured | Run, commit |
