@@ -1,3 +1,5 @@
+import time
+
 import pya
 
 with open(outline) as lines:
@@ -37,34 +39,46 @@ placed = []
 # of the die, under the global 35%, so it fills TopMetal1 and TopMetal2 alone. The lane bank's wires leave
 # Metal2 and Metal3 at 9 to 16% there, and squares on one grid brought them to 23 to 25% of an 800 um
 # window. Without a common origin, each gap gets the pattern aligned to itself, which adds about a third.
-# Each gap's own alignment leaves the pattern off the 5 nm grid, so every fill instance is moved onto it,
-# and the spacing carries 10 nm for that move. Each pattern is fitted with half the spacing round it,
-# into ground that keeps half the spacing from wires and earlier fill, so that patterns aligned to two
-# neighbouring gaps also keep the full spacing between them.
+# The gaps are the open ground 0.43 um from every wire and earlier fill shape, each a polygon of its own
+# whose neighbours lie at least a spaced wire away. Each gap's own alignment leaves the pattern off the
+# 5 nm grid, so every fill instance is moved onto it, which shifts it by at most 2.5 nm on each axis; the
+# spacing of 0.43 um carries that move over the rule's 0.42 um. (Ground kept only half the spacing from
+# wires joins the gaps into one polygon with millions of holes, on which one pass ran for over 20
+# minutes.)
 grid = round(0.005 * micron)
 space = 0.43
-half = round(space / 2 * micron)
 
 
 def snap(holder):
-    for instance in list(holder.each_inst()):
-        shift = instance.trans.disp
-        instance.trans = pya.Trans(pya.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid))
+    # one call per instance that rewrites the cell's instance list at once: setting each instance's
+    # transformation in place re-sorts the list every time, and did not end within 40 minutes on the chip
+    arrays = []
+    for instance in holder.each_inst():
+        array = instance.cell_inst.dup()
+        shift = array.trans.disp
+        array.trans = pya.Trans(pya.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid))
+        arrays.append(array)
+    holder.clear_insts()
+    for array in arrays:
+        holder.insert(array)
+    return len(arrays)
 
 
 horizontal = (8, 30, 67)
 for number in (8, 10, 30, 50, 67):
     bar = (1.5, 0.3) if number in horizontal else (0.3, 1.5)
     for width, height in ((1.0, 1.0), (0.5, 0.5), bar):
-        taken = region((number, 0), (number, 2), (number, 22)).sized(half)
+        taken = region((number, 0), (number, 2), (number, 22)).sized(round(space * micron))
         ground = inside - taken - transistors - keepout
         name = f"metal{number}_fill_{round(width * 10)}x{round(height * 10)}"
         cell = fill_cell(name, [(number, (0, 0, width, height))])
         holder = layout.create_cell(f"{name}_array")
-        footprint = pya.Box(-half, -half, round(width * micron) + half, round(height * micron) + half)
+        footprint = pya.Box(0, 0, round(width * micron), round(height * micron))
         holder.fill_region(ground, cell.cell_index(), footprint, pya.Vector(round((width + space) * micron), 0),
                            pya.Vector(0, round((height + space) * micron)), None)
-        snap(holder)
+        started = time.time()
+        moved = snap(holder)
+        print(f"fill: {name} {moved} instances on the 5 nm grid in {time.time() - started:.0f} s", flush=True)
         top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
         placed.append(holder)
 
