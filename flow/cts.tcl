@@ -164,6 +164,43 @@ proc register_branch {net} {
   error "no register branch below [$net getName]"
 }
 
+# The ADC capture registers take the falling edge, through an inverter each. In test mode that edge comes
+# from the ring_clk pad, whose falling output is 1.05 ns slower than its rising one at the slow corner under
+# the 1 ns input transition, and behind the delay cells below it reached those registers 1.216 ns after the
+# mean of the registers on ring_clk's port paths, against a bound of 1.2 ns (make signoff on commit
+# d7047c9, clocks port_skew in shift and capture). They get their own branch from the ADC clock mux,
+# ahead of the delay cells, with a buffer for each eight inverters and repeaters on the way.
+set adc_net [$block findNet u_core.adc_tree_clk]
+set falling {}
+foreach pin [tree_registers $adc_net] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {[string match sg13g2_inv* [[[$driver getInst] getMaster] getName]]} {
+    lappend falling [[$driver getInst] findITerm A]
+  }
+}
+if {[llength $falling] == 0} {
+  error "no falling-edge ADC capture registers below u_core.adc_tree_clk"
+}
+set falling_pins {}
+foreach iterm $falling {
+  set pin [get_pins -of_objects [sta::find_instance [[$iterm getInst] getName]] -filter "name == A"]
+  disconnect_pin [get_nets -of_objects $pin] $pin
+  connect_pin [get_nets u_core.adc_tree_clk] $pin
+  lappend falling_pins $pin
+}
+estimate_parasitics -placement
+set branch_loads {}
+for {set first 0} {$first < [llength $falling_pins]} {incr first 8} {
+  set branch [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lrange $falling_pins $first [expr {$first + 7}]] \
+    -buffer_name clock_falling -net_name clock_falling_net]
+  lappend branch_loads [[sta::sta_to_db_inst $branch] findITerm A]
+  estimate_parasitics -placement
+}
+repeat_clock_net $adc_net 200 clock_repeater $branch_loads
+estimate_parasitics -placement
+puts "[llength $falling] falling-edge ADC registers moved ahead of the ADC tree's delay cells"
+
 unset_case_analysis [get_ports tst_mode]
 set test_latency [mean_latency $core_registers ring_clk $scene]
 foreach net [list $ring_pad_net [$block findNet u_core.adc_tree_clk]] {
