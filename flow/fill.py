@@ -30,55 +30,78 @@ def fill_cell(name, shapes):
 # everything stays inside the seal ring and out of the keep-out
 inside = region((39, 0)).merged().holes().sized(-2 * micron)
 keepout = pya.Region(pya.DBox(*boxes["keepout"]).enlarged(1.0, 1.0).to_itype(layout.dbu))
-transistors = region((26, 0)).sized(1 * micron)
+transistors = region((26, 0)).sized(round(1.01 * micron))
 placed = []
 
-# Metal1 to Metal5 in 1 um squares, 0.43 um from each other and from every wire, pin and fill shape, then
-# 0.5 um squares and 0.3 x 1.5 um bars along the routing direction in the gaps between wires that the
-# large squares miss. The kit's metal fill keeps 1.5 to 2 um between its squares and left Metal2 at 33%
-# of the die, under the global 35%, so it fills TopMetal1 and TopMetal2 alone. The lane bank's wires leave
-# Metal2 and Metal3 at 9 to 16% there, and squares on one grid brought them to 23 to 25% of an 800 um
-# window. Without a common origin, each gap gets the pattern aligned to itself, which adds about a third.
-# The gaps are the open ground 0.43 um from every wire and earlier fill shape, each a polygon of its own
-# whose neighbours lie at least a spaced wire away. Each gap's own alignment leaves the pattern off the
-# 5 nm grid, so every fill instance is moved onto it, which shifts it by at most 2.5 nm on each axis; the
-# spacing of 0.43 um carries that move over the rule's 0.42 um. (Ground kept only half the spacing from
-# wires joins the gaps into one polygon with millions of holes, on which one pass ran for over 20
-# minutes.)
+# Metal1 to Metal5 in 1 um squares, the deck's least fill width, 0.43 um from every wire, pin and earlier
+# fill shape. The kit's metal fill keeps 1.5 to 2 um between its squares and left Metal2 at 33% of the die,
+# under the global 35%, so it fills TopMetal1 and TopMetal2 alone. The lane bank's wires leave Metal2 and
+# Metal3 at 9 to 16% there, and squares on one grid brought them to 23 to 25% of an 800 um window. Without
+# a common origin each gap gets the pattern aligned to itself, which adds about a third, and a second pass
+# fills what the first one's alignment left. The gaps are the open ground 0.43 um from every wire, each a
+# polygon of its own (ground kept only half the spacing from wires joins them into one polygon with
+# millions of holes, on which one pass ran for over 20 minutes).
+#
+# Each gap's own alignment leaves the squares off the 5 nm grid, so each is moved onto it, at most 2.5 nm
+# on each axis, which the 0.43 um spacing carries over the rule's 0.42 um. Squares that the fill placed
+# in two parts of one gap with their own alignments can still come closer than that, so every square is
+# checked against the squares already kept on its layer, and dropped where the two come closer than
+# 0.43 um on both axes.
 grid = round(0.005 * micron)
-space = 0.43
+space = round(0.43 * micron)
+square = micron
+bucket = square + space
 
 
-def snap(holder):
-    # one call per instance that rewrites the cell's instance list at once: setting each instance's
-    # transformation in place re-sorts the list every time, and did not end within 40 minutes on the chip
-    arrays = []
+def keep_apart(holder, kept):
+    points = []
     for instance in holder.each_inst():
-        array = instance.cell_inst.dup()
-        shift = array.trans.disp
-        array.trans = pya.Trans(pya.Vector(round(shift.x / grid) * grid, round(shift.y / grid) * grid))
-        arrays.append(array)
+        array = instance.cell_inst
+        rows = array.na if array.is_regular_array() else 1
+        columns = array.nb if array.is_regular_array() else 1
+        for row in range(rows):
+            for column in range(columns):
+                shift = array.trans.disp
+                if array.is_regular_array():
+                    shift = shift + array.a * row + array.b * column
+                points.append((round(shift.x / grid) * grid, round(shift.y / grid) * grid))
     holder.clear_insts()
-    for array in arrays:
-        holder.insert(array)
-    return len(arrays)
+    cell_index = holder_cell[holder.cell_index()]
+    count = 0
+    dropped = 0
+    for x, y in points:
+        key_x = x // bucket
+        key_y = y // bucket
+        clash = False
+        for near_x in (key_x - 1, key_x, key_x + 1):
+            for near_y in (key_y - 1, key_y, key_y + 1):
+                for other_x, other_y in kept.get((near_x, near_y), ()):
+                    if abs(other_x - x) < square + space and abs(other_y - y) < square + space:
+                        clash = True
+        if clash:
+            dropped += 1
+            continue
+        kept.setdefault((key_x, key_y), []).append((x, y))
+        holder.insert(pya.CellInstArray(cell_index, pya.Trans(pya.Vector(x, y))))
+        count += 1
+    return count, dropped
 
 
-horizontal = (8, 30, 67)
+holder_cell = {}
 for number in (8, 10, 30, 50, 67):
-    bar = (1.5, 0.3) if number in horizontal else (0.3, 1.5)
-    for width, height in ((1.0, 1.0), (0.5, 0.5), bar):
-        taken = region((number, 0), (number, 2), (number, 22)).sized(round(space * micron))
-        ground = inside - taken - transistors - keepout
-        name = f"metal{number}_fill_{round(width * 10)}x{round(height * 10)}"
-        cell = fill_cell(name, [(number, (0, 0, width, height))])
-        holder = layout.create_cell(f"{name}_array")
-        footprint = pya.Box(0, 0, round(width * micron), round(height * micron))
-        holder.fill_region(ground, cell.cell_index(), footprint, pya.Vector(round((width + space) * micron), 0),
-                           pya.Vector(0, round((height + space) * micron)), None)
+    cell = fill_cell(f"metal{number}_fill", [(number, (0, 0, 1.0, 1.0))])
+    kept = {}
+    for round_index in (1, 2):
         started = time.time()
-        moved = snap(holder)
-        print(f"fill: {name} {moved} instances on the 5 nm grid in {time.time() - started:.0f} s", flush=True)
+        taken = region((number, 0), (number, 2), (number, 22)).sized(space)
+        ground = inside - taken - transistors - keepout
+        holder = layout.create_cell(f"metal{number}_fill_pass{round_index}")
+        holder_cell[holder.cell_index()] = cell.cell_index()
+        holder.fill_region(ground, cell.cell_index(), pya.Box(0, 0, square, square),
+                           pya.Vector(square + space, 0), pya.Vector(0, square + space), None)
+        count, dropped = keep_apart(holder, kept)
+        print(f"fill: {holder.name} {count} squares, {dropped} dropped as too close, {time.time() - started:.0f} s",
+              flush=True)
         top.insert(pya.CellInstArray(holder.cell_index(), pya.Trans()))
         placed.append(holder)
 
@@ -101,12 +124,15 @@ placed.append(tile)
 
 # a pattern that found no room would stand as a second top cell
 for holder in placed:
-    if holder.name.endswith("_array"):
+    if holder.name.startswith("metal"):
         count = sum(instance.size() for instance in holder.each_inst())
     else:
         count = sum(instance.size() for instance in top.each_inst() if instance.cell_index == holder.cell_index())
     print(f"fill: {count} {holder.name} cells")
     if count == 0:
+        for instance in list(top.each_inst()):
+            if instance.cell_index == holder.cell_index():
+                instance.delete()
         layout.delete_cell(holder.cell_index())
 for cell in list(layout.each_cell()):
     if cell.name.startswith("metal") and cell.parent_cells() == 0 and cell.cell_index() != top.cell_index():
