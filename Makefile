@@ -4,10 +4,10 @@ export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/psync.toml -j $(THREADS)
 
-.PHONY: ci model units bench mutants coverage place early floorplan-check signoff clean
+.PHONY: ci model units bench mutants coverage resets resets-broken place early floorplan-check signoff clean
 
 # what every landing runs
-ci: model units bench coverage place early floorplan-check
+ci: model units bench coverage resets resets-broken place early floorplan-check
 
 model:
 	python3 -m model.test_model
@@ -20,6 +20,13 @@ bench:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff/coverage
+
+# each reset at its minimum length from random start states, in traffic and across each clock crossing
+resets:
+	bash scripts/resets.sh
+
+resets-broken:
+	bash scripts/resets.sh --broken tests/cases/resets_raw_valid_first_cycle.patch
 
 place:
 	$(MAKE) -C flow place THREADS=$(THREADS)
@@ -43,6 +50,8 @@ signoff:
 	run xcheck_broken bash -c '! bash scripts/xcheck.sh --patch tests/cases/xcheck_ring_busy_reset.patch'; \
 	run window bash scripts/window.sh; \
 	run window_broken bash -c '! bash scripts/window.sh +max_passes=170'; \
+	run resets bash scripts/resets.sh; \
+	run resets_broken bash scripts/resets.sh --broken tests/cases/resets_raw_valid_first_cycle.patch; \
 	run signoff signoff run signoff/psync.toml -j $(THREADS) --record; \
 	run ir_map python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_map.png; \
 	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt

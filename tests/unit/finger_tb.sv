@@ -45,6 +45,7 @@ module finger_tb;
   int   dumps = 0;
   int   worst = 0;
   longint sample = 0;
+  longint dump_sample = 0;
 
   fe_decim u_decim (
     .clk          (clk),
@@ -216,6 +217,7 @@ module finger_tb;
   always @(posedge clk) begin
     if (dump) begin
       dumps++;
+      dump_sample = sample;
       if ($test$plusargs("trace")) begin
         $display("dump %0d: rate %0d locked %0d prompt %0d %0d", dumps, signed'(rate), locked, signed'(prompt_i), signed'(prompt_q));
       end
@@ -260,6 +262,48 @@ module finger_tb;
     @(negedge clk);
   endtask
 
+  // the posedge of the next interp sample, with decim_phase 0 if asked
+  task automatic next_sample(input bit phase_zero, output longint index);
+    do begin
+      @(posedge clk);
+    end while (!interp_valid || (phase_zero && decim_phase != 2'd0));
+    index = sample;
+  endtask
+
+  // After an assignment the NCO is 0 at the load sample and gains 2^30 a sample until the first dump,
+  // so 8 cycles after load sample + 7 it stands at 3 x 2^30 and the next sample would end a half chip.
+  // Reassigned there, the finger must take no sample into its correlators before it tracks again.
+  // dump_value shows the correlator that the accumulate reads, so it holds until the sample after the load.
+  task automatic reassign_late(input int hypothesis, output longint index);
+    longint load;
+    logic [21:0] held;
+    int changes;
+    assign_finger(hypothesis);
+    next_sample(1'b1, load);
+    do begin
+      next_sample(1'b0, index);
+    end while (index < load + 7);
+    repeat (8) @(negedge clk);
+    assign_finger(hypothesis);
+    @(posedge clk);
+    held = dump_value;
+    changes = 0;
+    index = -1;
+    while (index < 0 || !interp_valid || sample < index + 1) begin
+      @(posedge clk);
+      if (interp_valid && decim_phase == 2'd0 && index < 0) begin
+        index = sample;
+      end
+      if (dump_value != held) begin
+        changes++;
+      end
+    end
+    if (changes != 0) begin
+      fail($sformatf("reassigned at the end of a half chip, dump_value changed in %0d cycles before tracking",
+                     changes));
+    end
+  endtask
+
   // lock from some dump on, and the rate averaged over the last dumps against the drift
   task automatic settle(input string name, input int count, input int window, input int chips, output int taken,
                         output real mean);
@@ -291,6 +335,7 @@ module finger_tb;
   initial begin
     int taken;
     real mean;
+    longint load;
     real target;
     target = DRIFT * 1073741824.0;
     make_codes();
@@ -339,6 +384,17 @@ module finger_tb;
     cfg_scale_shift = 4'd9;
     assign_finger(nearest());
     settle("short, default scale", 128, 96, 16, taken, mean);
+
+    // reassignments at the end of a half chip, then the first dump 2N half chips after correlation starts
+    for (int round = 0; round < 3; round++) begin
+      reassign_late(nearest(), load);
+    end
+    wait_dumps(1);
+    repeat (10) @(negedge clk);
+    if (dumps_since != 8'd1 || dump_sample != load + 4 + 8 * longint'(cfg_chips)) begin
+      fail($sformatf("first dump after a late reassignment at sample %0d, %0d after the load, dumps since %0d",
+                     dump_sample, dump_sample - load, dumps_since));
+    end
 
     // disable: loop cleared, no more dumps
     cfg_enable = 1'b0;
