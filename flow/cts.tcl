@@ -164,12 +164,30 @@ proc register_branch {net} {
   error "no register branch below [$net getName]"
 }
 
+unset_case_analysis [get_ports tst_mode]
+set test_latency [mean_latency $core_registers ring_clk $scene]
+foreach net [list $ring_pad_net [$block findNet u_core.adc_tree_clk]] {
+  set head [register_branch $net]
+  set tree_root [get_pins -of_objects [sta::find_instance [$head getName]] -filter "direction == input"]
+  set registers [tree_registers [[$head getFirstOutput] getNet]]
+  while {1} {
+    set gap [expr {$test_latency - [mean_latency $registers ring_clk $scene]}]
+    puts [format "test-mode latency of %s: %.3f ns short" [get_full_name $tree_root] $gap]
+    if {$gap < 0.08} break
+    set cell [expr {$gap > 0.45 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+    insert_buffer -buffer_cell $cell -load_pins $tree_root \
+      -buffer_name clock_delay -net_name clock_delay_net
+    estimate_parasitics -placement
+  }
+}
 # The ADC capture registers take the falling edge, through an inverter each. In test mode that edge comes
 # from the ring_clk pad, whose falling output is 1.05 ns slower than its rising one at the slow corner under
 # the 1 ns input transition, and behind the delay cells below it reached those registers 1.216 ns after the
 # mean of the registers on ring_clk's port paths, against a bound of 1.2 ns (make signoff on commit
-# d7047c9, clocks port_skew in shift and capture). They get their own branch from the ADC clock mux,
-# ahead of the delay cells, with a buffer for each eight inverters and repeaters on the way.
+# d7047c9, clocks port_skew in shift and capture). Once the delay cells stand, they get their own branch
+# from the ADC clock mux, ahead of those cells, with a buffer for each eight inverters and repeaters on the
+# way. (Built before the delay cells, that branch took them, and the ADC tree's other registers came
+# 1.48 ns early in make signoff on commit 9727876.)
 set adc_net [$block findNet u_core.adc_tree_clk]
 set falling {}
 foreach pin [tree_registers $adc_net] {
@@ -201,22 +219,6 @@ repeat_clock_net $adc_net 200 clock_repeater $branch_loads
 estimate_parasitics -placement
 puts "[llength $falling] falling-edge ADC registers moved ahead of the ADC tree's delay cells"
 
-unset_case_analysis [get_ports tst_mode]
-set test_latency [mean_latency $core_registers ring_clk $scene]
-foreach net [list $ring_pad_net [$block findNet u_core.adc_tree_clk]] {
-  set head [register_branch $net]
-  set tree_root [get_pins -of_objects [sta::find_instance [$head getName]] -filter "direction == input"]
-  set registers [tree_registers [[$head getFirstOutput] getNet]]
-  while {1} {
-    set gap [expr {$test_latency - [mean_latency $registers ring_clk $scene]}]
-    puts [format "test-mode latency of %s: %.3f ns short" [get_full_name $tree_root] $gap]
-    if {$gap < 0.08} break
-    set cell [expr {$gap > 0.45 ? "sg13g2_dlygate4sd3_1" : ($gap > 0.2 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
-    insert_buffer -buffer_cell $cell -load_pins $tree_root \
-      -buffer_name clock_delay -net_name clock_delay_net
-    estimate_parasitics -placement
-  }
-}
 set_case_analysis 0 [get_ports tst_mode]
 
 # nodes of the core tree above the clock gates, with their latency at the slow corner
