@@ -151,13 +151,11 @@ fill to each gap, which raised the lane bank's Metal2 and Metal3 over 25%,
 had put the squares off the 5 nm grid. DRC, record and goals gave no verdict,
 and no report or record row was written.
 
-Commit 1a85456 moves every fill instance onto the grid and fits each pattern
-with half the spacing round it, since patterns aligned to two neighbouring
-gaps had come as close as 15 nm. An earlier form of that fix, with the grid
-move alone, left no off-grid point in a 300 um window of the lane bank, and
-it was that check that found the 15 nm pairs. The fill of 1a85456 on the
-whole chip, rerun on this checkout's final database, had not finished after
-40 minutes (the fill before it took about a quarter hour), so no DRC has run on it yet.
+Commit 1a85456 moved every fill instance onto the grid and fitted each
+pattern with half the spacing round it, since patterns aligned to two
+neighbouring gaps had come as close as 15 nm. Its fill on the whole chip had
+not finished after 40 minutes: ground kept only half the spacing from the
+wires joins the gaps into one polygon with millions of holes.
 
 The remaining misses have one cause in common with the first routed chip.
 The energy logic and its collars are placed largely north of the upper energy
@@ -166,3 +164,111 @@ macro, so the collar compare (leaf clock buffer at 0.91 ns, an o21ai_1 at
 placement region for the energy logic in the macros' channel. The port skew
 of the falling-edge ADC capture flops comes from the pad's slow falling edge
 under the 1 ns input transition, behind the ADC tree's test-mode delay.
+
+Fill on the deck's least width
+------------------------------
+
+A sign-off DRC (``--only drc``) ran on the filled GDS of the run above, with
+the fill of commit aa0096b (gaps spaced by the full 0.43 um again, all
+squares moved onto the 5 nm grid). The deck's metal fill rules want a width
+of at least 1.0 um (M1Fil.a1 to M5Fil.a1), which 2.67 million of the 0.5 um
+squares and 0.3 um bars missed, and 800 pairs of fill shapes stood closer
+than 0.42 um (M2Fil.b to M5Fil.b), where the fill had aligned two parts of
+one gap on their own. The density, front-end and well decks gave no marker.
+The check was stopped after those decks, before it read the 810 MB report of
+the metal fill deck.
+
+Commit efecb17 fills Metal1 to Metal5 with 1 um squares alone, in two passes,
+each gap aligned to itself, and drops each square that comes within 0.43 um
+of one already kept on its layer (61 of 7.3 million on this chip). The fill
+took 15 minutes. A density probe outside the repository, in 800 um windows at
+a 400 um step, read the least Metal2 density at 25.5% and Metal3 at 28.1%,
+both in the lane bank, against the rule's 25%.
+
+Energy logic in the macros' channel
+-----------------------------------
+
+A trial moved the cells that read the energy macros' outputs, the collars'
+and wrappers' registers and their private fan-in gates (646 cells) into the
+channel between the two energy macros, each before its own macro's pins, at
+detailed placement (commit aa0096b). A placement region for them had made
+global placement diverge (GPL-0305). At placement, with ideal clocks at the
+slow corner, the worst setup slack rose from -0.18 ns (a collar read-data
+register) to +0.06 ns. Global route of a clean-checkout run of 77dcbd3 then
+overflowed in 968 gcells, 835 of them horizontal: the nets between the
+channel and the energy logic north of the upper macro went round the macros'
+east end, through the gap before the pad ring (x 2,000 to 2,250 um), and
+round their west end (x 1,200 to 1,300 um). The trial was taken out again
+(commit 808c174), so the collar compare's setup and the SRAM output's
+load stay open. A channel that holds the collars needs the energy logic that
+they serve on its west side, where the channel opens onto the core, and not
+north of the upper macro.
+
+ADC capture branch
+------------------
+
+The falling-edge ADC capture registers now hang on buffers straight from the
+ADC clock mux, ahead of the delay cells that balance the ADC tree to the
+core tree in the test modes (commit 77dcbd3). At the tree stage of the trial
+(placement parasitics, slow corner, shift mode) they were clocked at
+3.83 ns, against 3.7 to 4.2 ns for the core tree's registers; before, they
+stood 1.216 ns after the mean of ring_clk's port-path registers.
+
+make signoff on commit 9727876
+------------------------------
+
+`make signoff THREADS=12` ran in a clean checkout of 9727876, with the fill
+of efecb17, the ADC capture branch of 77dcbd3 and no channel trial. The flow
+took about two hours to the GDS and the sign-off run about 50 minutes. The
+flow's own figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+   * - global route, before and after repair
+     - setup -5.016 and -2.928 ns at slow, hold -0.007 and -0.133 ns,
+       router estimates; 0 gcells over capacity
+   * - detailed route
+     - 0 violations, 0 antennas
+   * - routed repair
+     - 67 buffers beside macro pins, 40 beside drivers over their
+       capacitance limit, 148 new or resized cells, setup +0.024 ns on its
+       extraction; 0 violations, 0 antennas after rerouting
+   * - flow's own extraction, final database
+     - setup +0.014 ns at slow (func and bist), +1.313 ns (shift and
+       capture); hold +0.050 ns at fast
+   * - fill
+     - 7.3 million 1 um squares on Metal1 to Metal5, 15 minutes
+   * - scripts of the project
+     - clock lead 0.629 to 0.914 ns at slow, scan flush of the four chains,
+       four-state reset check, whole window, reset sweep (26 of 26),
+       keep-out; each planted fault failed as it should
+
+The sign-off run then gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3055 s
+           note: not counted: 604 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   FAIL  electrical   29 of 37 items passed
+           fail capacitance/func/slow_1p08V_125C: 4 pins over; worst u_core.u_egy_ram0.u_macro/A_DOUT[18] 72.39 fF (at most 64), u_core.u_snap_ram2.u_macro/A_DOUT[9] 71.88 fF (at most 64)
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_core.u_egy_ram0.u_macro/A_DOUT[18] 65.62 fF (at most 64)
+   FAIL  slack        78 of 80 items passed
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row ...: remove the row
+   OPEN  clocks       30 of 32 items passed
+           fail port_skew/shift/slow_1p08V_125C/ring_clk: 1.4771 ns (at most 1.2), u_core.u_adc_if.pair_q[1]$_DFF_PN0_/CLK at 2.305, mean 3.782; 8 of 29 port registers over
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row psync:record: remove the row
+           note: 17 figures were written to runs/signoff.csv, not compared
+   PASS  design, placement, bench, size, structure, antenna, grid, equiv, parasitics, macros, corners,
+         crossings, coverage, constrained, sdc, exceptions, power, gatesim, routing, mutants, ir, rtl, lvs, goals
+
+Setup is met at +0.080 ns and hold at +0.069 ns in every mode and corner; the
+collar compare that missed by 0.052 ns before is met. The ADC capture
+registers' own clock branch had been built before the ADC tree's test-mode
+delay cells, which were then inserted ahead of that branch and not of the
+tree, so the tree's other registers came 1.48 ns early; commit 8aa5154 builds
+the branch after the delay cells. Four SRAM outputs, the worst on an energy macro and the next on a snapshot
+macro, are over their 64 fF limit after rerouting.

@@ -10,51 +10,54 @@ through a serial DAC. The core runs at 117.96 MHz with six SRAM macros in a
 ![routed chip](runs/routed.png)
 
 The routed chip on the 1,690 um core and 2,390 um die, from `make signoff` on
-commit d7047c9 (fill not drawn): snapshot macros in the northwest corner, energy macros in the
+commit 9727876 (fill not drawn): snapshot macros in the northwest corner, energy macros in the
 southeast, the process-monitor keep-out in the northeast corner, the lane bank
 between them. The chip is not signed off; what is still missed stands in
 signoff/pending.
 
 ## Targets
 
-Figures are from `make signoff` in a clean checkout of d7047c9 with
-THREADS=8 unless another run is named. That run started at f4dc0c7; the two
-later commits changed only the routed repair stage, the fill and documents,
-and did so before the run reached those stages. The flow, the project's own
-checks and their planted faults all passed in it. The sign-off command was
-killed for memory during DRC, while reading 11.4 million off-grid markers on
-the Metal3 to Metal5 fill, so its DRC, record and goals checks gave no
-verdict and no report was written; every other check finished, and the
-figures below are from its printed results. Commit 1a85456 puts the fill on
-the grid; its fill step on this chip had not finished after 40 minutes, and
-no DRC has run on it yet. The first routed chip is the run of the same flow before the routed
-repair stage, in runs/routing.rst.
+Figures are from `make signoff` in a clean checkout of 9727876 with
+THREADS=12 unless another run is named. The flow, the project's own checks and
+their planted faults all passed in it, and the sign-off run finished every
+check and wrote its record (runs/signoff.csv, written by `signoff run
+--record`). Its verdict was SIGNOFF FAIL: four SRAM outputs over their
+capacitance limit and the test-mode port skew of the ADC tree's registers
+failed, and three rows of signoff/pending named misses that the run no
+longer had (setup in func and bist, and the missing record). The rows are
+brought up to date after that run; no sign-off run has read them since.
+Commit 8aa5154 mends the cause of the port skew and has not yet run to
+sign-off. The run used twelve threads where earlier runs used eight, and
+runs repeat exactly only at one thread count, so its figures do not compare
+one to one with those of earlier runs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup in every mode, slow_1p08V_125C, extracted | 0 | func and bist -0.052 ns on one endpoint (energy collar compare); shift and capture met | make signoff, d7047c9 |
-| hold in every mode, slow and fast, extracted | 0 | met | make signoff, d7047c9 |
-| port budgets against the clock pins | the specification's | met in all four modes (`sdc` 40 of 40) | make signoff, d7047c9 |
-| port register skew, shift and capture | 1.2 ns | 1.216 ns on the falling-edge ADC capture flops | make signoff, d7047c9 |
-| slew, capacitance, fanout | Liberty and SDC | one SRAM output at 68.35 fF against 64 fF | make signoff, d7047c9 |
-| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.612 to 0.900 ns (0.235 to 0.373 ns at fast) | scripts/clock_lead.py in make signoff, d7047c9 |
-| clock-pin slew at typ | 150 ps | met (`clocks` slew items) | make signoff, d7047c9 |
-| pass length | at most 4,200 core cycles | 4,146 | bench test=virus, make signoff, d7047c9 |
-| passes a window | at most 171 | 171 (904,205 cycles with the capture, 4,138 a pass) | scripts/window.sh in make signoff, d7047c9 |
-| logic cells | about 33,000 (bar 66,000) | 44,487 (`size` passes) | first routed chip, same RTL; `size` passed in make signoff, d7047c9 |
-| utilization at RTL freeze | 53% | 53.0% after placement, core 1,690 um | flow `place`, acc30f7 |
-| static IR drop at the virus's power | 1.6% a rail | 0.77% (9.3 mV), `ir` passes | make signoff, d7047c9, read by scripts/ir_map.py |
-| memory BIST, final netlist | every macro passes | passes (`gatesim` 24 of 24) | make signoff, d7047c9 |
-| bench runs, RTL and both netlists | all pass | 12 of 12 on each | make signoff, d7047c9 |
-| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | make signoff, d7047c9 |
-| line and branch coverage | 90% | 98.1% and 96.5% | first routed chip, same RTL and bench; `coverage` passed in make signoff, d7047c9 |
-| scan chains, final netlist | four, balanced | 1,755 to 1,756 flops, 8 lockup latches, each flushed | scripts/scan_shift.py in make signoff, d7047c9 |
-| global route overflow, also in front of the energy block | 0 | 0 gcells over capacity | flow `global_route`, d7047c9 |
-| detailed route, antennas | no violation | 0 and 0 | flow `route` and `route_eco`, d7047c9 |
-| no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, d7047c9 |
-| keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, d7047c9 |
-| LVS | clean | clean | make signoff, d7047c9 |
-| DRC | no marker | not judged: the sign-off command was killed for memory reading 11.4 million off-grid fill markers | make signoff, d7047c9 |
+| setup in every mode, slow_1p08V_125C, extracted | 0 | met, worst +0.080 ns (func and bist); shift and capture +1.335 ns | make signoff, 9727876 |
+| hold in every mode, every corner, extracted | 0 | met, worst +0.069 ns at fast | make signoff, 9727876 |
+| port budgets against the clock pins | the specification's | met in all four modes (`sdc` 40 of 40) | make signoff, 9727876 |
+| port register skew, shift and capture | 1.2 ns | 1.477 ns: the ADC tree's pair_q registers 1.48 ns early | make signoff, 9727876 |
+| slew, capacitance, fanout | Liberty and SDC | four SRAM outputs over 64 fF at slow, worst 72.39 fF; one at typ, 65.62 fF | make signoff, 9727876 |
+| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.629 to 0.914 ns (0.248 to 0.379 ns at fast) | scripts/clock_lead.py in make signoff, 9727876 |
+| clock-pin slew at typ | 150 ps | 105 ps | make signoff, 9727876 |
+| pass length | at most 4,200 core cycles | 4,146 | bench test=virus, make signoff, 9727876 |
+| passes a window | at most 171 | 171 | scripts/window.sh in make signoff, 9727876 |
+| logic cells | about 33,000 (bar 66,000) | 44,487 (`size` passes) | make signoff, 9727876 |
+| utilization at RTL freeze | 53% | 52.9% on the routed chip, core 1,690 um | make signoff, 9727876 |
+| power at the virus load | none | 63.68 mW | make signoff, 9727876 |
+| static IR drop at the virus's power | 1.6% a rail | 0.78% (9.3 mV), `ir` passes | make signoff, 9727876, read by scripts/ir_map.py |
+| memory BIST, final netlist | every macro passes | passes (`gatesim` 24 of 24) | make signoff, 9727876 |
+| bench runs, RTL and both netlists | all pass | all pass (`bench` 17 of 17) | make signoff, 9727876 |
+| mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | make signoff, 9727876 |
+| line and branch coverage | 90% | 98.1% and 96.5% | make signoff, 9727876 |
+| scan chains, final netlist | four, balanced | 1,755 to 1,756 flops, each flushed | scripts/scan_shift.py in make signoff, 9727876 |
+| resets at their minimum length, random start, across each crossing | all pass | 26 of 26 | scripts/resets.sh in make signoff, 9727876 |
+| global route overflow, also in front of the energy block | 0 | 0 gcells over capacity | flow `global_route`, 9727876 |
+| detailed route, antennas | no violation | 0 and 0 | flow `route` and `route_eco`, 9727876 |
+| no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, 9727876 |
+| keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, 9727876 |
+| LVS | clean | clean | make signoff, 9727876 |
+| DRC, density and fill included | no marker | none counted; 604 markers where the kit's bond pads meet their I/O cells (Pad.fR) are noted and not counted by the sign-off command | make signoff, 9727876 |
 
 ![static IR drop](runs/ir_map.png)
 
@@ -66,26 +69,31 @@ global route is runs/congestion.png.
 ## What is closed and what is open
 
 Closed: the specification, the reference model, the RTL of every unit at full
-size with LANES = 24, the top-level testbench (twelve runs) and the unit
-benches, the constraints of all four modes, the clock-domain crossings, and
-the flow from synthesis to a GDS with seal ring and fill, with a routed repair
+size with LANES = 24, the top-level testbench and the unit benches, the reset
+sweep, the constraints of all four modes, the clock-domain crossings, and the
+flow from synthesis to a GDS with seal ring and fill, with a routed repair
 stage on its own extraction. `make signoff` rebuilds all of it from a clean
-checkout in about three hours with eight threads and ends in the sign-off run
-and the project's own checks, each of which is also seen to fail on a planted
-fault.
+checkout in about two hours and fifty minutes with twelve threads (the flow
+about two hours, the sign-off run about 50 minutes) and ends in the sign-off run and
+the project's own checks, each of which is also seen to fail on a planted
+fault. Setup, hold, DRC, LVS, IR drop, power and the record pass in it.
 
-Open, each a row in signoff/pending: the sign-off run of make signoff did not
-finish (DRC, record and goals gave no verdict, see the Targets above), one setup endpoint at -0.052 ns on the
-energy collar's compare, one SRAM output 4 fF over its capacitance limit, and
-the port skew of the falling-edge ADC capture flops in the test modes (1.216
-against 1.2 ns). The energy logic and its collars are placed largely north of
-the upper energy macro rather than in the macros' channel, which is the cause
-behind the first two; runs/routing.rst gives the diagnosis. The chip is not
-signed off. The logic is 35% over the planned 33,000 cells (see
-runs/first_synthesis.rst). The reset sweep from a random start state in every
-cycle of a transfer between clocks, which the requirements ask for, is not
-done. Mutant 92 (finger 2's correlator state overwritten by the first dump)
-survives the control draw.
+Open, each a row in signoff/pending: the port skew of the ADC tree's registers
+in shift and capture (1.477 against 1.2 ns), whose cause commit 8aa5154 mends
+without a sign-off run yet, and SRAM data outputs over their 64 fF limit (four
+at slow, worst 72.39 fF, one at typ). The routed repair buffers an output net
+only where its first extraction is over the limit, and the rerouted nets come
+out longer. The energy macros' readers lie north of the upper energy macro; a
+trial that moved them into the macros' channel met placement timing but
+overflowed global route (runs/routing.rst). The chip is not signed off. The
+logic is 35% over the planned 33,000 cells (see runs/first_synthesis.rst).
+Control mutant 92 (finger 2 accumulating outside its TRACK state) survives the
+control draw: finger 2's dump outputs reach no port, so the chip bench cannot
+see it; the unit bench tests/unit/finger_tb.sv fails on it
+(tests/cases/finger_accumulate_outside_track.patch) and passes on the RTL. The
+reset sweep leaves out resets in the test modes, resets shorter than their
+minimum, a reset during BIST or a snapshot capture, and the ring reset swept
+across the sample FIFO.
 
 The sign-off's lock check reads the locked limits beside the checkout, so in
 a clean checkout elsewhere it reports nothing to compare (N/A); in the working
@@ -109,19 +117,36 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's self-test, the unit benches, `signoff run
-signoff/psync.toml --only lock,design,bench,mutants` and `--only coverage`, the flow through
+signoff/psync.toml --only lock,design,bench,mutants` and `--only coverage`, the reset sweep, the flow through
 detailed placement with its checks for unconstrained endpoints, unmatched
 constraints, illegal macros and unconnected supplies, `signoff run --early` on
 the placed database, and the floorplan check, each with its planted-fault run.
 
-    make signoff THREADS=8
+    make signoff THREADS=12
 
 builds the chip to GDS from the checkout, runs `signoff run
 signoff/psync.toml --record`, the SRAM clock lead and the scan flush on the
-final layout and netlist, the four-state reset check, the whole-window run and
-the keep-out check, each with its planted fault, and draws the IR map. The
+final layout and netlist, the four-state reset check, the whole-window run,
+the reset sweep and the keep-out check, each with its planted fault, and draws
+the IR map. The
 verdicts are listed in build/signoff.txt. Only SIGNOFF PASS signs the chip
 off.
+
+The reset sweep (`make resets`, in make ci and make signoff) builds the chip once in Verilator and runs 26
+cases of tests/resets/resets_tb.sv on it in about 70 seconds, most of which is the build. Ten runs start every
+flop and memory word at random or at zero, apply rst_n for 1 us alone or with the ring, ADC and DSP resets at
+their minimum lengths, and check the pins, every register's reset value, a ring frame in the first cycle after
+the resets, the first ADC pair, and one output trace for all start states. Five runs apply each reset alone and
+all together while ADC pairs flow, a write frame is in flight, a DAC frame goes out and a search runs, and check
+what the specification's Resets section states. Eleven runs start a reset at each core cycle of one transfer
+through the sample FIFO (48 cycles) and through the register handshake (97 cycles). They check that every ADC
+pair arrives whole, in order and never from before a reset, that a search command taken during a DSP reset is
+ignored while one taken in the next cycle runs, and that a register write is either complete or absent. The
+bench sets the CTRL reset bits directly for their minimum length, because a ring write cannot make them that
+short, and it stops core_clk to let a ring reset meet a handshake. `make resets-broken` must find a planted
+fault, raw_valid high in the first cycle of an ADC reset. Resets in test mode, resets shorter than their
+minimum, a reset during BIST or a snapshot capture, and the ring reset swept across the sample FIFO are not
+covered.
 
 | Folder | Contents |
 |---|---|
