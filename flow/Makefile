@@ -36,7 +36,7 @@ $(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $< pdn.tcl supplies.tcl kit.tcl
 
 $(BUILD)/global_place.stamp: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $< global_place.tcl routing.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< global_place.tcl sram_buffers.tcl routing.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/detail_place.stamp: $(BUILD)/global_place.odb FORCE
 	@$(STAMP) $@ $< detail_place.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)

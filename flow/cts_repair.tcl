@@ -13,7 +13,7 @@ estimate_parasitics -placement
 
 # slew, capacitance and fanout on the new scan and hold nets, then setup at the slow corner and hold at
 # all three, with margin for the routed wires
-repair_design
+repair_design -cap_margin 20 -slew_margin 10
 repair_timing -setup -setup_margin 0.1 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 

@@ -1,5 +1,6 @@
 source $::env(ROOT)/flow/kit.tcl
 source $::env(ROOT)/flow/corners.tcl
+source $::env(ROOT)/flow/sram_load.tcl
 read_db $::env(BUILD)/$::env(EXTRACT).odb
 foreach scene {slow typ fast} {
   read_spef -corner $scene $::env(BUILD)/$::env(EXTRACT)_${scene}.spef
@@ -18,6 +19,7 @@ foreach mode {func bist shift capture} {
   report_checks -path_delay max -scenes slow -group_path_count 3 -sort_by_slack -format full_clock_expanded > $::env(BUILD)/timing_$::env(EXTRACT)_${mode}_setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 3 -sort_by_slack -format full_clock_expanded > $::env(BUILD)/timing_$::env(EXTRACT)_${mode}_hold.rpt
 }
+report_sram_load $report "extracted"
 close $report
 
 read_sdc $::env(ROOT)/constraints/func.sdc

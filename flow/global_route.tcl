@@ -1,5 +1,6 @@
 source $::env(ROOT)/flow/kit.tcl
 source $::env(ROOT)/flow/corners.tcl
+source $::env(ROOT)/flow/sram_load.tcl
 read_db $::env(ROUTE_START)
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
@@ -34,13 +35,14 @@ proc report_slack {report title} {
   }
 }
 report_slack $report "before repair"
+report_sram_load $report "before repair"
 
 # Nets that the router takes around the macros, out of the energy channel for one, are far longer than
 # placement estimated. They are buffered on the router's own wires, and the moved cells routed again.
 # Hold stays with the clock tree stage: its repair here undid moves whose wires the incremental router
 # could not restore (GRT-0304), and the final reroute then stopped on GRT-0116.
 global_route -start_incremental
-repair_design -verbose
+repair_design -cap_margin 20 -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
@@ -49,6 +51,7 @@ source $::env(ROOT)/flow/supplies.tcl
 
 estimate_parasitics -global_routing
 report_slack $report "after repair"
+report_sram_load $report "after repair"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(BUILD)/electrical_global_route.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(BUILD)/timing_global_route_paths.rpt
 close $report

@@ -15,7 +15,7 @@ gds: $(BUILD)/final.gds
 pictures: $(BUILD)/congestion.png $(BUILD)/routed.png
 
 $(BUILD)/global_route.stamp: $(ROUTE_START) FORCE
-	@$(STAMP) $@ $< global_route.tcl routing.tcl corners.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< global_route.tcl sram_load.tcl routing.tcl corners.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/congestion.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $< congestion.py map_picture.py routing.tcl
@@ -24,13 +24,13 @@ $(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $< detail_route.tcl routing.tcl supplies.tcl kit.tcl
 
 $(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< extract.tcl route_eco.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< extract.tcl route_eco.tcl sram_load.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/final.stamp: $(BUILD)/route_eco.odb FORCE
 	@$(STAMP) $@ $< final.tcl supplies.tcl kit.tcl
 
 $(BUILD)/timing_final.stamp: $(BUILD)/final.odb FORCE
-	@$(STAMP) $@ $< extract.tcl extracted_timing.tcl corners.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< extract.tcl extracted_timing.tcl sram_load.tcl corners.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $< stream.py fill.py $(ROOT)/scripts/keepout_gds.py

@@ -1,5 +1,6 @@
 source $::env(ROOT)/flow/kit.tcl
 source $::env(ROOT)/flow/corners.tcl
+source $::env(ROOT)/flow/sram_load.tcl
 read_db $::env(BUILD)/route.odb
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
@@ -34,6 +35,9 @@ foreach net $port_nets {
 global_route -start_incremental
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
+set load_report [open $::env(BUILD)/route_eco_sram_load.rpt w]
+report_sram_load $load_report "routed, before the routed repair"
+close $load_report
 
 # Much of the energy logic lies north of the upper energy macro, so its nets reach the macros' pins in the
 # channel over several hundred microns, and the resizer's buffers stay at the driver's end. Each net whose

@@ -89,6 +89,16 @@ Utilization is standard cells and macros over the core less the keep-out.
      - not judged (off-grid fill)
      - not read
      - not read
+   * - make signoff, clean checkout, 12 threads
+     - 9727876
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF FAIL)
+     - +0.080 (sign-off, every mode and corner)
+     - 0.00
+     - +0.069 (sign-off, every mode and corner)
+     - 0
+     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 892,510 (sign-off)
+     - 54.6% (core 1,690 um)
 
 Records
 -------
