@@ -4,16 +4,23 @@ export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/psync.toml -j $(THREADS)
 
-.PHONY: ci model units bench mutants coverage resets resets-broken place early floorplan-check signoff clean
+.PHONY: ci model units units-broken bench mutants coverage resets resets-broken resets-planted place early floorplan-check signoff clean
 
 # what every landing runs
-ci: model units bench coverage resets resets-broken place early floorplan-check
+ci: model units units-broken bench coverage resets resets-broken place early floorplan-check
 
 model:
 	python3 -m model.test_model
 
 units:
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh
+
+# each bench must fail on its planted fault, applied to a copy of rtl/
+units-broken:
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/finger_accumulate_outside_track.patch finger_tb
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/mbist_compare_low_half.patch mbist_tb
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/finger2_gain_of_finger1.patch psync_tb:frontend
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/bist_snap_ram2_address.patch psync_tb:bist
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
@@ -27,6 +34,18 @@ resets:
 
 resets-broken:
 	bash scripts/resets.sh --broken tests/cases/resets_raw_valid_first_cycle.patch
+
+# the runs for BIST, snapshot capture and test mode, each on its own planted fault
+resets-planted:
+	bash scripts/resets.sh --broken tests/cases/resets_mbist_cleared_by_dsp_reset.patch bist
+	bash scripts/resets.sh --broken tests/cases/resets_mbist_phase_not_reset.patch bist_mode bist_rst_n
+	bash scripts/resets.sh --broken tests/cases/resets_capture_survives_dsp_reset.patch capture_dsp
+	bash scripts/resets.sh --broken tests/cases/resets_snap_cleared_by_adc_reset.patch capture_adc
+	bash scripts/resets.sh --broken tests/cases/resets_capture_state_not_reset.patch capture_rst_n
+	bash scripts/resets.sh --broken tests/cases/resets_forward_path_cleared_by_ring_reset.patch capture_ring test_ring
+	bash scripts/resets.sh --broken tests/cases/resets_ring_sync_in_test_mode.patch test_rst_n
+	bash scripts/resets.sh --broken tests/cases/resets_adc_domain_kept_in_test_mode.patch test_adc
+	bash scripts/resets.sh --broken tests/cases/resets_dsp_reset_off_in_test_mode.patch test_dsp test_all
 
 place:
 	$(MAKE) -C flow place THREADS=$(THREADS)
@@ -52,6 +71,8 @@ signoff:
 	run window_broken bash -c '! bash scripts/window.sh +max_passes=170'; \
 	run resets bash scripts/resets.sh; \
 	run resets_broken bash scripts/resets.sh --broken tests/cases/resets_raw_valid_first_cycle.patch; \
+	run resets_planted $(MAKE) resets-planted; \
+	run units_broken $(MAKE) units-broken THREADS=$(THREADS); \
 	run signoff signoff run signoff/psync.toml -j $(THREADS) --record; \
 	run ir_map python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_map.png; \
 	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt

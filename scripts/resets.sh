@@ -57,6 +57,18 @@ runs=(
     "sweep_ring_adc +case=sweep_ring_adc +first=0 +last=96 +limit_us=8000"
     "sweep_ring_rst_n +case=sweep_ring_rst_n +first=0 +last=96 +limit_us=8000"
     "sweep_ring_ring +case=sweep_ring_ring +first=0 +last=96 +limit_us=8000"
+    "bist +case=bist +verilator+rand+reset+2 +verilator+seed+21"
+    "bist_rst_n +case=bist_rst_n +verilator+rand+reset+2 +verilator+seed+22"
+    "bist_mode +case=bist_mode +verilator+rand+reset+2 +verilator+seed+23"
+    "capture_dsp +case=capture_dsp +verilator+rand+reset+2 +verilator+seed+24"
+    "capture_adc +case=capture_adc +verilator+rand+reset+2 +verilator+seed+25"
+    "capture_ring +case=capture_ring +verilator+rand+reset+2 +verilator+seed+26"
+    "capture_rst_n +case=capture_rst_n +verilator+rand+reset+2 +verilator+seed+27"
+    "test_rst_n +case=test_rst_n +verilator+rand+reset+2 +verilator+seed+31"
+    "test_dsp +case=test_dsp +verilator+rand+reset+2 +verilator+seed+32"
+    "test_adc +case=test_adc +verilator+rand+reset+2 +verilator+seed+33"
+    "test_ring +case=test_ring +verilator+rand+reset+2 +verilator+seed+34"
+    "test_all +case=test_all +verilator+rand+reset+2 +verilator+seed+35"
 )
 
 # a subset by name from the command line
@@ -83,7 +95,7 @@ if [ -n "$patch_file" ]; then
     [ -f "$patch_file" ] || { echo "resets: $patch_file is missing"; echo "RESETS FAIL"; exit 1; }
     case_name=$(basename "$patch_file" .patch)
 fi
-build=build/rtl-resets/$case_name
+build=${RESETS_BUILD:-build/rtl-resets}/$case_name
 rm -rf "$build"
 mkdir -p "$build"
 if [ -n "$patch_file" ]; then

@@ -1930,12 +1930,45 @@ module psync_tb;
     expect_reg(EGY_MEM + 16'd5, 32'hFFFF_FFFF, 32'h0000_AAAA, "energy 5 after BIST");
     expect_reg(EGY_MEM + 16'd9, 32'hFFFF_FFFF, 32'h0000_5555, "energy 9 after BIST");
     expect_reg(EGY_MEM + 16'd4095, 32'hFFFF_FFFF, 32'h0000_5555, "energy 4095 after BIST");
+    expect_reg(SNAP_MEM + 16'd1024, 32'hFFFF_FFFF, 32'hAAAA_AAAA, "snapshot word 1024 after BIST");
+    expect_reg(SNAP_MEM + 16'd1535, 32'hFFFF_FFFF, 32'h5555_5555, "snapshot word 1535 after BIST");
 
-    // func mode, BIST on command
+    // func mode
     tst_bist = 1'b0;
     pulse_rst_n(1000.0, 1'b1, 16'h1111);
     wait_ns(3000.0);
     expect_reg(STATUS, 32'hFFFF_F7FF, 32'h0, "STATUS after reset in func mode");
+
+    // BIST command during a search
+    reg_write(SRCH_PASS, 32'h0002_0000);
+    start_command(CMD_PASSES, start_ns);
+    reg_write(CMD, CMD_BIST);
+    expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY, SEARCH_BUSY, "CMD.bist_start during a search");
+    wait_search(start_ns, 9000.0 * core_period_ns + 20000.0, "passes before BIST", ok);
+    expect_reg(STATUS, BIST_BUSY, 32'h0, "no BIST after the search");
+
+    // The passes wrote energies 0 to 47 and a raw capture cut short writes the first snapshot words, so the
+    // words read back below change only if BIST writes them again.
+    adc_mode = ADC_COUNTER;
+    adc_counter_after_marker = 15'h0100;
+    reg_write(CTRL, SNAP_RAW);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    start_command(CMD_SEARCH, start_ns);
+    adc_marker = 1'b1;
+    wait_ns(40.0 * ADC_PERIOD_NS);
+    reg_write(CMD, CMD_ABORT);
+    reg_write(CTRL, 32'h0);
+    adc_mode = ADC_QUIET;
+    expect_reg(SNAP_MEM + 16'd2, 32'hFFFF_FFFF, 32'h0105_0104, "snapshot word 2 before BIST in func mode");
+    foreach (func_energies[k]) begin
+      reg_read(EGY_MEM + 16'(func_energies[k]), value);
+      if (value[15:0] === background_energy(func_energies[k])) begin
+        fail($sformatf("energy %0d holds the BIST background %04h before BIST in func mode, so its read-back shows nothing",
+                       func_energies[k], value[15:0]));
+      end
+    end
+
+    // BIST on command
     start_command(CMD_BIST, start_ns);
     expect_reg(STATUS, BIST_BUSY | BIST_DONE, BIST_BUSY, "STATUS after CMD.bist_start");
     expect_reg(EGY_MEM + 16'd2049, 32'hFFFF_FFFF, 32'h0, "EGY_MEM while BIST runs in func mode");
@@ -1953,14 +1986,24 @@ module psync_tb;
       fail($sformatf("sts reads %04b in func mode after BIST, expected no search", sts));
     end
 
-    // BIST command during a search
-    reg_write(SRCH_PASS, 32'h0002_0000);
-    start_command(CMD_PASSES, start_ns);
-    reg_write(CMD, CMD_BIST);
-    expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY, SEARCH_BUSY, "CMD.bist_start during a search");
-    wait_search(start_ns, 9000.0 * core_period_ns + 20000.0, "passes after BIST", ok);
-    expect_reg(STATUS, BIST_BUSY, 32'h0, "no BIST after the search");
+    // a word of each macro after the run in func mode
+    expect_reg(SNAP_MEM + 16'd2, 32'hFFFF_FFFF, 32'hAAAA_AAAA, "snapshot word 2 after BIST in func mode");
+    expect_reg(SNAP_MEM + 16'd601, 32'hFFFF_FFFF, 32'h5555_5555, "snapshot word 601 after BIST in func mode");
+    expect_reg(SNAP_MEM + 16'd1100, 32'hFFFF_FFFF, 32'hAAAA_AAAA, "snapshot word 1100 after BIST in func mode");
+    expect_reg(SNAP_MEM + 16'd2047, 32'hFFFF_FFFF, 32'h5555_5555, "snapshot word 2047 after BIST in func mode");
+    foreach (func_energies[k]) begin
+      expect_reg(EGY_MEM + 16'(func_energies[k]), 32'hFFFF_FFFF, {16'h0, background_energy(func_energies[k])},
+                 $sformatf("energy %0d after BIST in func mode", func_energies[k]));
+    end
   endtask
+
+  // energies in both macros and at both parities, all within the first two passes
+  int func_energies [4] = '{0, 5, 41, 45};
+
+  // BIST leaves 0xAAAA at even addresses of a macro and 0x5555 at odd ones, and energy h lies at address h / 8
+  function automatic logic [15:0] background_energy(input int hypothesis);
+    return ((hypothesis / 8) % 2 == 0) ? 16'hAAAA : 16'h5555;
+  endfunction
 
   // power virus
   task automatic test_virus();
@@ -2206,6 +2249,8 @@ module psync_tb;
     bit          seen0 [8];
     logic [31:0] finger1 [3];
     bit          seen1;
+    logic [31:0] finger2 [3];
+    bit          seen2;
     logic [15:0] samples [$];
     logic [31:0] tb_first;
     logic [31:0] tb_last;
@@ -2234,9 +2279,11 @@ module psync_tb;
     reg_write(FE_NCO_BASE, fe_words[0]);
     reg_write(WIN_BASE, fe_words[1]);
     reg_write(SRCH_PASS, 32'h0001_0000);
+    // Finger 2 takes finger 0's hypothesis and configuration. Its code NCO moves only after its first DLL update,
+    // so its first dump must give finger 0's first record.
     for (int f = 0; f < 3; f++) begin
-      reg_write(FNG_CFG + 16'(8 * f), fe_words[5 + f]);
-      reg_write(FNG_HYP + 16'(8 * f), fe_words[2 + f]);
+      reg_write(FNG_CFG + 16'(8 * f), fe_words[5 + (f == 2 ? 0 : f)]);
+      reg_write(FNG_HYP + 16'(8 * f), fe_words[2 + (f == 2 ? 0 : f)]);
       reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
     end
     adc_mode = ADC_QUIET;
@@ -2249,12 +2296,28 @@ module psync_tb;
     start_program();
     start_command(CMD_SEARCH, start_ns);
 
-    // finger 0 after its first six dumps and finger 1 after its first, each read between two equal FNG_STATUS
+    // finger 2 after its first dump, then finger 0 after its first six and finger 1 after its first, each read
+    // between two equal FNG_STATUS
     foreach (seen0[k]) begin
       seen0[k] = 1'b0;
     end
     seen1 = 1'b0;
+    seen2 = 1'b0;
     seen_count = 0;
+    count = 0;
+    for (int iteration = 0; iteration < 40 && !seen2 && count <= 1; iteration++) begin
+      reg_read(FNG_STATUS + 16'd16, status);
+      count = int'(status[15:8]);
+      if (count == 1) begin
+        reg_read(FNG_PROMPT + 16'd16, prompt);
+        reg_read(FNG_RATE + 16'd16, rate);
+        reg_read(FNG_STATUS + 16'd16, again);
+        if (status == again) begin
+          seen2 = 1'b1;
+          finger2 = '{prompt, rate, status};
+        end
+      end
+    end
     count = 0;
     for (int iteration = 0; iteration < 60 && count < 6; iteration++) begin
       reg_read(FNG_STATUS, status);
@@ -2289,9 +2352,9 @@ module psync_tb;
         break;
       end
     end
-    if (seen_count < 4 || timing_dump == 0 || !seen1) begin
-      fail($sformatf("frontend: finger 0 read after %0d dumps (4 needed), TIMING_CORR %0s, finger 1 %0s", seen_count,
-                     timing_dump > 0 ? "read" : "missed", seen1 ? "read" : "missed"));
+    if (seen_count < 4 || timing_dump == 0 || !seen1 || !seen2) begin
+      fail($sformatf("frontend: finger 0 read after %0d dumps (4 needed), TIMING_CORR %0s, finger 1 %0s, finger 2 %0s",
+                     seen_count, timing_dump > 0 ? "read" : "missed", seen1 ? "read" : "missed", seen2 ? "read" : "missed"));
     end
 
     // snapshot from SNAP_TB on, against the stream of each candidate
@@ -2350,6 +2413,12 @@ module psync_tb;
       fail($sformatf("TIMING_CORR after dump %0d of finger 0 reads %08h, model %08h", timing_dump, timing,
                      fe_words[base + 3 * (timing_dump - 1) + 1]));
     end
+    for (int field = 0; field < 3; field++) begin
+      if (seen2 && finger2[field] !== fe_words[base + field]) begin
+        fail($sformatf("finger 2 after its first dump: %s reads %08h, model of finger 0 %08h",
+                       field == 0 ? "FNG_PROMPT" : field == 1 ? "FNG_RATE" : "FNG_STATUS", finger2[field], fe_words[base + field]));
+      end
+    end
     base = base + 3 * dumps0;
     for (int field = 0; field < 3; field++) begin
       if (seen1 && finger1[field] !== fe_words[base + field]) begin
@@ -2362,7 +2431,7 @@ module psync_tb;
     reg_read(TB_NOW, tb_first);
     reg_read(FNG_STATUS + 16'd16, status);
     reg_read(TB_NOW, tb_last);
-    count = int'(fe_words[7][8:0]);
+    count = int'(fe_words[5][8:0]);
     low = (4 * int'(tb_first[15:0]) - 6) / (8 * count) - 1;
     high = (4 * int'(tb_last[15:0])) / (8 * count) + 1;
     if (int'(status[15:8]) < low || int'(status[15:8]) > high) begin

@@ -5,6 +5,7 @@ module resets_tb;
   localparam real CORE_PERIOD_NS = 8.477;
   localparam real ADC_PERIOD_NS = 101.725;
   localparam real RING_PERIOD_NS = 100.0;
+  localparam real TEST_PERIOD_NS = 40.0;
 
   // minimum lengths, the ADC reset's 407 ns rounded up to whole core cycles
   localparam real RST_N_NS = 1000.0;
@@ -37,14 +38,22 @@ module resets_tb;
   localparam logic [15:0] FNG_RATE = 16'h0034;
   localparam logic [15:0] FNG_PROMPT = 16'h0035;
   localparam logic [15:0] SNAP_MEM = 16'h1000;
+  localparam logic [15:0] EGY_MEM = 16'h2000;
 
+  localparam logic [31:0] SNAP_RAW = 32'h04;
   localparam logic [31:0] FLL_ENABLE = 32'h08;
   localparam logic [31:0] CMD_SEARCH = 32'h1;
   localparam logic [31:0] CMD_PASSES = 32'h2;
   localparam logic [31:0] CMD_ABORT = 32'h4;
+  localparam logic [31:0] CMD_BIST = 32'h8;
   localparam logic [31:0] SEARCH_BUSY = 32'h001;
   localparam logic [31:0] SEARCH_DONE = 32'h002;
+  localparam logic [31:0] BIST_BUSY = 32'h008;
+  localparam logic [31:0] BIST_DONE = 32'h010;
+  localparam logic [31:0] BIST_PASS = 32'h020;
+  localparam logic [31:0] BIST_FAIL = 32'h040;
   localparam logic [31:0] DAC_BUSY = 32'h800;
+  localparam int BIST_CYCLES = 10252;
 
   localparam int HISTORY = 4096;
 
@@ -105,9 +114,15 @@ module resets_tb;
     $display("ERROR %0.1f ns: %s", $realtime, message);
   endfunction
 
-  // clocks, the ADC phase set from the command line
+  // clocks, the ADC phase set from the command line. In test mode the ring_clk pad drives every tree, and the
+  // periods below follow it.
   bit  core_hold = 1'b0;
   real adc_offset_ns = 13.7;
+  real ring_period_ns = RING_PERIOD_NS;
+  real tree_period_ns = CORE_PERIOD_NS;
+  real adc_period_ns = ADC_PERIOD_NS;
+  wire tree_clk = tst_mode ? ring_clk : core_clk;
+  wire adc_tree_clk = tst_mode ? ring_clk : adc_clk;
 
   initial begin
     core_clk = 1'b0;
@@ -135,21 +150,27 @@ module resets_tb;
     ring_clk = 1'b0;
     #31.0;
     forever begin
-      #(RING_PERIOD_NS / 2.0);
+      #(ring_period_ns / 2.0);
       ring_clk = ~ring_clk;
     end
   end
 
   longint core_edge = 0;
 
-  // ADC pairs, Q a function of I so that a half pair shows
+  // ADC pairs, Q a function of I so that a half pair shows. With markers on, the pair with I 0x80 is a capture
+  // marker.
+  bit adc_markers = 1'b0;
+
   function automatic logic [7:0] q_of(input logic [7:0] value_i);
+    if (adc_markers && value_i == 8'h80) begin
+      return 8'h80;
+    end
     return value_i * 8'd29 + 8'd101;
   endfunction
 
   longint adc_pair = 0;
 
-  always @(negedge adc_clk) begin
+  always @(negedge adc_tree_clk) begin
     #10.0;
     adc_d = q_of(8'(adc_pair));
   end
@@ -165,18 +186,20 @@ module resets_tb;
     if (asserted) begin
       adc_sources++;
       adc_resync = 1'b1;
+      adc_undefined = 1'b0;
       adc_first_pair = -1;
       adc_release_edges = -1;
     end else begin
       adc_sources--;
       if (adc_sources == 0) begin
-        adc_release_edges = 2;
+        adc_release_edges = tst_mode ? 1 : 2;
       end
     end
   endtask
 
-  // the domain leaves reset at the second edge, so the pair that starts there is its first
-  always @(posedge adc_clk) begin
+  // The domain leaves reset at the second edge, so the pair that starts there is its first. In test mode there
+  // is no synchronizer and the first edge starts it.
+  always @(posedge adc_tree_clk) begin
     adc_pair++;
     if (adc_release_edges > 0) begin
       adc_release_edges--;
@@ -198,14 +221,22 @@ module resets_tb;
   bit         adc_check = 1'b0;
   int         adc_resyncs = 0;
   int         adc_dropped = 0;
+  bit         adc_undefined = 1'b0;
 
-  always @(negedge core_clk) begin
+  // samples that a raw capture takes, each at the core edge that follows
+  logic [15:0] capture_log [$];
+
+  always @(negedge tree_clk) begin
     logic       valid;
     logic [7:0] value_i;
     logic [7:0] value_q;
     valid = dut.u_core.raw_valid;
     value_i = dut.u_core.raw_i;
     value_q = dut.u_core.raw_q;
+    if (valid && rst_n && dut.u_core.u_snap.capture_state == 2'd2 && !dut.u_core.ctrl_dsp_reset
+        && !dut.u_core.search_abort) begin
+      capture_log.push_back({value_q, value_i});
+    end
     if (adc_check && valid) begin
       adc_pairs_seen++;
       adc_last_valid_ns = $realtime;
@@ -214,6 +245,11 @@ module resets_tb;
       end
       if (dut.u_core.ctrl_adc_reset || adc_sources > 0) begin
         fail($sformatf("raw pair I %02h while the ADC domain is in reset", value_i));
+      end else if (adc_undefined) begin
+        if (verbose && value_i !== adc_last_i + 8'd1) begin
+          $display("%0.1f ns: raw pair I %02h follows I %02h after an ADC reset in test mode", $realtime, value_i,
+                   adc_last_i);
+        end
       end else if (adc_resync) begin
         if (adc_first_pair < 0) begin
           fail($sformatf("raw pair I %02h before the ADC domain left reset", value_i));
@@ -232,12 +268,16 @@ module resets_tb;
       adc_started = 1'b1;
       adc_last_i = value_i;
     end
-    if (adc_check && adc_resync && adc_first_pair >= 0 && $realtime > adc_release_ns + 3.0 * ADC_PERIOD_NS) begin
-      fail($sformatf("no raw pair within three ADC periods after the ADC domain left reset at %0.1f ns", adc_release_ns));
+    // the read side's synchronizer takes three cycles of the test clock in test mode
+    if (adc_check && adc_resync && adc_first_pair >= 0
+        && $realtime > adc_release_ns + (tst_mode ? 6.0 : 3.0) * adc_period_ns) begin
+      fail($sformatf("no raw pair within %0d ADC periods after the ADC domain left reset at %0.1f ns", tst_mode ? 6 : 3,
+                     adc_release_ns));
       adc_resync = 1'b0;
       adc_started = 1'b0;
     end
-    if (adc_check && !adc_resync && adc_sources == 0 && adc_started && $realtime > adc_last_valid_ns + 2.0 * ADC_PERIOD_NS) begin
+    if (adc_check && !adc_resync && !adc_undefined && adc_sources == 0 && !dut.u_core.ctrl_adc_reset && adc_started
+        && $realtime > adc_last_valid_ns + 2.0 * adc_period_ns) begin
       fail("the raw stream stopped outside a reset");
       adc_last_valid_ns = $realtime;
     end
@@ -262,15 +302,22 @@ module resets_tb;
 
   // The CTRL reset bits are set in their register for exactly their minimum length, because a ring write
   // cannot make a pulse shorter than a frame.
+  // In test mode the bit clears only the read side of the sample FIFO, and the stream is undefined until rst_n.
   task automatic adc_reset_pulse(input int cycles);
-    @(posedge core_clk);
+    @(posedge tree_clk);
     #1.0;
     dut.u_core.u_regs.ctrl_adc_reset = 1'b1;
-    adc_source(1'b1);
-    repeat (cycles) @(posedge core_clk);
+    if (!tst_mode) begin
+      adc_source(1'b1);
+    end
+    repeat (cycles) @(posedge tree_clk);
     #1.0;
     dut.u_core.u_regs.ctrl_adc_reset = 1'b0;
-    adc_source(1'b0);
+    if (tst_mode) begin
+      adc_undefined = 1'b1;
+    end else begin
+      adc_source(1'b0);
+    end
   endtask
 
   logic [15:0] dac_init_word = 16'h8000;
@@ -281,13 +328,13 @@ module resets_tb;
   real    dsp_release_ns = 0.0;
 
   task automatic dsp_reset_pulse(input int cycles);
-    @(posedge core_clk);
+    @(posedge tree_clk);
     #1.0;
     dut.u_core.u_regs.ctrl_dsp_reset = 1'b1;
     dsp_first_edge = core_edge + 1;
     dsp_last_edge = core_edge + cycles;
     allow_dac_repeats();
-    repeat (cycles) @(posedge core_clk);
+    repeat (cycles) @(posedge tree_clk);
     #1.0;
     dut.u_core.u_regs.ctrl_dsp_reset = 1'b0;
     dsp_release_ns = $realtime;
@@ -296,9 +343,14 @@ module resets_tb;
     end
   endtask
 
+  // four adc_clk cycles, which in test mode are four cycles of the test clock
+  function automatic int adc_reset_cycles();
+    return tst_mode ? 4 : ADC_RESET_CYCLES;
+  endfunction
+
   task automatic both_pulses();
     fork
-      adc_reset_pulse(ADC_RESET_CYCLES);
+      adc_reset_pulse(adc_reset_cycles());
       dsp_reset_pulse(DSP_RESET_CYCLES);
     join
   endtask
@@ -309,7 +361,7 @@ module resets_tb;
   logic   [15:0] take_address = 16'h0;
   bit     request_was = 1'b0;
 
-  always @(posedge core_clk) begin
+  always @(posedge tree_clk) begin
     core_edge++;
     if (dut.u_core.reg_req && !request_was) begin
       if (verbose) begin
@@ -335,7 +387,7 @@ module resets_tb;
   always @(posedge ring_clk) begin
     ring_cycle++;
     reset_near[slot(ring_cycle)] = !rst_n;
-    #(RING_PERIOD_NS / 2.0);
+    #(ring_period_ns / 2.0);
     sent_fi[slot(ring_cycle)] = ring_fi;
     seen_do[slot(ring_cycle)] = ring_do;
     if (!rst_n) begin
@@ -415,7 +467,7 @@ module resets_tb;
   task automatic frame_response(input longint start, input bit write, input logic [15:0] address, output logic [31:0] value);
     logic [55:0] returned;
     wait_ring_cycle(start + 64);
-    #(RING_PERIOD_NS / 2.0);
+    #(ring_period_ns / 2.0);
     for (int j = 0; j < 56; j++) begin
       returned[55 - j] = seen_do[slot(start + 8 + j)];
     end
@@ -492,9 +544,10 @@ module resets_tb;
     end
   endtask
 
+  // In test mode rst_n reaches every flop directly, so it moves in the low half of the test clock.
   task automatic rst_n_on_ring_edge(input real length_ns);
     @(posedge ring_clk);
-    #40.0;
+    #(tst_mode ? 25.0 : 40.0);
     pulse_rst_n(length_ns);
   endtask
 
@@ -505,12 +558,12 @@ module resets_tb;
         automatic real from_ns = after_ns;
         automatic logic [15:0] word = expected;
         automatic string label = what;
-        automatic real deadline = $realtime + 6000.0;
+        automatic real deadline = $realtime + 6000.0 * tree_period_ns / CORE_PERIOD_NS;
         automatic int index = -1;
         while (index < 0 && $realtime < deadline) begin
           #50.0;
           for (int k = 0; k < u_dac.frames; k++) begin
-            if (index < 0 && u_dac.end_log[k] - 192.0 * CORE_PERIOD_NS > from_ns - 0.5 * CORE_PERIOD_NS) begin
+            if (index < 0 && u_dac.end_log[k] - 192.0 * tree_period_ns > from_ns - 0.5 * tree_period_ns) begin
               index = k;
             end
           end
@@ -640,16 +693,20 @@ module resets_tb;
     $asserton;
     wait_ring_cycle(10);
     @(posedge ring_clk);
-    #40.0;
+    #(tst_mode ? 25.0 : 40.0);
     rst_n = 1'b1;
     adc_source(1'b0);
     rst_release_cycle = ring_cycle;
     adc_check = 1'b1;
     expect_dac_after(0.0, 16'h8000, "DAC word after the power-up reset");
     wait_ring_cycle(rst_release_cycle + 1);
-    reg_read(ID, value);
-    if (value[31:8] !== 24'h5053_00) begin
-      fail($sformatf("ID reads %08h after the power-up reset", value));
+
+    // a read cannot return its data in test mode
+    if (!tst_mode) begin
+      reg_read(ID, value);
+      if (value[31:8] !== 24'h5053_00) begin
+        fail($sformatf("ID reads %08h after the power-up reset", value));
+      end
     end
   endtask
 
@@ -874,7 +931,7 @@ module resets_tb;
 
   // the request of the frame being sent, past the one of a write that has just ended
   task automatic wait_request();
-    #(2.0 * RING_PERIOD_NS);
+    #(2.0 * ring_period_ns);
     @(posedge dut.u_core.u_ring_if.request);
   endtask
 
@@ -1109,6 +1166,410 @@ module resets_tb;
     end
   endtask
 
+
+  // BIST: one word of each macro at both parities, read through the ring
+  task automatic check_background(input string what);
+    int snap_words [4] = '{0, 513, 1100, 2047};
+    int energies [2] = '{0, 12};
+    foreach (snap_words[k]) begin
+      expect_reg(SNAP_MEM + 16'(snap_words[k]), 32'hFFFF_FFFF, (snap_words[k] % 2 == 0) ? 32'hAAAA_AAAA : 32'h5555_5555,
+                 $sformatf("%s, snapshot word %0d", what, snap_words[k]));
+    end
+    foreach (energies[k]) begin
+      expect_reg(EGY_MEM + 16'(energies[k]), 32'hFFFF_FFFF, ((energies[k] / 8) % 2 == 0) ? 32'h0000_AAAA : 32'h0000_5555,
+                 $sformatf("%s, energy %0d", what, energies[k]));
+    end
+  endtask
+
+  // core edges with bist_busy high, counted from the start of a run
+  longint bist_busy_edges = 0;
+
+  always @(posedge tree_clk) begin
+    if (dut.u_core.bist_busy === 1'b1) begin
+      bist_busy_edges++;
+    end
+  end
+
+  task automatic bist_started(input string what);
+    real deadline;
+    deadline = $realtime + 2000.0;
+    while (dut.u_core.bist_busy !== 1'b1 && $realtime < deadline) begin
+      #(tree_period_ns);
+    end
+    if (dut.u_core.bist_busy !== 1'b1) begin
+      fail($sformatf("%s: BIST did not start", what));
+    end
+  endtask
+
+  task automatic bist_command(input string what);
+    bist_busy_edges = 0;
+    reg_write(CMD, CMD_BIST);
+    bist_started(what);
+  endtask
+
+  task automatic bist_ended(input string what);
+    real deadline;
+    deadline = $realtime + real'(BIST_CYCLES) * tree_period_ns + 20000.0;
+    while (dut.u_core.bist_busy !== 1'b0 && $realtime < deadline) begin
+      #100.0;
+    end
+    if (dut.u_core.bist_busy !== 1'b0) begin
+      fail($sformatf("%s: BIST did not end", what));
+    end else if (bist_busy_edges != BIST_CYCLES) begin
+      fail($sformatf("%s: bist_busy was high for %0d core cycles, expected %0d", what, bist_busy_edges, BIST_CYCLES));
+    end
+  endtask
+
+  // the ADC, DSP and ring resets each alone during a run, which none of them may change
+  task automatic case_bist();
+    logic [31:0] value;
+    bist_command("BIST with resets");
+    #(500.0 * CORE_PERIOD_NS);
+    adc_reset_pulse(ADC_RESET_CYCLES);
+    #(500.0 * CORE_PERIOD_NS);
+    dsp_reset_pulse(DSP_RESET_CYCLES);
+    reg_write(CMD, CMD_PASSES);
+    expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY | BIST_DONE, BIST_BUSY, "search command after a DSP reset during BIST");
+    send_partial(WIN_BASE, 32'h0000_7777, 10);
+    ring_reset(RING_RESET_CYCLES);
+    reg_write(WIN_BASE, 32'h0000_5555);
+    if (dut.u_core.bist_busy !== 1'b1) begin
+      fail("BIST ended before the last reset, so the case does not show it");
+    end
+    bist_ended("BIST with the ADC, DSP and ring resets");
+    expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY | BIST_DONE | BIST_PASS | BIST_FAIL, BIST_DONE | BIST_PASS,
+               "STATUS after BIST with the ADC, DSP and ring resets");
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_5555, "write in the first cycle after the ring reset during BIST");
+    check_background("after BIST with the ADC, DSP and ring resets");
+  endtask
+
+  // rst_n ends a run without a result, and the macros are free again at once
+  task automatic case_bist_rst_n();
+    bist_command("BIST before rst_n");
+    #(4000.0 * CORE_PERIOD_NS);
+    rst_n_on_ring_edge(RST_N_NS);
+    wait_ring_cycle(rst_release_cycle + 1);
+    reg_write(WIN_BASE, 32'h0000_1357);
+    if (frame_start != rst_release_cycle + 2) begin
+      fail($sformatf("first frame after rst_n started in ring cycle %0d, expected %0d", frame_start, rst_release_cycle + 2));
+    end
+    if (dut.u_core.bist_busy !== 1'b0) begin
+      fail("BIST started again after rst_n in func mode");
+    end
+    expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_1357, "write in the first ring cycle after rst_n during BIST");
+    expect_reg(STATUS, 32'h0000_007F, 32'h0, "STATUS after rst_n during BIST");
+    after_reset_search("rst_n during BIST");
+    bist_command("BIST after rst_n");
+    bist_ended("BIST after rst_n");
+    expect_reg(STATUS, BIST_BUSY | BIST_DONE | BIST_PASS | BIST_FAIL, BIST_DONE | BIST_PASS, "STATUS after BIST after rst_n");
+    check_background("after BIST after rst_n");
+  endtask
+
+  // in bist mode a run cut by rst_n starts again, whole, when rst_n ends
+  task automatic case_bist_mode();
+    bist_started("BIST in bist mode");
+    #(4000.0 * CORE_PERIOD_NS);
+    if (sts !== 4'b1000) begin
+      fail($sformatf("sts reads %04b during BIST in bist mode", sts));
+    end
+    rst_n_on_ring_edge(RST_N_NS);
+    bist_busy_edges = 0;
+    bist_started("BIST after rst_n in bist mode");
+    bist_ended("BIST after rst_n in bist mode");
+    #(10.0 * CORE_PERIOD_NS);
+    if (sts !== 4'b0011) begin
+      fail($sformatf("sts reads %04b after BIST in bist mode, expected done and pass", sts));
+    end
+    check_background("after BIST after rst_n in bist mode");
+  endtask
+
+  // snapshot capture
+  function automatic logic [31:0] snapshot_word(input int word);
+    case (word / 512)
+      0: return dut.u_core.u_snap_ram0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word % 512];
+      1: return dut.u_core.u_snap_ram1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word % 512];
+      2: return dut.u_core.u_snap_ram2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word % 512];
+      default: return dut.u_core.u_snap_ram3.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[word % 512];
+    endcase
+  endfunction
+
+  logic [31:0] snapshot_before [2048];
+
+  task automatic start_capture(input string what);
+    for (int word = 0; word < 2048; word++) begin
+      snapshot_before[word] = snapshot_word(word);
+    end
+    capture_log.delete();
+    reg_write(CTRL, SNAP_RAW);
+    reg_write(SRCH_PASS, 32'h0001_0000);
+    reg_write(CMD, CMD_SEARCH);
+  endtask
+
+  // Each word whose two samples were taken holds them and every other word what it held before the capture.
+  // The last of them is undefined when rst_n cut its write.
+  task automatic check_snapshot(input string what, input bit last_either, input int jumps);
+    int written;
+    int wrong;
+    int found;
+    written = capture_log.size() / 2;
+    wrong = 0;
+    for (int word = 0; word < 2048; word++) begin
+      logic [31:0] value;
+      logic [31:0] expected;
+      value = snapshot_word(word);
+      expected = (word < written) ? {capture_log[2 * word + 1], capture_log[2 * word]} : snapshot_before[word];
+      if (value !== expected && !(last_either && word == written - 1)) begin
+        if (wrong < 4) begin
+          fail($sformatf("%s: snapshot word %0d holds %08h, expected %08h (%0d samples taken)", what, word, value, expected,
+                         capture_log.size()));
+        end
+        wrong++;
+      end
+    end
+    if (wrong > 4) begin
+      fail($sformatf("%s: %0d snapshot words wrong in all", what, wrong));
+    end
+
+    // consecutive pairs but for those that a reset dropped
+    found = 0;
+    for (int n = 1; n < capture_log.size(); n++) begin
+      if (capture_log[n][7:0] !== capture_log[n - 1][7:0] + 8'd1) begin
+        found++;
+      end
+    end
+    if (capture_log.size() == 0 || capture_log[0][7:0] !== 8'h81 || found != jumps) begin
+      fail($sformatf("%s: %0d samples taken from I %02h with %0d gaps, expected a start at 81 and %0d gaps", what,
+                     capture_log.size(), capture_log.size() > 0 ? capture_log[0][7:0] : 8'h00, found, jumps));
+    end
+    if (verbose) begin
+      $display("%s: %0d samples taken, %0d words written", what, capture_log.size(), written);
+    end
+  endtask
+
+  task automatic capture_ended(input string what);
+    real deadline;
+    deadline = $realtime + 4500.0 * ADC_PERIOD_NS + 5000.0 * CORE_PERIOD_NS;
+    while (sts[0] !== 1'b1 && $realtime < deadline) begin
+      #200.0;
+    end
+    if (sts[0] !== 1'b1) begin
+      fail($sformatf("%s: the search did not end", what));
+    end
+  endtask
+
+  // a reset about 1,500 samples into a raw capture
+  task automatic case_capture(input string kind);
+    logic [31:0] value;
+    string what;
+    what = {kind, " reset during a capture"};
+    start_capture(what);
+    wait (capture_log.size() >= 1501);
+    if (kind == "dsp") begin
+      dsp_reset_pulse(DSP_RESET_CYCLES);
+    end else if (kind == "adc") begin
+      adc_reset_pulse(ADC_RESET_CYCLES);
+    end else if (kind == "ring") begin
+      send_partial(WIN_BASE, 32'h0000_7777, 10);
+      ring_reset(RING_RESET_CYCLES);
+      reg_write(WIN_BASE, 32'h0000_5555);
+    end else begin
+      rst_n_on_ring_edge(RST_N_NS);
+    end
+
+    if (kind == "dsp" || kind == "rst_n") begin
+      // the capture and its search end, and the words not yet written keep their contents
+      #(20.0 * CORE_PERIOD_NS);
+      check_snapshot(what, kind == "rst_n", 0);
+      expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, {"STATUS after a ", what});
+      expect_reg(SNAP_TB, 32'hFFFF_FFFF, 32'h0, {"SNAP_TB after a ", what});
+      if (capture_log.size() >= 2048 || capture_log.size() < 1501) begin
+        fail($sformatf("%s: %0d samples taken, expected the reset in the second snapshot macro", what, capture_log.size()));
+      end
+
+      // the next capture from the start
+      start_capture({"capture after a ", what});
+      capture_ended({"capture after a ", what});
+      check_snapshot({"capture after a ", what}, 1'b0, 0);
+    end else begin
+      // the capture goes on, without the pairs dropped by an ADC reset
+      capture_ended(what);
+      check_snapshot(what, 1'b0, kind == "adc" ? 1 : 0);
+      if (kind == "ring") begin
+        expect_reg(WIN_BASE, 32'hFFFF_FFFF, 32'h0000_5555, "write in the first cycle after the ring reset during a capture");
+      end
+    end
+    if (capture_log.size() != 4096) begin
+      fail($sformatf("%s: the last capture took %0d samples", what, capture_log.size()));
+    end
+  endtask
+
+  // test mode: traffic with a DAC frame from a DSP reset and a search
+  task automatic settle_test(input string what);
+    #(300.0 * TEST_PERIOD_NS);
+    reg_write(DAC_INIT, 32'h0000_1234);
+    dac_init_word = 16'h1234;
+    reg_write(SRCH_PASS, 32'h0);
+    pairs_before = adc_pairs_seen;
+    dsp_reset_pulse(DSP_RESET_CYCLES);
+    reg_write(CMD, CMD_PASSES);
+    #(20.0 * TEST_PERIOD_NS);
+    if (sts[1] !== 1'b1) begin
+      fail($sformatf("%s: no search running before the reset", what));
+    end
+  endtask
+
+  // DAC_INIT shows in the frame that a DSP reset sends, which is how a write is seen in test mode
+  task automatic expect_dac_init(input logic [15:0] word, input string what);
+    #(400.0 * TEST_PERIOD_NS);
+    dsp_reset_pulse(DSP_RESET_CYCLES);
+    expect_dac_after(dsp_release_ns, word, what);
+    #(400.0 * TEST_PERIOD_NS);
+  endtask
+
+  task automatic case_test_rst_n();
+    settle_test("rst_n in test mode");
+    fork
+      send_frame(1'b1, DAC_INIT, 32'h0000_7777);
+      begin
+        wait_ring_cycle(ring_cycle + 12);
+        check_traffic("rst_n in test mode");
+        rst_n_on_ring_edge(RST_N_NS);
+      end
+    join
+    expect_dac_after(rst_release_ns, 16'h8000, "DAC word after rst_n in test mode");
+
+    // a write in the first ring cycle after rst_n, then a search command
+    wait_ring_cycle(rst_release_cycle);
+    reg_write(DAC_INIT, 32'h0000_5A5A);
+    if (frame_start != rst_release_cycle + 1) begin
+      fail($sformatf("first frame after rst_n in test mode started in ring cycle %0d, expected %0d", frame_start,
+                     rst_release_cycle + 1));
+    end
+    if (sts !== 4'h0) begin
+      fail($sformatf("sts reads %04b after rst_n in test mode", sts));
+    end
+    expect_dac_init(16'h5A5A, "DAC_INIT written in the first ring cycle after rst_n in test mode");
+    reg_write(CMD, CMD_PASSES);
+    #(20.0 * TEST_PERIOD_NS);
+    if (sts[1] !== 1'b1) begin
+      fail("search command after rst_n in test mode not taken");
+    end
+  endtask
+
+  // the DSP reset in mid-traffic, then at each core edge of a search command's way to the sequencer
+  task automatic case_test_dsp();
+    int accepted;
+    int ignored;
+    settle_test("DSP reset in test mode");
+    fork
+      send_frame(1'b1, DAC_INIT, 32'h0000_7777);
+      begin
+        wait_ring_cycle(ring_cycle + 12);
+        check_traffic("DSP reset in test mode");
+        dsp_reset_pulse(DSP_RESET_CYCLES);
+      end
+    join
+    expect_dac_after(dsp_release_ns, 16'h1234, "DAC word after the DSP reset in test mode");
+    #(20.0 * TEST_PERIOD_NS);
+    if (sts[1] !== 1'b0) begin
+      fail("sts[1] still shows a search after the DSP reset in test mode");
+    end
+    expect_dac_init(16'h7777, "DAC_INIT written across the DSP reset in test mode");
+
+    accepted = 0;
+    ignored = 0;
+    for (int offset = 0; offset <= 12; offset++) begin
+      bit busy;
+      fork
+        send_frame(1'b1, CMD, CMD_PASSES);
+        begin
+          wait_request();
+          repeat (offset) @(posedge tree_clk);
+          dsp_reset_pulse(DSP_RESET_CYCLES);
+        end
+      join
+      #(20.0 * TEST_PERIOD_NS);
+      busy = sts[1];
+      if (take_address !== CMD) begin
+        fail($sformatf("offset %0d: the core side took %04h, expected the command", offset, take_address));
+      end else if (take_dsp) begin
+        ignored++;
+        if (busy) begin
+          fail($sformatf("offset %0d: a command taken during the DSP reset in test mode started a search", offset));
+        end
+      end else begin
+        if (take_edge == dsp_last_edge + 1) begin
+          accepted++;
+        end
+        if (!busy && take_edge > dsp_last_edge) begin
+          fail($sformatf("offset %0d: a command taken after the DSP reset in test mode did not start a search", offset));
+        end
+      end
+      if (busy) begin
+        reg_write(CMD, CMD_ABORT);
+      end
+      #(400.0 * TEST_PERIOD_NS);
+    end
+    $display("test mode: %0d commands taken in the DSP reset were ignored, %0d taken in the cycle after it were accepted",
+             ignored, accepted);
+    if (ignored == 0 || accepted == 0) begin
+      fail("the sweep in test mode did not reach both sides of the DSP reset");
+    end
+  endtask
+
+  task automatic case_test_ring(input bit together);
+    string what;
+    what = together ? "all resets in test mode" : "ring reset in test mode";
+    settle_test(what);
+    fork
+      begin
+        send_partial(DAC_INIT, 32'h0000_7777, 10);
+        ring_reset(RING_RESET_CYCLES);
+        reg_write(DAC_INIT, 32'h0000_5A5A);
+      end
+      begin
+        @(posedge dut.u_core.u_ring_if.ring_reset);
+        check_traffic(what);
+        if (together) begin
+          both_pulses();
+        end
+      end
+    join
+    #(20.0 * TEST_PERIOD_NS);
+    if (sts[1] !== !together) begin
+      fail($sformatf("%s: sts[1] reads %b after the resets", what, sts[1]));
+    end
+    if (together) begin
+      expect_dac_after(dsp_release_ns, 16'h1234, {"DAC word after ", what});
+    end
+    expect_dac_init(16'h5A5A, {"DAC_INIT written in the first cycle after the ", what});
+  endtask
+
+  // Sixteen ADC resets 33 cycles apart meet every position of the FIFO's pointers. The rest of the chip runs on,
+  // and rst_n makes the stream whole again.
+  task automatic case_test_adc();
+    longint pairs;
+    settle_test("ADC reset in test mode");
+    wait_ring_cycle(ring_cycle + 12);
+    check_traffic("ADC reset in test mode");
+    for (int k = 0; k < 16; k++) begin
+      adc_reset_pulse(adc_reset_cycles());
+      repeat (33 - adc_reset_cycles() - 1) @(posedge tree_clk);
+    end
+    pairs = adc_pairs_seen;
+    #(400.0 * TEST_PERIOD_NS);
+    if (sts[1] !== 1'b1 || adc_pairs_seen < pairs + 40) begin
+      fail($sformatf("after the ADC resets in test mode sts[1] is %b and %0d pairs came in 400 cycles", sts[1],
+                     adc_pairs_seen - pairs));
+    end
+    expect_dac_init(16'h1234, "DAC frame after the ADC resets in test mode");
+    rst_n_on_ring_edge(RST_N_NS);
+    #(400.0 * TEST_PERIOD_NS);
+    if (adc_resync || adc_undefined) begin
+      fail("the raw stream did not start again after rst_n in test mode");
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("first=%d", sweep_first));
@@ -1119,6 +1580,15 @@ module resets_tb;
     // the flops start at random, so the RTL assertions wait for the reset
     $assertoff;
     $display("case %s", case_name);
+    if (case_name.substr(0, 4) == "test_") begin
+      tst_mode = 1'b1;
+      ring_period_ns = TEST_PERIOD_NS;
+      tree_period_ns = TEST_PERIOD_NS;
+      adc_period_ns = TEST_PERIOD_NS;
+      u_dac.core_period_ns = TEST_PERIOD_NS;
+    end
+    tst_bist = case_name == "bist_mode";
+    adc_markers = case_name.substr(0, 7) == "capture_";
     if (case_name == "power" || case_name == "power_rst_n") begin
       case_power(case_name == "power_rst_n");
     end else begin
@@ -1136,6 +1606,18 @@ module resets_tb;
         "sweep_ring_adc": sweep_ring_adc();
         "sweep_ring_rst_n": sweep_ring_rst_n();
         "sweep_ring_ring": sweep_ring_ring();
+        "bist": case_bist();
+        "bist_rst_n": case_bist_rst_n();
+        "bist_mode": case_bist_mode();
+        "capture_dsp": case_capture("dsp");
+        "capture_adc": case_capture("adc");
+        "capture_ring": case_capture("ring");
+        "capture_rst_n": case_capture("rst_n");
+        "test_rst_n": case_test_rst_n();
+        "test_dsp": case_test_dsp();
+        "test_ring": case_test_ring(1'b0);
+        "test_all": case_test_ring(1'b1);
+        "test_adc": case_test_adc();
         default: fail($sformatf("unknown case %s", case_name));
       endcase
     end

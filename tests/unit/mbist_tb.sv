@@ -170,6 +170,26 @@ module mbist_tb;
     end
   end
 
+  // A stuck cell is planted in one macro at a time. It is set again after the writes of every edge, so a read at
+  // the next edge returns it.
+  int         stuck_macro = -1;
+  int         stuck_address = 0;
+  int         stuck_bit = 0;
+  logic       stuck_value = 1'b0;
+
+  always @(posedge clk) begin
+    #1.0;
+    case (stuck_macro)
+      0: g_snap[0].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+      1: g_snap[1].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+      2: g_snap[2].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+      3: g_snap[3].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+      4: g_egy[0].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+      5: g_egy[1].u_ram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[stuck_address][stuck_bit] = stuck_value;
+      default: ;
+    endcase
+  end
+
   task automatic wait_done(output int cycles);
     cycles = 0;
     @(posedge clk);
@@ -207,6 +227,18 @@ module mbist_tb;
     end
   endtask
 
+  task automatic start_run();
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+  endtask
+
+  // macro, address, bit and stuck value of each planted cell
+  int   cell_address [6] = '{0, 511, 300, 77, 1, 256};
+  int   cell_bit [6] = '{0, 31, 17, 8, 63, 40};
+  logic cell_value [6] = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0};
+
   int cycles;
 
   initial begin
@@ -240,12 +272,27 @@ module mbist_tb;
     release g_snap[2].u_ram.u_macro.A_DOUT[4];
 
     // clean again, the fail flags must clear
-    @(negedge clk);
-    start = 1'b1;
-    @(negedge clk);
-    start = 1'b0;
+    start_run();
     wait_done(cycles);
     expect_result("clean, start command", 1'b1, 6'b000000, cycles);
+
+    // a stuck cell in each macro in turn, each found by its own collar alone
+    for (int macro = 0; macro < 6; macro++) begin
+      stuck_address = cell_address[macro];
+      stuck_bit = cell_bit[macro];
+      stuck_value = cell_value[macro];
+      stuck_macro = macro;
+      start_run();
+      wait_done(cycles);
+      expect_result($sformatf("cell %0d bit %0d stuck at %b in macro %0d", stuck_address, stuck_bit, stuck_value, macro),
+                    1'b0, 6'(1 << macro), cycles);
+      stuck_macro = -1;
+    end
+
+    // and none
+    start_run();
+    wait_done(cycles);
+    expect_result("clean after the stuck cells", 1'b1, 6'b000000, cycles);
 
     if (errors == 0) begin
       $display("PASS");
