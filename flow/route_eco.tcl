@@ -71,7 +71,9 @@ dict for {name iterms} $slow_pins {
 }
 puts "route_eco: $macro_buffers buffers beside macro pins"
 
-repair_design -verbose
+# Sign-off's slow corner takes the extracted capacitance times 1.12, and a rerouted net can come out longer,
+# so a flop's net at 306 fF against its 300 fF limit passed here without a margin.
+repair_design -cap_margin 15 -slew_margin 10 -verbose
 
 # The resizer leaves drivers whose extracted load is over their limit, the SRAMs' data outputs (64 fF at
 # typical) and flops ahead of long nets among them. Each gets a buffer beside it that drives the net.
@@ -96,7 +98,7 @@ foreach name $drivers {
 puts "route_eco: [llength $drivers] buffers beside drivers over their capacitance limit"
 
 # the fanout of the nets that those buffers took over
-repair_design -verbose
+repair_design -cap_margin 15 -slew_margin 10 -verbose
 
 repair_timing -setup -setup_margin 0.02 -verbose
 foreach mode {capture shift func} {
