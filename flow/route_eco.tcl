@@ -87,6 +87,44 @@ foreach line [split [read $report] "\n"] {
   }
 }
 close $report
+
+# Sign-off's slow corner takes the extracted capacitance times 1.12, and the resizer left a flop at 299.5 fF
+# here that sign-off read at 306.3 fF against 300 fF. Standard cells whose load is within 15% of their
+# Liberty limit are buffered too.
+set cap_limits [dict create]
+set liberty [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set cell ""
+foreach line [split [read $liberty] "\n"] {
+  if {[regexp {^\s*cell\s*\(\"?([^\")]+)\"?\)} $line -> cell]} continue
+  if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+    if {![dict exists $cap_limits $cell] || $limit < [dict get $cap_limits $cell]} {
+      dict set cap_limits $cell $limit
+    }
+  }
+}
+close $liberty
+set slow [sta::find_scene slow]
+set near_limit {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cap_limits $master]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    set load [[get_nets -of_objects $pin] capacitance $slow max]
+    if {1.15 * $load * 1e12 > [dict get $cap_limits $master]} {
+      set name [get_full_name $pin]
+      if {$name ni $drivers} {
+        lappend drivers $name
+        lappend near_limit [format "%s %.1f fF (limit %.0f fF)" $name [expr {$load * 1e15}] [expr {[dict get $cap_limits $master] * 1000}]]
+      }
+    }
+  }
+}
+set report [open $::env(BUILD)/route_eco_capacitance.rpt a]
+puts $report "\nwithin 15% of their limit:\n[join $near_limit \n]"
+close $report
 foreach name $drivers {
   set pin [sta::find_pin $name]
   set iterm [sta::sta_to_db_pin $pin]
