@@ -75,8 +75,49 @@ signoff:
 	run units_broken $(MAKE) units-broken THREADS=$(THREADS); \
 	run signoff signoff run signoff/psync.toml -j $(THREADS) --record; \
 	run ir_map python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_map.png; \
+	run ir_maps bash -c 'python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_vdd.png --net VDD && python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_vss.png --net VSS'; \
+	run ir_report python3 scripts/ir_report.py build/signoff/psync build/flow/outline.txt; \
+	run ir_report_broken bash -c 'rm -rf build/ir_planted && mkdir -p build/ir_planted && ln -s $$PWD/build/signoff/psync/ir/VDD.current.csv $$PWD/build/signoff/psync/ir/VSS.voltage.csv $$PWD/build/signoff/psync/ir/VSS.current.csv build/ir_planted/ && cat build/signoff/psync/ir/VDD.voltage.csv tests/cases/ir_macro_pin_planted.csv > build/ir_planted/VDD.voltage.csv && python3 scripts/ir_report.py build/signoff/psync build/flow/outline.txt --ir build/ir_planted | grep -q "^ir_report: MISSED VDD macro pin u_core.u_egy_ram0.u_macro/VDD! at 37.50 mV"'; \
+	run handoff $(MAKE) handoff THREADS=$(THREADS); \
+	run handoff_broken $(MAKE) handoff-broken THREADS=$(THREADS); \
+	run virus_broken $(MAKE) virus-broken THREADS=$(THREADS); \
 	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt
 	@! grep -q "^FAIL\|^NOT" build/signoff.txt
 
 clean:
 	rm -rf build/*
+
+# activity of the virus window on the final netlist, a hand-off view
+VIRUS_NETLIST ?= build/flow/final.v
+
+.PHONY: virus virus-broken
+
+virus:
+	python3 scripts/virus_activity.py --netlist $(VIRUS_NETLIST) --out $(or $(HANDOFF),build/handoff) --threads $(THREADS)
+
+# with one macro's enable tied low in the netlist, its accesses in the window no longer match the RTL's
+virus-broken:
+	! python3 scripts/virus_activity.py --netlist $(VIRUS_NETLIST) --out build/virus_broken --work build/virus_broken --threads $(THREADS) \
+	  --plant tests/cases/virus_snap_ram1_enable_low.txt > build/virus_broken.log 2>&1
+	grep "u_snap_ram1.u_macro has .* on the netlist" build/virus_broken.log
+
+# Hand-off views from the final database into HANDOFF, each read back by the tool that consumes it.
+# HANDOFF_SOURCE is the build folder that holds flow/ and the sign-off run of the same database.
+HANDOFF_SOURCE ?= build
+HANDOFF ?= build/handoff
+
+.PHONY: handoff handoff-broken
+
+handoff: virus
+	python3 scripts/handoff_build.py $(HANDOFF_SOURCE) $(HANDOFF) --threads $(THREADS)
+	python3 scripts/handoff_check.py $(HANDOFF) --threads $(THREADS)
+
+# after make handoff, the read-back must fail on a copy of the views with a fault planted in each, and name every one
+handoff-broken:
+	python3 tests/cases/handoff_broken.py $(HANDOFF) $(HANDOFF)_broken
+	! python3 scripts/handoff_check.py $(HANDOFF)_broken --threads $(THREADS) > $(HANDOFF)_broken.log 2>&1
+	@for name in "sdc func" "sdc bist" "spef fast_1p32V_m40C" "netlist" "supply netlist" "pinout" "scan chains" \
+	  "lef" "gds" "liberty typ_1p20V_25C" "liberty corners" "ir" "virus"; do \
+	  grep -q "^FAIL $$name:" $(HANDOFF)_broken.log || { echo "handoff_check missed: $$name"; exit 1; }; \
+	done
+	@grep "^FAIL" $(HANDOFF)_broken.log

@@ -241,6 +241,46 @@ also clears a handshake whose core side is still waiting for core_clk. The
 forward path is reset by rst_n only, so the 64-cycle pattern reaches the next
 chip on the ring.
 
+rst_n keeps the memory contents except a word that is being written when
+rst_n falls. That word is undefined, because rst_n is asynchronous to the
+macro's clock.
+
+mbist is reset by rst_n alone. A DSP, ADC or ring reset during a BIST run
+leaves the run, its length and its result unchanged. rst_n ends a run without
+a result, so STATUS.bist_done, bist_pass and bist_fail read 0, and the macro
+contents are undefined until a run completes. In bist mode the run then starts
+again from its beginning. In func mode no run starts, and the macros are free
+for functional access as soon as the core domain leaves reset.
+
+A DSP reset or rst_n during a snapshot capture ends the capture and its search,
+and SNAP_TB reads 0. Each snapshot word whose two samples were taken before the
+reset's first core cycle holds them, and the other words keep their contents.
+After rst_n the last of those words is undefined, as above. An ADC reset leaves
+a capture running. The samples dropped during the reset are missing from the
+snapshot, which goes on with the first pair after it. A ring reset has no
+effect on a capture.
+
+In test mode every flop leaves reset as rst_n rises, so the tester changes
+rst_n between the edges of the test clock, and a ring frame can start in the
+first ring_clk cycle after rst_n rises. The DSP reset and the ring reset's
+frame receiver work as in func mode. Scan needs every asynchronous reset to
+come from rst_n, so two resets are reduced there:
+
+- The abort of the core side of the handshake is not applied. Both sides then
+  run on the test clock and finish a register access long before ring_fi has
+  been high for 64 cycles, so a ring reset cannot meet a handshake.
+- CTRL.adc_reset does not reset the ADC domain and clears only the read side
+  of the sample FIFO. The two pointers then disagree, and the raw stream
+  repeats or drops pairs until the next rst_n. In test mode the ADC path is
+  reset with rst_n.
+
+The minimum lengths count cycles of the test clock in test mode, and rst_n
+still lasts 1 us. A reset shorter than its minimum is outside this
+specification, and its outcome is undefined. Only rst_n can be that short,
+because a ring frame lasts longer than the minimum of either CTRL bit. ring_fi
+high for fewer than 64 cycles is not a reset but a discard (see `Ring
+frames`_).
+
 Ring frames
 -----------
 
@@ -610,6 +650,10 @@ core cycles, and bist_done rises as it falls. The checkerboard background is
 the second, so a run leaves every word of every macro holding the value of the
 last element: bit b of the word at address a is 1 when a + b is odd. Even
 addresses hold 0xAAAA_AAAA (0xAAAA in each energy), odd addresses 0x5555_5555.
+Read through the memory windows, snapshot word w then holds 0xAAAA_AAAA when w
+is even and 0x5555_5555 when it is odd, and the energy of hypothesis h holds
+0xAAAA when h / 8 is even and 0x5555 when it is odd. This is the same after a
+run in bist mode and one started by CMD.bist_start in func mode.
 In test mode the memory enables are held low, so a run reaches no macro and
 leaves the contents as they were.
 
@@ -900,14 +944,39 @@ west of the energy block.
 Power grid
 ----------
 
-Metal1 follows the rows, TopMetal1 and TopMetal2 form the mesh, and Metal5
-stripes cross each SRAM's upright Metal4 supply pins. The limit is 2% of 1.2 V
-at 1.25 times the virus's average power. Static drop scales with current, so
-sign-off holds each rail to 1.6% (19.2 mV) at the virus's own power. The first
-budget is 4 mV from the pads through the ring, 7 mV in the mesh, and 8 mV in
-the via stacks and Metal1. The lane bank and its clock buffers draw most of the
-logic current, so the strap pitch there is set from the congestion map and the
-drop map together.
+Metal1 rails follow the rows. Each rail has a ring of TopMetal1 and TopMetal2,
+5 um wide, the two rings 2 um apart and 4.5 um outside the core, and TopMetal2
+straps join the rings to the pad ring at the pads of the west and east sides.
+The north and south sides have no such straps, so their supply pads feed the
+core through the pad ring and the straps of the west and east sides. The mesh
+is TopMetal1 (vertical) and TopMetal2 (horizontal) straps, 2.2 um wide, at one
+pitch of 75.6 um over the whole core, the lane bank included, with the VDD and
+VSS straps interleaved. A via stack joins each rail to each TopMetal1 strap of
+its net that crosses it, with five cuts on each of Via1 to Via4 and two on
+TopVia1, and one TopVia2 cut joins the two mesh layers at each crossing. Metal5
+stripes, 4 um wide at a 40 um pitch, cross each SRAM's upright Metal4 supply
+pins and are joined to TopMetal1. Only TopMetal1 and TopMetal2 cross the
+keep-out.
+
+The limit is 2% of 1.2 V at 1.25 times the virus's average power. Static drop
+scales with current, so sign-off holds each rail to 1.6% (19.2 mV) at the
+virus's own power. The first budget is 4 mV from the pads through the ring,
+7 mV in the mesh, and 8 mV in the via stacks and Metal1, at the virus's own
+power (5, 8.75 and 10 mV at 1.25 times).
+
+The drop at a cell pin is split into these three parts. The pads and ring part
+is one figure for each rail, the drop where current crosses from the ring into
+the rows, weighted by that current. The via stacks and Metal1 part of a pin is
+the drop from the pin along its rail to the nearest stack and up it to
+TopMetal1, the lesser of the two sides, and the mesh part is the rest of the
+pin's drop. The drops come from the sign-off run's voltage at each pin and
+current in each segment of the grid, with each segment's resistance from the
+kit's sheet and cut resistances and the final layout. The grid is judged in
+tiles of 50 um, each by its worst cell pin. A tile is a hot spot when its mesh
+part or its via stacks and Metal1 part exceeds its share, and a rail misses its
+budget when its pads and ring part exceeds 4 mV. Either is cleared with straps,
+vias or pad connections, or by spreading the clock buffers in the tile, with
+timing still closed.
 
 Sizes and margins
 -----------------

@@ -9,12 +9,13 @@ parser.add_argument("ir", help="sign-off's ir folder, holding VDD.voltage.csv an
 parser.add_argument("outline", help="outline.txt of the final stage")
 parser.add_argument("image")
 parser.add_argument("--tile", type=float, default=20.0, help="tile side in um")
+parser.add_argument("--net", choices=("VDD", "VSS"), help="one rail alone, instead of the worse of the two")
 arguments = parser.parse_args()
 
 supply = 1.2
 ir = Path(arguments.ir)
 worst = {}
-for net in ("VDD", "VSS"):
+for net in [arguments.net] if arguments.net else ["VDD", "VSS"]:
     path = ir / f"{net}.voltage.csv"
     if not path.exists():
         raise SystemExit(f"ir_map: {path} is missing")
