@@ -33,7 +33,7 @@ $(BUILD)/floorplan.stamp: $(BUILD)/synth.odb FORCE
 	@$(STAMP) $@ $< floorplan.py supplies.tcl kit.tcl
 
 $(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb FORCE
-	@$(STAMP) $@ $< pdn.tcl supplies.tcl kit.tcl
+	@$(STAMP) $@ $< pdn.tcl pad_straps.tcl supplies.tcl kit.tcl
 
 $(BUILD)/global_place.stamp: $(BUILD)/pdn.odb FORCE
 	@$(STAMP) $@ $< global_place.tcl sram_buffers.tcl routing.tcl kit.tcl $(CONSTRAINTS)

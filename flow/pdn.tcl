@@ -20,5 +20,6 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+source $::env(ROOT)/flow/pad_straps.tcl
 
 write_db $::env(BUILD)/pdn.odb

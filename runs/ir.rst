@@ -139,3 +139,50 @@ is reported as a limit miss (37.50 mV at 1.25 times).
 Not covered: the split of macro pins (only their drop is judged), IOVDD and
 IOVSS, which the sign-off leaves out, and the pads' own current. No sign-off
 run after a grid change exists.
+
+Straps at the north and south pads
+----------------------------------
+
+The pads-and-ring part of VDD was over its 4 mV share because the core's
+rings met the pad ring only on the west and east sides: pdngen joins a ring to
+a pad with a strap on the ring side's own layer, and on the north and south
+sides that strap would have crossed the other supply's TopMetal1 rail in the
+pad. Commit 11b7a3c adds, after pdngen, one VSS strap on TopMetal1 and one VDD
+strap on TopMetal2, each 4 um wide, at every north and south pad
+(flow/pad_straps.tcl): 52 straps, with TopVia2 arrays where a strap meets a
+rail of its own net on the other layer, and none on the VDD pads, whose own
+cuts join their rails.
+
+The trial added the straps to the final database of the four-thread trial in
+runs/closure.rst and ran sign-off's grid, power and ir checks on it, then this
+record's script. The kit's DRC deck, tables topmetal1, topvia2, topmetal2 and
+offgrid, ran on clips of the streamed layout along the north and south pad
+rows, with and without the straps: both gave the same markers, a TopMetal1
+width marker where the clip cuts the ring and twelve off-grid Metal1 pin
+markers inside kit cells. The whole-chip DRC, density and LVS were not run on
+the trial.
+
+.. list-table:: Trial of flow/pad_straps.tcl, at the virus's power
+   :header-rows: 1
+
+   * - Figure
+     - Without straps (make signoff, 573b3be)
+     - With straps (trial)
+   * - sign-off ir, VDD
+     - 0.78% (9.32 mV)
+     - 0.47% (5.66 mV)
+   * - sign-off ir, VSS
+     - 0.66% (7.97 mV)
+     - 0.51% (6.10 mV)
+   * - VDD pads and ring, against 4 mV
+     - 4.71 mV
+     - 2.14 mV
+   * - VSS pads and ring, against 4 mV
+     - 3.99 mV
+     - 2.54 mV
+   * - VDD current into the core's ring, west, east, south, north
+     - 28.8, 22.8, 0.0, 0.0 mA
+     - 14.0, 9.8, 14.2, 14.0 mA
+   * - tiles over a share
+     - 0
+     - 0

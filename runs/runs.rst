@@ -99,6 +99,26 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0 (604 bond-pad markers inside the kit's pads, not counted)
      - 892,510 (sign-off)
      - 54.6% (core 1,690 um)
+   * - make signoff, clean checkout, 12 threads
+     - 573b3be
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF FAIL)
+     - +0.274 (sign-off, every mode and corner)
+     - 0.00
+     - +0.062 (sign-off, every mode and corner)
+     - 0
+     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 890,996 (sign-off)
+     - 54.6% (core 1,690 um)
+   * - SRAM output buffers, trial, 4 threads
+     - 5f17cdf, then 3101d04 from the routed repair
+     - GDS with seal ring and fill; sign-off without DRC, LVS and the bench
+     - +0.170 (sign-off)
+     - 0.00
+     - +0.068 (sign-off)
+     - 0
+     - not run
+     - 892,180 (sign-off, before 3101d04)
+     - 54.6% (core 1,690 um)
 
 Records
 -------
@@ -107,3 +127,6 @@ Records
 - `Timing at placement <placement_timing.rst>`_
 - `Scan and clock tree <clock_tree.rst>`_
 - `Routing and the first full sign-off <routing.rst>`_
+- `Closure after the first full sign-off <closure.rst>`_
+- `Static IR drop at the virus load <ir.rst>`_
+- `Power virus activity <virus.rst>`_

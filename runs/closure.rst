@@ -1,0 +1,114 @@
+Closure after the first full sign-off
+=====================================
+
+make signoff on commit 573b3be
+------------------------------
+
+`make signoff THREADS=12` ran in a clean checkout of 573b3be, the first
+commit with the ADC capture registers' clock branch built after the ADC
+tree's test-mode delay cells (8aa5154). The flow, the project's own checks and
+the sign-off run finished. The verdict was SIGNOFF FAIL, on two pending rows
+that the run no longer missed and on the SRAM outputs' load.
+
+.. code-block:: text
+
+   FAIL  clocks       32 of 34 items passed
+           fail pending/port_skew/shift/slow_1p08V_125C/ring_clk: nothing fails under the pending row ...: remove the row
+   OPEN  electrical   29 of 37 items passed
+           fail capacitance/func/slow_1p08V_125C: 7 pins over; worst u_core.u_egy_ram0.u_macro/A_DOUT[15] 72.62 fF (at most 64),
+                u_core.u_snap_ram1.u_macro/A_DOUT[1] 69.54 fF (at most 64)
+           fail capacitance/func/typ_1p20V_25C: 1 pins over; worst u_core.u_egy_ram0.u_macro/A_DOUT[15] 65.82 fF (at most 64)
+   PASS  slack        78 of 78 items passed
+   PASS  drc, lvs, ir, power, gatesim (24 of 24), mutants, coverage, sdc (40 of 40), and the rest
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 9727876
+     - 573b3be
+   * - port skew, shift and capture, slow
+     - 1.477 ns (pair_q at 2.305, mean 3.782)
+     - 0.580 ns (capture_i[1] at 3.228, mean 3.808)
+   * - setup, worst mode and corner
+     - +0.080 ns
+     - +0.274 ns
+   * - hold, worst mode and corner
+     - +0.069 ns
+     - +0.062 ns
+   * - SRAM outputs over 64 fF at slow
+     - 4, worst 72.39 fF
+     - 7, worst 72.62 fF
+   * - global route, setup at slow before and after repair
+     - -5.016 and -2.928 ns
+     - -3.946 and -0.741 ns
+
+The port skew is met. The SRAM outputs' load is not, and it varies from run to
+run with the reroute of the routed repair.
+
+SRAM output load
+----------------
+
+The energy block's readers were placed north of the upper energy macro, while
+both energy macros' pins face the channel between them, so each read-data net
+ran round the macro's west end over 800 um or more. The snapshot macros'
+outputs had the same problem to a lesser degree. repair_design ran at
+placement, at global route and after routing without margin, so a net that
+was legal on its estimate came out over once routed, and the routed repair
+buffered only the nets that its first extraction found over.
+
+Commit 5f17cdf puts a sg13g2_buf_4 in the channel row nearest each of the 256
+SRAM data outputs, 20 um from its pin, fixed before global placement, with
+the stub between macro and buffer marked don't-touch (flow/sram_buffers.tcl).
+The repairs before routing keep 20% capacitance and 10% slew margin. The load
+on every SRAM data output is reported at global route and on the extracted
+final database (flow/sram_load.tcl).
+
+The trial ran from global placement on the current checkout with four
+threads.
+
+.. list-table:: Worst SRAM data output load at slow
+   :header-rows: 1
+
+   * - Database
+     - Before
+     - After (trial of 5f17cdf)
+   * - global route, router estimates
+     - 67.30 fF, 2 of 256 over 64 fF (a global-route database of an earlier
+       build without the buffers, its commit not recorded, measured with
+       flow/sram_load.tcl)
+     - 10.70 fF, none over
+   * - routed, extracted, before the routed repair
+     - not recorded
+     - 10.60 fF, none over
+   * - final, sign-off extraction
+     - 72.62 fF, 7 over (make signoff, 573b3be)
+     - none over (sign-off electrical on the trial)
+
+Global route also improved, since the read paths no longer carried the
+macros' weak drive over the long nets. Setup at slow read -3.622 ns before
+repair and -0.040 ns after it (against -3.946 and -0.741 ns on 573b3be),
+with no gcell over capacity.
+
+Routed repair margin
+--------------------
+
+The trial's sign-off then found one new miss:
+
+.. code-block:: text
+
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_core.u_egy.read_data[110]$_DFF_PN0_/Q 306.4 fF (at most 300)
+
+The energy read-data registers now stand in the channel beside the SRAM
+buffers, and their own outputs run round the macro to the accumulate logic.
+The flow's extraction read that net at 299.5 fF, and sign-off's slow corner
+takes the extracted capacitance times 1.12. A capacitance margin of 15% in the
+routed repair's repair_design (521bdd0) did not buffer those nets. Commit
+3101d04 buffers, beside the driver, every standard cell whose extracted load
+times 1.15 is over its Liberty limit; on the trial that took 14 drivers, the
+worst the read-data register at 366.9 fF. Sign-off on the trial's final
+database then passed electrical in every mode and corner, with setup at
++0.170 ns and hold at +0.068 ns.
+
+Still open after these trials: the trial ran with four threads and the record
+uses twelve, so the layout of the next make signoff is not the trial's.
