@@ -147,7 +147,7 @@ The pads-and-ring part of VDD was over its 4 mV share because the core's
 rings met the pad ring only on the west and east sides: pdngen joins a ring to
 a pad with a strap on the ring side's own layer, and on the north and south
 sides that strap would have crossed the other supply's TopMetal1 rail in the
-pad. Commit 11b7a3c adds, after pdngen, one VSS strap on TopMetal1 and one VDD
+pad. Commit 1fe0d62 adds, after pdngen, one VSS strap on TopMetal1 and one VDD
 strap on TopMetal2, each 4 um wide, at every north and south pad
 (flow/pad_straps.tcl): 52 straps, with TopVia2 arrays where a strap meets a
 rail of its own net on the other layer, and none on the VDD pads, whose own

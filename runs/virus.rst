@@ -389,7 +389,8 @@ every 64 samples, a dump shift of 2 that keeps most scaled dumps below 511 (a
 64-sample dump has a standard deviation of about 840), and the energy shift of
 9 that the specification gives for 64 dumps a pass. After CTRL it writes
 FE_NCO_BASE with 0x1357_9BDF, which moves the carrier angle on every sample.
-The change is not applied to the testbench in this commit.
+The change is applied in the commit that follows the make signoff run of
+1fe0d62, so that run still used the present workload.
 
 The proposal was run through scripts/virus_activity.py on a copy of the
 testbench with the change, on the final netlist of an earlier build (md5

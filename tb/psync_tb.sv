@@ -2021,7 +2021,11 @@ module psync_tb;
     adc_mode = ADC_RANDOM;
     wait_ns(3000.0);
     read_lanes();
-    raw_capture(32'h0000_6909, "virus capture");
+
+    // Dumps every 64 samples give the energy path its most read-modify-writes. A dump of 64 random
+    // full-scale samples has a standard deviation of about 840, so a dump shift of 2 keeps most scaled
+    // dumps inside 511.
+    raw_capture(32'h0000_9206, "virus capture");
 
     // fingers and loops
     for (int f = 0; f < 3; f++) begin
@@ -2032,6 +2036,9 @@ module psync_tb;
       reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
     end
     reg_write(CTRL, SNAP_RAW | FLL_ENABLE | TIMING_ENABLE);
+
+    // carrier angle moving every sample
+    reg_write(FE_NCO_BASE, 32'h1357_9BDF);
 
     // pass throughput
     reg_write(SRCH_PASS, 32'h0008_0000);
