@@ -433,12 +433,11 @@ the netlist and not on the model.
 Sign-off status
 ---------------
 
-The chip is not signed off. The last whole sign-off run, make signoff on
-commit 9727876 as the README's table of targets lists it, passed setup and
-hold in every mode and corner, DRC, LVS, IR drop, power, the final-netlist
-BIST simulation and the scan flush, and ended in SIGNOFF FAIL. Each item that
-it missed stands with its figure in the pending list of the sign-off
-configuration, among them SRAM data outputs above their 64 fF limit and the
-port skew of the ADC tree's registers in shift and capture, which bears on the
-tester's timing of adc_d in those modes. Figures in these
-notes that come from the kit's Liberty are not measured on the chip.
+The chip is signed off at commit 1fe0d62: make signoff from a clean checkout
+ended in SIGNOFF PASS, with setup and hold met in every mode and corner
+(worst +0.170 and +0.068 ns), DRC, LVS, IR drop (0.47% on VDD and 0.52% on
+VSS at the virus's power), power, the final-netlist BIST simulation, the scan
+flush and every other check passing. A later commit changes only the virus
+workload of the testbench, and sign-off's power and IR drop have not yet run
+on it. Figures in these notes that come from the kit's Liberty are not
+measured on the chip.

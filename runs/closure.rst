@@ -112,3 +112,54 @@ database then passed electrical in every mode and corner, with setup at
 
 Still open after these trials: the trial ran with four threads and the record
 uses twelve, so the layout of the next make signoff is not the trial's.
+
+make signoff on commit 1fe0d62
+------------------------------
+
+`make signoff THREADS=12` ran in a clean checkout of 1fe0d62, with the SRAM
+output buffers, the routed repair's margin and the pad straps of
+runs/ir.rst. Global route matched the four-thread trial exactly (setup
+-3.622 ns before repair and -0.040 ns after it, worst SRAM output load
+10.70 fF). The flow's own extraction of the final database read setup at
+-0.016 ns at slow in func mode (energy read data to A_DIN) and hold at
++0.047 ns at fast. Sign-off, on its own extraction, then passed every check:
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed
+   PASS  electrical   37 of 37 items passed
+   PASS  clocks       32 of 32 items passed
+   PASS  drc          3 of 3 items passed
+           note: not counted: 604 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   figures: ... power_mw=63.774 period_ns=8.477 setup_slack_ns=0.1696 hold_slack_ns=0.068213 ...
+   SIGNOFF PASS psync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 573b3be
+     - 1fe0d62
+   * - setup, worst mode and corner
+     - +0.274 ns
+     - +0.170 ns (read_data[98] to u_egy_ram0 A_DIN[44])
+   * - hold, worst mode and corner
+     - +0.062 ns
+     - +0.068 ns
+   * - SRAM outputs over 64 fF at slow
+     - 7, worst 72.62 fF
+     - none
+   * - port skew, shift and capture
+     - 0.580 ns
+     - 0.647 ns
+   * - IR drop, VDD and VSS at the virus's power
+     - 9.32 and 7.97 mV
+     - 5.66 and 6.26 mV
+   * - power at the virus load
+     - 63.66 mW
+     - 63.77 mW
+
+The worst setup path is now the energy accumulate, from a read-data register
+in the macros' channel to an energy macro's A_DIN, 0.10 ns closer to its limit
+than the worst path of 573b3be. The project's scripts, including
+the IR report with its planted macro pin, all passed in the same run.

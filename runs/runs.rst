@@ -119,6 +119,16 @@ Utilization is standard cells and macros over the core less the keep-out.
      - not run
      - 892,180 (sign-off, before 3101d04)
      - 54.6% (core 1,690 um)
+   * - make signoff, clean checkout, 12 threads
+     - 1fe0d62
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS)
+     - +0.170 (sign-off, every mode and corner)
+     - 0.00
+     - +0.068 (sign-off, every mode and corner)
+     - 0
+     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 892,369 (sign-off)
+     - 54.6% (core 1,690 um)
 
 Records
 -------
