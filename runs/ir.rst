@@ -186,3 +186,12 @@ the trial.
    * - tiles over a share
      - 0
      - 0
+
+make signoff on 1fe0d62, the first run with the straps, gave sign-off IR drops
+of 5.66 mV (VDD) and 6.26 mV (VSS), and scripts/ir_report.py passed in it: the
+pads-and-ring parts were 2.15 and 2.58 mV, the largest mesh parts 3.04 and
+3.32 mV, the largest via stacks and Metal1 parts 1.07 and 0.95 mV, and no
+50 um tile was over a share. At 1.25 times the virus's power the worst cell
+pins were 7.07 and 7.82 mV, against 24 mV. Beside the keep-out the worst cell
+pins were 3.73 mV (VDD) and 3.83 mV (VSS). runs/ir_vdd.png and runs/ir_vss.png
+are from that run.
