@@ -94,6 +94,15 @@ Open:
 - In test mode CTRL.adc_reset clears only the read side of the sample FIFO,
   so the raw stream is undefined until the next rst_n. The specification's
   Resets section states this, and the RTL is unchanged.
+- Sign-off times the standard cells on the installed flow platform's
+  Liberty views and the 512x64 SRAMs on its own copy of the platform's view;
+  the pads and the 512x32 SRAMs come from the PDK. The flow and the hand-off
+  read-back use the PDK's views for all of them, and on those the
+  same netlist and sign-off's SPEF read func-mode setup at slow at -0.016 ns
+  (the energy accumulate into an SRAM's A_DIN), against sign-off's +0.170 ns
+  (build/handoff/readback.txt of the run above). Hold is met on both
+  (+0.042 ns at fast on the PDK's views). The difference between the two sets
+  of views has not been traced.
 - The logic is 35% over the planned 33,000 cells (see runs/first_synthesis.rst).
 - The energy logic stands north of the upper energy macro. The buffers beside
   the SRAM outputs and the routed repair's buffers carry its long nets
