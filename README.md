@@ -74,7 +74,7 @@ size with LANES = 24, the top-level testbench and the unit benches, the reset
 sweep, the constraints of all four modes, the clock-domain crossings, and the
 flow from synthesis to a GDS with seal ring and fill, with a routed repair
 stage on its own extraction. `make signoff` rebuilds all of it from a clean
-checkout in about three hours with twelve threads (the flow about 70 minutes,
+checkout in about two and a half hours with twelve threads (the flow about 70 minutes,
 the sign-off run about 45 minutes, the project's checks and the hand-off views
 the rest) and signs the chip off.
 
