@@ -163,3 +163,23 @@ The worst setup path is now the energy accumulate, from a read-data register
 in the macros' channel to an energy macro's A_DIN, 0.10 ns closer to its limit
 than the worst path of 573b3be. The project's scripts, including
 the IR report with its planted macro pin, all passed in the same run.
+
+Release run on the build of 1fe0d62
+-----------------------------------
+
+`signoff run signoff/psync.toml --release` ran on the build of the run above,
+from a checkout of 1fe0d62 with the locked limits beside it. The lock check
+passed there, and so did every other check, DRC included (the note says that
+the kit's extra rules are not run on a release of over 10,000 cells), except
+the record:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed
+           fail excepted_endpoints: 29552, recorded as 29536 (within 0.02)
+   SIGNOFF FAIL psync (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+The checkout's runs/signoff.csv held the record of 9727876, since a make
+signoff run writes its record into its own checkout and that file is
+committed afterwards. The release run therefore needs a commit whose
+runs/signoff.csv was written by make signoff on that same content.

@@ -62,10 +62,25 @@ runs/congestion.png, and the run records in runs/.
 
 ## Release 1.0
 
-The release candidate is commit 1fe0d62, which the targets above come from.
-The release run, `signoff run signoff/psync.toml --release` on that commit's
-build, has not finished, so release 1.0 is not declared. Its hand-off views
-are built by `make handoff` from the same database (see Use).
+Release 1.0 is not declared yet. `signoff run signoff/psync.toml --release`
+ran on the build of the make signoff run above, from a checkout of 1fe0d62
+with the locked limits beside it. Every check passed (lock, DRC, LVS, timing,
+IR and the rest, 29 in all) except the record: that checkout's
+runs/signoff.csv still held the figures of the earlier run on 9727876, and
+its count of excepted endpoints (29,536) differs from the new run's (29,552).
+
+```
+FAIL  record       18 of 19 items passed
+        fail excepted_endpoints: 29552, recorded as 29536 (within 0.02)
+SIGNOFF FAIL psync (not signed off): 29 passed; failed: record
+```
+
+runs/signoff.csv now holds the figures of the run on 1fe0d62, but the head of
+main also carries the virus workload of commit 93eb6a8, which changes the
+bench's and the power check's figures. Release 1.0 therefore waits for one
+more `make signoff` on the head, with its record committed, and then the
+release run on that commit. The hand-off views of 1fe0d62 were built and read
+back by `make handoff` inside the make signoff run above.
 
 ## What is closed and what is open
 
