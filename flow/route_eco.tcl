@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/kit.tcl
 source $::env(ROOT)/flow/corners.tcl
 source $::env(ROOT)/flow/sram_load.tcl
+source $::env(ROOT)/flow/buffer_chains.tcl
 read_db $::env(BUILD)/route.odb
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
@@ -29,6 +30,7 @@ foreach inst [$block getInsts] {
 # The routed wires showed slew and capacitance misses at the energy macros' pins and a few hold misses
 # that the estimates of earlier stages did not. They are repaired on the extracted parasitics.
 remove_fillers
+set chain_nets [remove_buffer_chains $block]
 foreach net $port_nets {
   $net setDoNotTouch 1
 }
@@ -175,6 +177,15 @@ foreach inst $changed {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+  }
+}
+foreach name $chain_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
 puts "route_eco: $rerouted wires removed"

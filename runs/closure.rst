@@ -183,3 +183,72 @@ The checkout's runs/signoff.csv held the record of 9727876, since a make
 signoff run writes its record into its own checkout and that file is
 committed afterwards. The release run therefore needs a commit whose
 runs/signoff.csv was written by make signoff on that same content.
+
+Buffer chains on the energy write path
+--------------------------------------
+
+The PDK's own standard-cell Liberty views, which the flow and the hand-off
+read-back use, and the flow platform's copy of them, which sign-off uses,
+differ in their data (cell footprints, sdf conditions, pin capacitance
+ranges, timing tables). OpenSTA on the final database of 1fe0d62 with
+sign-off's slow SPEF and func constraints read setup at slow as follows
+(the SRAM view made no difference):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard cells
+     - 512x64 SRAM
+     - func setup, slow
+   * - flow platform's copy
+     - sign-off's copy of the platform view
+     - +0.170 ns
+   * - flow platform's copy
+     - PDK
+     - +0.170 ns
+   * - PDK
+     - sign-off's copy of the platform view
+     - -0.016 ns (TNS -0.021 ns)
+   * - PDK
+     - PDK
+     - -0.016 ns (TNS -0.021 ns)
+
+Both views put the same path worst: read_data[98] to u_egy_ram0 A_DIN[44],
+through a chain of 20 sg13g2_buf_1 (rebuffer19002 to rebuffer19025), each
+with a single load, 2.2 ns of the path's delay at slow. repair_timing at
+global route had built it, and the final database held 163 rebuffer cells,
+two chains of them (20 and 8 deep) adding only delay.
+
+flow/buffer_chains.tcl, run by the routed repair (flow/route_eco.tcl) ahead
+of its incremental global route, removes each rebuffer cell that drives a
+single load next to another such cell, and the routed repair routes the
+joined nets again with its other changes. The removal runs before
+global_route -start_incremental, since the incremental router stops with
+GRT-0703 when it merges the two nets of a removed buffer.
+
+The trial ran the routed repair and the later stages of the flow on the
+route database of 1fe0d62 with three threads (the record uses twelve):
+28 cells removed in 2 chains, 0 violations after detailed route, 0 antenna
+violations. The flow's own extraction, on the PDK's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1fe0d62
+     - trial
+   * - routed repair, setup at slow before repair
+     - -0.565 ns
+     - -0.184 ns
+   * - func setup at slow, final
+     - -0.016 ns (TNS -0.021 ns)
+     - +0.076 ns
+   * - hold at fast, final
+     - +0.047 ns
+     - +0.046 ns
+   * - worst SRAM data output load, slow
+     - 10.60 fF
+     - 10.60 fF
+
+The worst setup path of the trial is a ripple of the energy accumulate, from
+read_data[80] to u_egy_ram0 A_DIN[24], with no buffer chain in it.
