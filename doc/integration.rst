@@ -433,11 +433,12 @@ the netlist and not on the model.
 Sign-off status
 ---------------
 
-The chip is signed off at commit 1fe0d62: make signoff from a clean checkout
+The chip is signed off at commit f0ebd65: make signoff from a clean checkout
 ended in SIGNOFF PASS, with setup and hold met in every mode and corner
-(worst +0.170 and +0.068 ns), DRC, LVS, IR drop (0.47% on VDD and 0.52% on
-VSS at the virus's power), power, the final-netlist BIST simulation, the scan
-flush and every other check passing. A later commit changes only the virus
-workload of the testbench, and sign-off's power and IR drop have not yet run
-on it. Figures in these notes that come from the kit's Liberty are not
-measured on the chip.
+(worst +0.296 and +0.067 ns), DRC, LVS, IR drop (0.48% on VDD and 0.54% on
+VSS at the virus's power of 65.93 mW), power, the final-netlist BIST
+simulation, the scan flush and every other check passing. Sign-off times the
+standard cells on the flow platform's copy of the kit's Liberty views; the
+hand-off views' read-back, on the PDK's own views, gives setup at slow of
++0.076 ns and hold at fast of +0.041 ns. Figures in these notes that come from
+the kit's Liberty are not measured on the chip.

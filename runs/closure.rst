@@ -252,3 +252,55 @@ violations. The flow's own extraction, on the PDK's views:
 
 The worst setup path of the trial is a ripple of the energy accumulate, from
 read_data[80] to u_egy_ram0 A_DIN[24], with no buffer chain in it.
+
+make signoff on commit f0ebd65
+------------------------------
+
+`make signoff THREADS=12` ran in a clean checkout of f0ebd65, the first run
+with the buffer-chain removal and the virus workload of 93eb6a8. The routed
+repair removed the same 28 cells in 2 chains as the trial, and the flow's own
+extraction read the trial's figures (func setup at slow +0.076 ns, hold at
+fast +0.046 ns). Sign-off passed every check:
+
+.. code-block:: text
+
+   PASS  slack        78 of 78 items passed, 135 s
+   PASS  electrical   37 of 37 items passed, 132 s
+   PASS  power        5 of 5 items passed, 640 s
+   PASS  ir           2 of 2 items passed, 721 s
+   PASS  lvs          26 of 26 items passed, 1325 s
+   PASS  drc          3 of 3 items passed, 2932 s
+   figures: ... power_mw=65.933 period_ns=8.477 setup_slack_ns=0.29568 hold_slack_ns=0.06731 ...
+   SIGNOFF PASS psync: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1fe0d62
+     - f0ebd65
+   * - setup, worst mode and corner (sign-off)
+     - +0.170 ns
+     - +0.296 ns (read_data[64] to u_egy_ram0 A_DIN[15])
+   * - func setup at slow on the PDK's views (hand-off read-back)
+     - -0.016 ns
+     - +0.076 ns
+   * - hold, worst mode and corner
+     - +0.068 ns
+     - +0.067 ns
+   * - port skew, shift and capture
+     - 0.647 ns
+     - 0.647 ns
+   * - IR drop, VDD and VSS at the virus's power
+     - 5.66 and 6.26 mV
+     - 5.80 and 6.44 mV
+   * - power at the virus load
+     - 63.77 mW
+     - 65.93 mW (workload of 93eb6a8)
+   * - cell area (sign-off)
+     - 892,369 um2
+     - 892,135 um2
+
+The rise in power and IR drop comes from the workload, which keeps the energy
+path busy (runs/virus.rst). The routed database before the routed repair
+(route.odb) has the same md5 as that of 1fe0d62.

@@ -193,5 +193,15 @@ pads-and-ring parts were 2.15 and 2.58 mV, the largest mesh parts 3.04 and
 3.32 mV, the largest via stacks and Metal1 parts 1.07 and 0.95 mV, and no
 50 um tile was over a share. At 1.25 times the virus's power the worst cell
 pins were 7.07 and 7.82 mV, against 24 mV. Beside the keep-out the worst cell
-pins were 3.73 mV (VDD) and 3.83 mV (VSS). runs/ir_vdd.png and runs/ir_vss.png
-are from that run.
+pins were 3.73 mV (VDD) and 3.83 mV (VSS).
+
+make signoff on f0ebd65, with the virus workload of 93eb6a8 (65.93 mW against
+63.77 mW) and the routed repair's buffer-chain removal, gave 5.80 mV (VDD,
+0.48%) and 6.44 mV (VSS, 0.54%), and scripts/ir_report.py passed: pads and ring
+2.21 and 2.67 mV, the largest mesh parts 3.12 and 3.42 mV, the largest via
+stacks and Metal1 parts 1.16 and 0.95 mV, no 50 um tile over a share, and at
+1.25 times the virus's power 7.25 and 8.05 mV at the worst cell pins, against
+24 mV. The worst macro pins were 3.85 mV (VDD, u_snap_ram3 VDDARRAY!) and
+4.12 mV (VSS, u_snap_ram3). Beside the keep-out the worst cell pins were
+3.80 mV (VDD) and 3.91 mV (VSS). runs/ir_map.png, runs/ir_vdd.png and
+runs/ir_vss.png are from that run. The grid stays as drawn.

@@ -129,6 +129,16 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0 (604 bond-pad markers inside the kit's pads, not counted)
      - 892,369 (sign-off)
      - 54.6% (core 1,690 um)
+   * - make signoff, clean checkout, 12 threads
+     - f0ebd65
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS)
+     - +0.296 (sign-off, every mode and corner)
+     - 0.00
+     - +0.067 (sign-off, every mode and corner)
+     - 0
+     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 892,135 (sign-off)
+     - 54.6% (core 1,690 um)
 
 Records
 -------
@@ -140,3 +150,4 @@ Records
 - `Closure after the first full sign-off <closure.rst>`_
 - `Static IR drop at the virus load <ir.rst>`_
 - `Power virus activity <virus.rst>`_
+- `Release 1.0 <release.rst>`_

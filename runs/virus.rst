@@ -434,6 +434,144 @@ power of egy, seq, regs, mbist and the collars is the internal power of their
 registers' clock pins, since their data hardly moved in the window. The energy
 macros drew 8 uW each against 0.27 to 0.29 mW for each snapshot macro.
 
+Power with the new workload
+---------------------------
+
+``make signoff`` at f0ebd65, the first sign-off run with the workload of
+93eb6a8, put the virus window from 872,238 to 1,211,319 ns and its power at
+65.93 mW (typical corner), against 63.77 mW at 1fe0d62. The same command as
+above, on that run's netlists and instance power, gave the table below. Each
+energy macro now draws 0.33 mW against 8 uW, egy 4.00 mW against 3.71 mW, and
+srch 17.58 mW against 16.78 mW. In the same window the energy macros made 1,869
+and 1,871 reads and 1,857 writes each of the 1,875 that the passes allow, and
+the snapshot macros 5,109, 5,121, 4,996 and 4,609 reads, the counts that the
+same workload made on the netlist of 1fe0d62. Leakage adds 0.01 mW in all, and the 115,124 fill and tap cells draw
+nothing. The clock tree and srch together draw 58% of the power.
+
+.. list-table:: Power of each group in mW, workload of 93eb6a8 (sign-off instance power at f0ebd65)
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Total
+     - Share
+   * - clock tree
+     - 1,893
+     - 10.552
+     - 9.981
+     - 20.534
+     - 31.1%
+   * - srch
+     - 12,522
+     - 14.003
+     - 3.570
+     - 17.576
+     - 26.7%
+   * - finger0, finger1, finger2
+     - 14,967
+     - 8.093
+     - 0.770
+     - 8.866
+     - 13.4%
+   * - egy
+     - 5,041
+     - 3.701
+     - 0.299
+     - 4.000
+     - 6.1%
+   * - fe_interp
+     - 3,548
+     - 1.751
+     - 0.417
+     - 2.168
+     - 3.3%
+   * - snap
+     - 1,372
+     - 1.634
+     - 0.209
+     - 1.844
+     - 2.8%
+   * - mbist and the six collars
+     - 1,716
+     - 1.695
+     - 0.061
+     - 1.757
+     - 2.7%
+   * - pads, pad ring and bond pads
+     - 320
+     - 0.253
+     - 1.398
+     - 1.652
+     - 2.5%
+   * - regs
+     - 2,318
+     - 1.331
+     - 0.009
+     - 1.340
+     - 2.0%
+   * - snapshot macros
+     - 4
+     - 1.133
+     - 0.004
+     - 1.140
+     - 1.7%
+   * - fe_derot
+     - 1,890
+     - 0.886
+     - 0.190
+     - 1.077
+     - 1.6%
+   * - fll
+     - 2,239
+     - 0.865
+     - 0.038
+     - 0.904
+     - 1.4%
+   * - adc_if, dac_if, ring_if and timebase
+     - 1,756
+     - 0.729
+     - 0.056
+     - 0.786
+     - 1.2%
+   * - energy macros
+     - 2
+     - 0.650
+     - 0.002
+     - 0.653
+     - 1.0%
+   * - seq
+     - 965
+     - 0.613
+     - 0.000
+     - 0.613
+     - 0.9%
+   * - fe_decim
+     - 942
+     - 0.483
+     - 0.082
+     - 0.565
+     - 0.9%
+   * - macro pin drivers and ties
+     - 875
+     - 0.081
+     - 0.304
+     - 0.386
+     - 0.6%
+   * - psync_core's own registers, scan and reset synchronizers
+     - 1,378
+     - 0.073
+     - 0.001
+     - 0.074
+     - 0.1%
+   * - total
+     - 53,748
+     -
+     -
+     - 65.935
+     -
+
 Idle units and the workload change
 ----------------------------------
 

@@ -10,13 +10,13 @@ through a serial DAC. The core runs at 117.96 MHz with six SRAM macros in a
 ![routed chip](runs/routed.png)
 
 The routed chip on the 1,690 um core and 2,390 um die, from `make signoff` on
-commit 1fe0d62 (fill not drawn): snapshot macros in the northwest corner, energy macros in the
+commit f0ebd65 (fill not drawn): snapshot macros in the northwest corner, energy macros in the
 southeast, the process-monitor keep-out in the northeast corner, the lane bank
 between them.
 
 ## Targets
 
-`make signoff THREADS=12` in a clean checkout of 1fe0d62 ended in SIGNOFF PASS
+`make signoff THREADS=12` in a clean checkout of f0ebd65 ended in SIGNOFF PASS
 (28 checks passed; lock, frozen, rebuilt, levels, faults and record not
 applicable, the lock because a clean checkout has no locked limits beside it),
 and every script of the project passed, each also failing on its planted
@@ -25,62 +25,49 @@ unless another is named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup in every mode, slow_1p08V_125C, extracted, 5% OCV | 0 | met, worst +0.170 ns (func and bist, energy read data to A_DIN) | make signoff, 1fe0d62 |
-| hold in every mode, every corner, extracted | 0 | met, worst +0.068 ns at fast | make signoff, 1fe0d62 |
-| port budgets against the clock pins | the specification's | met in all four modes (`sdc` 40 of 40) | make signoff, 1fe0d62 |
-| port register skew, every mode | 1.2 ns | met; shift and capture 0.647 ns | make signoff, 1fe0d62 |
-| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (`electrical` 37 of 37); worst SRAM data output load 10.60 fF against 64 fF | make signoff, 1fe0d62; flow/sram_load.tcl |
-| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.790 to 0.987 ns | scripts/clock_lead.py in make signoff, 1fe0d62 |
-| clock-pin slew at typ | 150 ps | 66.8 ps | make signoff, 1fe0d62 |
-| pass length | at most 4,200 core cycles | 4,146 | bench test=virus, make signoff, 1fe0d62 |
-| passes a window | at most 171 | 171 | scripts/window.sh in make signoff, 1fe0d62 |
-| logic cells | about 33,000 (bar 66,000) | 44,487 (`size` passes) | make signoff, 1fe0d62 |
-| die area | at most 5,712,100 um2 | 5,712,100 um2 (2,390 um square), core 1,690 um | make signoff, 1fe0d62 |
-| power at the virus load | none | 63.77 mW (typ) | make signoff, 1fe0d62 |
-| static IR drop, 1.25 times the virus's power | 2% (24 mV) a rail | VDD 7.07 mV, VSS 7.82 mV (sign-off 0.47% and 0.52% at the virus's power, limit 1.6%) | make signoff, 1fe0d62; scripts/ir_report.py |
-| IR drop parts at the virus's power | pads and ring 4 mV, mesh 7 mV, via stacks and Metal1 8 mV | VDD 2.15, 3.04 and 1.07 mV; VSS 2.58, 3.32 and 0.95 mV; no 50 um tile over a share | scripts/ir_report.py in make signoff, 1fe0d62 |
-| memory BIST, final netlist | every macro passes | passes, a word of each of the six macros read back after BIST in bist and func mode (`gatesim` 24 of 24) | make signoff, 1fe0d62 |
-| bench runs, RTL and both netlists | all pass | all pass (`bench` 17 of 17) | make signoff, 1fe0d62 |
-| mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | make signoff, 1fe0d62 |
-| line and branch coverage | 90% | 98.1% and 96.5% | make signoff, 1fe0d62 |
-| scan chains, final netlist | four, balanced | 1,755 to 1,756 flops, each flushed | scripts/scan_shift.py in make signoff, 1fe0d62 |
-| resets at their minimum length, random start, across each crossing, during BIST and capture, in test mode | all pass | 38 of 38 | scripts/resets.sh in make signoff, 1fe0d62 |
-| global route overflow | 0 | 0 gcells over capacity | flow `global_route`, 1fe0d62 |
-| detailed route, antennas | no violation | 0 and 0 | flow `route` and `route_eco`, 1fe0d62 |
-| no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, 1fe0d62 |
-| keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, 1fe0d62 |
-| LVS | clean | clean | make signoff, 1fe0d62 |
-| DRC, density and fill included | no marker | none counted; 604 markers where the kit's bond pads meet their I/O cells (Pad.fR) are noted and not counted by the sign-off command | make signoff, 1fe0d62 |
+| setup in every mode, slow_1p08V_125C, extracted, 5% OCV | 0 | met, worst +0.296 ns (func and bist, energy read data to A_DIN) | make signoff, f0ebd65 |
+| hold in every mode, every corner, extracted | 0 | met, worst +0.067 ns at fast | make signoff, f0ebd65 |
+| setup at slow on the PDK's own Liberty views (hand-off read-back) | 0 | +0.076 ns in func and bist | make handoff in make signoff, f0ebd65 |
+| port budgets against the clock pins | the specification's | met in all four modes (`sdc` 40 of 40) | make signoff, f0ebd65 |
+| port register skew, every mode | 1.2 ns in shift and capture | met; shift and capture 0.647 ns (func adc_clk 0.745 ns against its 3.05 ns) | make signoff, f0ebd65 |
+| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (`electrical` 37 of 37); worst SRAM data output load 10.60 fF against 64 fF | make signoff, f0ebd65; flow/sram_load.tcl |
+| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.790 to 0.989 ns | scripts/clock_lead.py in make signoff, f0ebd65 |
+| clock-pin slew at typ | 150 ps | 66.8 ps | make signoff, f0ebd65 |
+| pass length | at most 4,200 core cycles | 4,146 | bench test=virus, make signoff, f0ebd65 |
+| passes a window | at most 171 | 171 | scripts/window.sh in make signoff, f0ebd65 |
+| logic cells | about 33,000 (bar 66,000) | 44,487 (`size` passes) | make signoff, f0ebd65 |
+| die area | at most 5,712,100 um2 | 5,712,100 um2 (2,390 um square), core 1,690 um | make signoff, f0ebd65 |
+| power at the virus load | none | 65.93 mW (typ) | make signoff, f0ebd65 |
+| static IR drop, 1.25 times the virus's power | 2% (24 mV) a rail | VDD 7.25 mV, VSS 8.05 mV (sign-off 0.48% and 0.54% at the virus's power, limit 1.6%) | make signoff, f0ebd65; scripts/ir_report.py |
+| IR drop parts at the virus's power | pads and ring 4 mV, mesh 7 mV, via stacks and Metal1 8 mV | VDD 2.21, 3.12 and 1.16 mV; VSS 2.67, 3.42 and 0.95 mV; no 50 um tile over a share | scripts/ir_report.py in make signoff, f0ebd65 |
+| memory BIST, final netlist | every macro passes | passes, a word of each of the six macros read back after BIST in bist and func mode (`gatesim` 24 of 24) | make signoff, f0ebd65 |
+| bench runs, RTL and both netlists | all pass | all pass (`bench` 17 of 17) | make signoff, f0ebd65 |
+| mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | make signoff, f0ebd65 |
+| line and branch coverage | 90% | 98.1% and 96.6% | make signoff, f0ebd65 |
+| scan chains, final netlist | four, balanced | 1,755 to 1,756 flops, each flushed | scripts/scan_shift.py in make signoff, f0ebd65 |
+| resets at their minimum length, random start, across each crossing, during BIST and capture, in test mode | all pass | 38 of 38 | scripts/resets.sh in make signoff, f0ebd65 |
+| global route overflow | 0 | 0 gcells over capacity | flow `global_route`, f0ebd65 |
+| detailed route, antennas | no violation | 0 and 0 | flow `route` and `route_eco`, f0ebd65 |
+| no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, f0ebd65 |
+| keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, f0ebd65 |
+| LVS | clean | clean | make signoff, f0ebd65 |
+| DRC, density and fill included | no marker | none counted; 604 markers where the kit's bond pads meet their I/O cells (Pad.fR) are noted and not counted by the sign-off command | make signoff, f0ebd65 |
 
 ![static IR drop](runs/ir_map.png)
 
 Static IR drop at the virus's power, worst of VDD and VSS in 20 um tiles, in
-six steps from the least (light blue) to the worst, 6.26 mV (purple), drawn by
+six steps from the least (light blue) to the worst, 6.44 mV (purple), drawn by
 scripts/ir_map.py from the sign-off run above. Each rail alone is in
 runs/ir_vdd.png and runs/ir_vss.png, the congestion map of the global route in
 runs/congestion.png, and the run records in runs/.
 
 ## Release 1.0
 
-Release 1.0 is not declared yet. `signoff run signoff/psync.toml --release`
-ran on the build of the make signoff run above, from a checkout of 1fe0d62
-with the locked limits beside it. Every check passed (lock, DRC, LVS, timing,
-IR and the rest, 29 in all) except the record: that checkout's
-runs/signoff.csv still held the figures of the earlier run on 9727876, and
-its count of excepted endpoints (29,536) differs from the new run's (29,552).
-
-```
-FAIL  record       18 of 19 items passed
-        fail excepted_endpoints: 29552, recorded as 29536 (within 0.02)
-SIGNOFF FAIL psync (not signed off): 29 passed; failed: record
-```
-
-runs/signoff.csv now holds the figures of the run on 1fe0d62, but the head of
-main also carries the virus workload of commit 93eb6a8, which changes the
-bench's and the power check's figures. Release 1.0 therefore waits for one
-more `make signoff` on the head, with its record committed, and then the
-release run on that commit. The hand-off views of 1fe0d62 were built and read
-back by `make handoff` inside the make signoff run above.
+Release 1.0 is the commit that carries the record of the make signoff run on
+f0ebd65 (runs/signoff.csv) and these documents; it differs from f0ebd65 only
+in the record and the documents. `signoff run signoff/psync.toml --release`
+runs on it next, on the build of that make signoff run, with the locked
+limits beside the checkout. runs/release.rst holds both runs.
 
 ## What is closed and what is open
 
@@ -89,17 +76,24 @@ size with LANES = 24, the top-level testbench and the unit benches, the reset
 sweep, the constraints of all four modes, the clock-domain crossings, and the
 flow from synthesis to a GDS with seal ring and fill, with a routed repair
 stage on its own extraction. `make signoff` rebuilds all of it from a clean
-checkout in about two and a half hours with twelve threads (the flow about 70 minutes,
-the sign-off run about 45 minutes, the project's checks and the hand-off views
-the rest) and signs the chip off.
+checkout and signs the chip off; on f0ebd65 it took 2 h 48 min with twelve
+threads (the flow 58 minutes, the reset sweep's planted faults 17, the
+sign-off run 49, the hand-off views 19 and the virus view's planted fault 13).
+
+The virus workload of commit 93eb6a8 (the energy path at 99% of the
+read-modify-writes that the design allows, runs/virus.rst) is in the run
+above: the power at the virus load rose from 63.77 mW (1fe0d62) to 65.93 mW,
+and IR drop stayed met. The two Liberty sets behind sign-off (the flow
+platform's copy of the standard cells) and the flow and hand-off (the PDK's
+own) are traced in runs/closure.rst: on the same netlist and SPEF they
+differed by 0.19 ns on the worst path, which ran through a chain of 20
+single-load buffers from global route's repair. The routed repair now removes
+such chains (flow/buffer_chains.tcl), and setup at slow is met on both sets
+(+0.296 ns at sign-off, +0.076 ns on the PDK's views in the hand-off
+read-back, against +0.170 and -0.016 ns on 1fe0d62).
 
 Open:
 
-- Commit 93eb6a8, after the run above, changes the virus workload in the
-  testbench (test=virus) so that the energy path makes 99% of the
-  read-modify-writes that the design allows, against one eighth before
-  (runs/virus.rst). Only the testbench changed. The bench passes on RTL with
-  it, but sign-off's power and IR drop have not run on it.
 - Control mutant 92 (finger 2 accumulating outside its TRACK state) survives
   the control draw. It changes only finger 2's dump_value, which reaches no
   port: finger 2's FNG_STATUS, FNG_RATE and FNG_PROMPT are now checked against
@@ -109,15 +103,13 @@ Open:
 - In test mode CTRL.adc_reset clears only the read side of the sample FIFO,
   so the raw stream is undefined until the next rst_n. The specification's
   Resets section states this, and the RTL is unchanged.
-- Sign-off times the standard cells on the installed flow platform's
-  Liberty views and the 512x64 SRAMs on its own copy of the platform's view;
-  the pads and the 512x32 SRAMs come from the PDK. The flow and the hand-off
-  read-back use the PDK's views for all of them, and on those the
-  same netlist and sign-off's SPEF read func-mode setup at slow at -0.016 ns
-  (the energy accumulate into an SRAM's A_DIN), against sign-off's +0.170 ns
-  (build/handoff/readback.txt of the run above). Hold is met on both
-  (+0.042 ns at fast on the PDK's views). The difference between the two sets
-  of views has not been traced.
+- Sign-off times the standard cells on the flow platform's copy of the
+  kit's Liberty views, whose data differ from the PDK's own; on the PDK's
+  views the worst setup slack at slow is 0.22 ns smaller (+0.076 ns against
+  +0.296 ns). Which of the two revisions matches silicon is not known here.
+- The virus window holds 39,995.5 core cycles rather than 40,000, because the
+  testbench's 1 ps precision rounds the core clock's half period up
+  (runs/virus.rst).
 - The logic is 35% over the planned 33,000 cells (see runs/first_synthesis.rst).
 - The energy logic stands north of the upper energy macro. The buffers beside
   the SRAM outputs and the routed repair's buffers carry its long nets
