@@ -62,3 +62,31 @@ limits beside it. The hand-off views were built and read back in the same run
 
 These sessions time the standard cells on the PDK's own Liberty views, and
 sign-off on the flow platform's copy of them (runs/closure.rst).
+
+Release run on 5815564
+----------------------
+
+`signoff run signoff/psync.toml --release -j 12` ran from 12:12 to 13:06 in a
+clean clone of 5815564 with the locked limits beside it (`signoff lock`:
+LOCK PASS) and the build of the make signoff run above linked as its build
+folder. Nothing is on the pending list (signoff/pending is empty). It ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        78 of 78 items passed
+   PASS  ir           2 of 2 items passed, 673 s
+   PASS  lvs          26 of 26 items passed, 1309 s
+   PASS  drc          3 of 3 items passed, 2361 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_pass_cycles=4146 bench_virus_start_ns=8.7224e+05 bench_virus_end_ns=1.2113e+06 synth_cells=95129 die_area_um2=5.7121e+06 core_area_um2=2.8548e+06 cell_area_um2=8.9214e+05 wire_length_um=2.8233e+06 power_mw=65.933 period_ns=8.477 setup_slack_ns=0.29568 hold_slack_ns=0.06731 timed_endpoints=85914 exceptions=28 excepted_endpoints=29552 max_delays_ns=38.477 multicycles=17
+   SIGNOFF PASS psync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Thirty checks passed; frozen, rebuilt, levels and faults had nothing to judge
+(the configuration freezes nothing, lists no rebuilt view, fault or hardened
+block). The figures equal those of the make signoff run, and the record check
+compared all 19 items of runs/signoff.csv with them. Release 1.0 is therefore
+commit 5815564.

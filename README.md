@@ -63,11 +63,34 @@ runs/congestion.png, and the run records in runs/.
 
 ## Release 1.0
 
-Release 1.0 is the commit that carries the record of the make signoff run on
-f0ebd65 (runs/signoff.csv) and these documents; it differs from f0ebd65 only
-in the record and the documents. `signoff run signoff/psync.toml --release`
-runs on it next, on the build of that make signoff run, with the locked
-limits beside the checkout. runs/release.rst holds both runs.
+Release 1.0 is commit 5815564. It is f0ebd65 with the record of the make
+signoff run above (runs/signoff.csv), that run's pictures and the documents.
+On it, `signoff run signoff/psync.toml --release`, run in a clean clone with
+the locked limits beside it and the build of that make signoff run, ended in
+SIGNOFF PASS (30 checks passed, lock and record included; frozen, rebuilt,
+levels and faults had nothing to judge), with nothing on the pending list.
+runs/release.rst holds both runs.
+
+The hand-off views of release 1.0, built by `make handoff` from the final
+database and each read back by the tool that consumes it (details under Use):
+
+| View | File in build/handoff | Generator |
+|---|---|---|
+| GDS with seal ring and fill | psync_chip.gds | flow (`make -C flow gds`), copied |
+| LEF abstract | psync_chip.lef | scripts/handoff_abstract.tcl |
+| Liberty model, slow, typ and fast | psync_chip_CORNER.lib | scripts/handoff_model.tcl, one session a corner |
+| final netlist, and one with supply pins | psync_chip.v, psync_chip_supplies.v | flow (copied), scripts/handoff_abstract.tcl |
+| SPEF of each corner | psync_chip_CORNER.spef | sign-off's extraction of the same layout, copied |
+| standalone SDC of each mode | psync_chip_MODE.sdc | scripts/handoff_sdc.tcl |
+| pinout | pinout.csv, pinout.rst (doc/pinout.rst) | scripts/handoff_pinout.py |
+| scan chains | scan_chains.json | flow (scan stage), copied |
+| virus activity | virus.saif, virus.txt | scripts/virus_activity.py (`make virus`) |
+| IR drop | ir/ | sign-off's IR reports, copied |
+
+`make handoff THREADS=12` rebuilds them after the flow and sign-off have run
+(`make signoff` does all three); build/handoff/sources.txt names the file that
+each copied view came from, and build/handoff/readback.txt the read-back of
+each with the slack of every timing session.
 
 ## What is closed and what is open
 
