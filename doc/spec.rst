@@ -944,14 +944,53 @@ west of the energy block.
 Power grid
 ----------
 
-Metal1 rails follow the rows. Each rail has a ring of TopMetal1 and TopMetal2,
-5 um wide, the two rings 2 um apart and 4.5 um outside the core, and TopMetal2
-straps join the rings to the pad ring at the pads of the west and east sides.
-The north and south sides have no such straps, so their supply pads feed the
-core through the pad ring and the straps of the west and east sides. The mesh
-is TopMetal1 (vertical) and TopMetal2 (horizontal) straps, 2.2 um wide, at one
-pitch of 75.6 um over the whole core, the lane bank included, with the VDD and
-VSS straps interleaved. A via stack joins each rail to each TopMetal1 strap of
+Metal1 rails follow the rows. Each rail has a core ring 5 um wide, VDD outside
+VSS, the two rings 2 um apart and 4.5 um outside the core. The rings run on
+TopMetal1 along the west and east sides and on TopMetal2 along the north and
+south sides. The pad ring carries VDD and VSS rails on TopMetal1 through every
+pad and filler cell, and straps join the core rings to these rails on all four
+sides. The counts below are those of the final database of the build of commit
+f0ebd65.
+
+.. list-table:: Straps from the core rings to the pad ring
+   :header-rows: 1
+
+   * - Side
+     - Placed at
+     - Layer and width
+     - VDD straps
+     - VSS straps
+   * - west, east
+     - every pad cell and every 50 um filler between pads, VSS also at the
+       20 um filler beside each 50 um one, and no VDD strap at the VDD pad
+     - TopMetal2, 3.3 to 20 um
+     - 20 a side
+     - 31 a side
+   * - north
+     - every pad cell, signal and supply pads alike
+     - VDD on TopMetal2, VSS on TopMetal1, 4 um
+     - 8
+     - 8
+   * - south
+     - every pad cell, signal and supply pads alike
+     - VDD on TopMetal2, VSS on TopMetal1, 4 um
+     - 18
+     - 18
+
+On the west and east sides each strap lands on its ring and on the pad ring's
+rail through TopVia2 arrays. The VDD pad of each of these sides reaches the
+ring along the pad ring's rail and the VDD strap of the filler beside it, 8 um
+from the pad's edge. At each north and south pad the VSS strap runs from the
+pad's VSS rail under the outer VDD ring onto the inner VSS ring, where four
+TopVia2 cuts join them. The VDD strap runs from the outer VDD ring over the
+pad's VSS rail onto its VDD rail, where 18 TopVia2 cuts join them, except at
+the three VDD pads of these sides, whose rail already has TopMetal2. The 52
+north and south straps have 518 TopVia2 cuts in all.
+
+The mesh is TopMetal1 (vertical) and TopMetal2 (horizontal) straps, 2.2 um
+wide, at one pitch of 75.6 um over the whole core, the lane bank included,
+with the VDD and VSS straps interleaved half a pitch apart (22 VDD and 23 VSS
+straps on each layer). A via stack joins each rail to each TopMetal1 strap of
 its net that crosses it, with five cuts on each of Via1 to Via4 and two on
 TopVia1, and one TopVia2 cut joins the two mesh layers at each crossing. Metal5
 stripes, 4 um wide at a 40 um pitch, cross each SRAM's upright Metal4 supply

@@ -51,7 +51,7 @@ unless another is named.
 | no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, f0ebd65 |
 | keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, f0ebd65 |
 | LVS | clean | clean | make signoff, f0ebd65 |
-| DRC, density and fill included | no marker | none counted; 604 markers where the kit's bond pads meet their I/O cells (Pad.fR) are noted and not counted by the sign-off command | make signoff, f0ebd65 |
+| DRC, density and fill included | no marker | none counted. The sign-off command notes 604 markers of Pad.fR, the kit's recommended rule that metal leaving a pad opening runs on for at least 7 um, and does not count them. All lie inside the I/O cells, 3 to 7 um from the bond pad, at each of the 48 pads, and none elsewhere | make signoff, f0ebd65 |
 
 ![static IR drop](runs/ir_map.png)
 
