@@ -63,6 +63,7 @@ if arguments.plant and not Path(arguments.plant).is_file():
 work.mkdir(parents=True, exist_ok=True)
 out.mkdir(parents=True, exist_ok=True)
 clock_period_ns = next(clock["period_ns"] for clock in design["clocks"] if clock["port"] == "core_clk")
+window_cycles = 40000
 
 # Verilator assigns the delayed nets of $setuphold but not those of $recrem, so the reset of every
 # flop with one would stay asserted. The copy drives those nets from their pins.
@@ -108,11 +109,13 @@ if not macros:
     fail("the netlist has no SRAM macro")
 
 
-# The monitor runs the bench as it stands. With a window it counts every macro access in it, optionally
-# traces the chip's nets, and ends the run at the window's end.
+# The monitor runs the bench as it stands. With a window it counts every macro access and core cycle in it,
+# optionally traces the chip's nets, and ends the run at the window's end.
 def monitor(gates):
     lines = ["`timescale 1ns/1ps", "module virus_top;", "  psync_tb tb ();", "  real from_ns;", "  real to_ns;",
              "  string trace;", "  bit counting;", f"  longint reads [{len(macros)}];", f"  longint writes [{len(macros)}];",
+             "  longint cycles;", "", "  always @(posedge tb.core_clk) begin",
+             "    if ($realtime >= from_ns && $realtime < to_ns) begin", "      cycles++;", "    end", "  end",
              "", "  initial begin",
              "    if ($value$plusargs(\"virus_from_ns=%f\", from_ns) && $value$plusargs(\"virus_to_ns=%f\", to_ns)) begin",
              "      #(from_ns);", "      counting = 1'b1;",
@@ -120,7 +123,8 @@ def monitor(gates):
              "        $dumpvars(0, tb.dut);", "      end", "      #(to_ns - from_ns);", "      counting = 1'b0;"]
     for index, name in enumerate(macros):
         lines.append(f"      $display(\"ACCESS {name} reads %0d writes %0d\", reads[{index}], writes[{index}]);")
-    lines += ["      $display(\"WINDOW END %0.3f\", $realtime);", "      $finish;", "    end", "  end", ""]
+    lines += ["      $display(\"WINDOW CYCLES %0d\", cycles);", "      $display(\"WINDOW END %0.3f\", $realtime);",
+              "      $finish;", "    end", "  end", ""]
     for index, name in enumerate(macros):
         path = f"tb.dut.\\{name} " if gates else f"tb.dut.{name}"
         lines += [f"  always @(posedge {path}.A_CLK) begin",
@@ -195,6 +199,13 @@ def accesses(log):
     return counts
 
 
+def window_edges(log, name):
+    found = re.findall(r"^WINDOW CYCLES (\d+)$", log, re.M)
+    if len(found) != 1 or int(found[0]) != window_cycles:
+        fail(f"the {name} run counts {found[0] if len(found) == 1 else 'no'} core cycles in the window, not {window_cycles}")
+    return int(found[0])
+
+
 # the workload on the RTL, whole and then over its window
 rtl_build = build("rtl", [work / "cells.v", *models, *rtl], gates=False)
 log, rtl_run = run("rtl", [], 300)
@@ -203,9 +214,15 @@ if not re.search(r"^BENCH PASS$", log, re.M):
 start_ns = figure(log, "virus_start_ns")
 end_ns = figure(log, "virus_end_ns")
 pass_cycles = figure(log, "pass_cycles")
+bench_cycles = figure(log, "virus_cycles")
+if bench_cycles != window_cycles:
+    fail(f"the bench counts {bench_cycles} core cycles in the window, not {window_cycles}")
+if abs(end_ns - start_ns - window_cycles * clock_period_ns) > 1e-6:
+    fail(f"the window from {start_ns} to {end_ns} ns is not {window_cycles} periods of {clock_period_ns} ns")
 window = [f"+virus_from_ns={start_ns}", f"+virus_to_ns={end_ns}"]
 log, _ = run("rtl", window, 300)
 rtl_counts = accesses(log)
+window_edges(log, "RTL")
 
 # the same window on the netlist, with the kit's cell and macro models
 saif_raw = work / "netlist" / "trace.saif"
@@ -215,6 +232,7 @@ log, netlist_run = run("netlist", [*window, f"+trace={saif_raw}"], 3600)
 if figure(log, "virus_start_ns") != start_ns:
     fail("the netlist run starts its window at another time than the RTL run")
 netlist_counts = accesses(log)
+cycles = window_edges(log, "netlist")
 for name in macros:
     if netlist_counts[name] != rtl_counts[name]:
         fail(f"{name} has {netlist_counts[name]} reads and writes on the netlist, {rtl_counts[name]} on the RTL")
@@ -225,7 +243,10 @@ for name in macros:
 text = saif_raw.read_text()
 duration = int(re.search(r"\(DURATION (\d+)\)", text).group(1))
 timescale = re.search(r"\(TIMESCALE (\w+)\)", text).group(1)
-scale = {"1ps": 1e-3, "1ns": 1.0}[timescale]
+unit = re.fullmatch(r"(1|10|100)(s|ms|us|ns|ps|fs)", timescale)
+if unit is None:
+    fail(f"the trace has the time scale {timescale}")
+scale = int(unit.group(1)) * {"s": 1e9, "ms": 1e6, "us": 1e3, "ns": 1.0, "ps": 1e-3, "fs": 1e-6}[unit.group(2)]
 from_units = round(start_ns / scale)
 window_units = duration - from_units
 if abs(duration - round(end_ns / scale)) > 1.0 / scale:
@@ -241,11 +262,12 @@ for name, low, high, floating, unknown, both, count in re.findall(
     activity[re.sub(r"\\(.)", r"\1", name)] = (name, f"(T0 {low}) (T1 {high}) (TZ {floating}) (TX {unknown}) (TB {both}) (TC {count})")
 constant = {"1'b0": f"(T0 {window_units}) (T1 0) (TZ 0) (TX 0) (TB 0) (TC 0)",
             "1'b1": f"(T0 0) (T1 {window_units}) (TZ 0) (TX 0) (TB 0) (TC 0)"}
+
+# A falling edge of core_clk can lie on a whole nanosecond, and the trace may then book it on either side of
+# the window's ends, so the trace's toggles may differ from two a cycle by one.
 clock_toggles = int(re.search(r"\(TC (\d+)\)", activity.get("core_clk", ("", "(TC 0)"))[1]).group(1))
-cycles = clock_toggles / 2
-nominal = (end_ns - start_ns) / clock_period_ns
-if abs(cycles - nominal) > 0.001 * nominal:
-    fail(f"core_clk makes {cycles:.0f} cycles in the window, not {nominal:.0f}")
+if abs(clock_toggles - 2 * cycles) > 1:
+    fail(f"core_clk toggles {clock_toggles} times in the trace of the window, against {cycles} cycles")
 
 lines = ["(SAIFILE", "(SAIFVERSION \"2.0\")", "(DIRECTION \"backward\")", "(DESIGN \"" + design["top"] + "\")",
          "(PROGRAM_NAME \"scripts/virus_activity.py\")", "(DIVIDER / )",
@@ -303,7 +325,8 @@ changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"
 summary = [f"commit {commit}{' with local changes' if changed.strip() else ''}",
            f"netlist {netlist_path} md5 {hashlib.md5(netlist_path.read_bytes()).hexdigest()}",
            f"planted {arguments.plant or 'none'}",
-           f"window {start_ns} to {end_ns} ns, {cycles:.1f} core cycles ({nominal:.0f} at the nominal period)",
+           f"window {start_ns} to {end_ns} ns, {cycles} core cycles in the bench and in the RTL and netlist runs, "
+           f"{clock_toggles} core_clk toggles in the trace at {timescale}",
            f"pass_cycles {pass_cycles}",
            f"saif {saif} scope psync_tb/dut, {len(activity)} nets, {pins} pins",
            f"annotated {annotated.group(1)} pin activities",

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 
 module psync_tb;
 
@@ -540,6 +540,17 @@ module psync_tb;
 
   always @(negedge sts[3]) begin
     sts_busy_fall_ns = $realtime;
+  end
+
+  // core cycles in the virus window, counted at the rising edge
+  real virus_from_ns = -1.0;
+  real virus_to_ns = -1.0;
+  int  virus_cycles = 0;
+
+  always @(posedge core_clk) begin
+    if ($realtime >= virus_from_ns && $realtime < virus_to_ns) begin
+      virus_cycles++;
+    end
   end
 
   // ring master, driving at 6 ns and sampling at half the period
@@ -2056,12 +2067,17 @@ module psync_tb;
     // virus window
     reg_write(SRCH_PASS, 32'h0);
     start_command(CMD_PASSES, start_ns);
-    virus_start_ns = start_ns + 100.0 * core_period_ns;
-    while ($realtime < virus_start_ns) begin
-      #10.0;
-    end
-    $display("FIGURE virus_start_ns %0d", int'($floor(virus_start_ns)));
+
+    // The window starts on a whole nanosecond, and 40,000 periods of 8.477 ns end on one too, so both
+    // figures are exact.
+    virus_start_ns = $ceil(start_ns + 100.0 * core_period_ns);
     virus_end_ns = virus_start_ns + 40000.0 * core_period_ns;
+    virus_from_ns = virus_start_ns;
+    virus_to_ns = virus_end_ns;
+    if ($realtime < virus_start_ns) begin
+      wait_ns(virus_start_ns - $realtime);
+    end
+    $display("FIGURE virus_start_ns %0.0f", virus_start_ns);
     reads = 0;
     while ($realtime < virus_end_ns - 6500.0) begin
       if (reads % 2 == 0) begin
@@ -2074,10 +2090,14 @@ module psync_tb;
       end
       reads++;
     end
-    while ($realtime < virus_end_ns) begin
-      #10.0;
+    if ($realtime < virus_end_ns) begin
+      wait_ns(virus_end_ns - $realtime);
     end
-    $display("FIGURE virus_end_ns %0d", int'($ceil(virus_end_ns)));
+    $display("FIGURE virus_end_ns %0.0f", virus_end_ns);
+    $display("FIGURE virus_cycles %0d", virus_cycles);
+    if (virus_cycles != 40000) begin
+      fail($sformatf("the virus window holds %0d core cycles, not 40,000", virus_cycles));
+    end
     expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, SEARCH_BUSY, "search still running at the end of the virus window");
     reg_write(CMD, CMD_ABORT);
     expect_reg(STATUS, SEARCH_BUSY | SEARCH_DONE, 32'h0, "STATUS after CMD.abort");
