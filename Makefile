@@ -84,6 +84,15 @@ signoff:
 	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt
 	@! grep -q "^FAIL\|^NOT" build/signoff.txt
 
+# the energy corner at placement, at global route and on the final layout with sign-off's slack
+ENERGY_CORNER := ROOT=$(CURDIR) openroad -python -no_splash -exit -threads $(THREADS) scripts/energy_corner.py
+.PHONY: energy-corner
+energy-corner:
+	$(ENERGY_CORNER) build/flow/detail_place.odb --label placed > build/energy_corner.txt
+	$(ENERGY_CORNER) build/flow/global_route.odb --parasitics global_route --label "global route" >> build/energy_corner.txt
+	$(ENERGY_CORNER) build/flow/final.odb --parasitics none --signoff build/signoff/psync --label final >> build/energy_corner.txt
+	@cat build/energy_corner.txt
+
 clean:
 	rm -rf build/*
 

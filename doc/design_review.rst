@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, and again
 later from the requirements and the plan alone. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Findings R1 to R10 come from the first review and S1 to S5
-from the second.
+from the second. R11 to R14 come from the review of the release 1.1 plan, in
+the last section.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +141,60 @@ from the second.
      - medium
      - ring_fi high on any bit from 1 to 55 discards the frame in progress.
      - bench run test=ring, with ring_fi rising at every bit position
+
+Release 1.1 plan
+----------------
+
+The plan's energy corner for release 1.1 was reviewed against the requirements
+and the budgets before the floorplan work. Its first draft also added spare
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - egy's 784 flops (about 54,100 um2 as scan flops), its other 4,250 or so
+       cells (about 37,500 um2) and the two energy collars (about 15,900 um2)
+       need about 211 um of rows at 65% over the macros' 784 um. The draft's
+       190 um channel less two 20 um halos left 150 um of rows, 91% local
+       density, so egy would have spilled out of the channel again.
+     - high
+     - The channel is 250 um, sized from the placed area of egy and the
+       collars in the final netlist of release 1.0 plus the halos (the
+       specification's Floorplan section), and the lane bank moves north by
+       about 170 um.
+     - the floorplan check in make ci (energy channel 240 to 260 um, every
+       cell of egy and the energy collars inside the channel, failing on a
+       copy with an egy register planted in the core); placement and global
+       route of release 1.1 in the run record Release 1.1: the energy corner
+   * - R12
+     - A spare flop tied off and off the chains fails the floorplan check that
+       every flop is a scan flop and the timer's check of unclocked register
+       pins, and a tied clock stops the chain builder.
+     - high
+     - No spare cells (R14).
+     - does not apply
+   * - R13
+     - A tied-off spare flop could not be used in metal only, since its clock
+       needs a new connection to a tree leaf of at most eight sinks within
+       60 um.
+     - medium
+     - No spare cells (R14).
+     - does not apply
+   * - R14
+     - About 670 spare cells with open outputs would serve no function,
+       against the requirements, which hold every cell to the function and
+       give the ECO route as a script on the frozen database that may add
+       cells.
+     - medium
+     - No spare cells. A later change is a scripted ECO that adds cells, with
+       a frozen-placement table that keeps the released placement.
+     - the cell count of release 1.1 in the run record: the synthesized
+       netlist is that of release 1.0, and the final netlist has no cell
+       without a load

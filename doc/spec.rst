@@ -884,8 +884,8 @@ bond pads and the seal ring bring the die to 2,390 um.
      - shortest read path from the macro pins to the pass registers
    * - southeast corner
      - energy macros in two rows, the bottom row flush with the south edge
-       (MX, pins up), the upper row R0, with a channel holding egy and two
-       collars
+       (MX, pins up), the upper row R0 (pins down), with a 250 um channel
+       holding egy and the two energy collars
      - the one-cycle accumulate at the pins
    * - centre
      - lane bank, lanes ordered along the PN tap line, broadcast spine down its
@@ -906,6 +906,16 @@ bond pads and the seal ring bring the die to 2,390 um.
    * - northeast corner
      - 300 x 300 um keep-out for the process monitor
      - read at wafer sort
+
+The energy channel is sized from the placed area of egy and the two energy
+collars, which is their flops and every cell whose outputs reach only them. In
+the final netlist of release 1.0 these were 6,216 cells of 105,273 um2. At 65%
+local density they take 206.5 um of rows over the macros' 784.48 um, and with
+a 20 um halo at each macro face the channel is 250 um, which leaves 55 rows
+(207.9 um). The energy logic is fenced into these rows during global placement,
+and the lane bank's dump bus and the register access enter the channel from its
+west end, which opens onto the core. The energy corner is 653 um high with its
+halo, so the lane bank starts about 170 um further north than in release 1.0.
 
 Macros keep a 20 um halo and channels of at least 40 um. The keep-out carries
 placement blockages and routing blockages on Metal1 to Metal5, so only
@@ -1014,3 +1024,7 @@ Sizes and margins
    * - macro area
      - 619,086 um2
      - 4 x 79,720 + 2 x 150,103
+   * - energy channel
+     - 250 um
+     - 105,273 um2 / 0.65 / 784.48 um = 206.5 um, 55 rows of 3.78 um and
+       two 20 um halos

@@ -36,7 +36,7 @@ $(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb FORCE
 	@$(STAMP) $@ $< pdn.tcl pad_straps.tcl supplies.tcl kit.tcl
 
 $(BUILD)/global_place.stamp: $(BUILD)/pdn.odb FORCE
-	@$(STAMP) $@ $< global_place.tcl sram_buffers.tcl routing.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< global_place.tcl energy_cells.tcl sram_buffers.tcl routing.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/detail_place.stamp: $(BUILD)/global_place.odb FORCE
 	@$(STAMP) $@ $< detail_place.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
@@ -45,7 +45,7 @@ $(BUILD)/timing.stamp: $(BUILD)/detail_place.odb FORCE
 	@$(STAMP) $@ $< timing.tcl cells.tcl routing.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/picture.stamp: $(BUILD)/detail_place.odb FORCE
-	@$(STAMP) $@ $< picture.tcl picture.py
+	@$(STAMP) $@ $< picture.tcl picture.py picture_window.py
 
 # stages
 $(BUILD)/synth.odb: $(BUILD)/synth.stamp
@@ -69,9 +69,14 @@ $(BUILD)/timing_func_slow.rpt: $(BUILD)/timing.stamp
 	@sed -n '1,4p' $@
 	@cat $(BUILD)/cells_placed.rpt
 
+# the whole die, and the energy corner alone
+ENERGY_WINDOW := 1225 325 2065 1015
+
 $(BUILD)/placed.png: $(BUILD)/picture.stamp
 	$(OPENROAD) picture.tcl $(call log,picture)
 	klayout -b -r picture.py -rd boxes=$(BUILD)/placed_boxes.txt -rd image=$@ $(call log,picture_render)
+	klayout -b -r picture.py -rd boxes=$(BUILD)/placed_boxes.txt -rd image=$(BUILD)/placed_energy.png \
+	  -rd window="$(ENERGY_WINDOW)" $(call log,picture_render_energy)
 
 check: $(BUILD)/detail_place.odb
 	openroad -python -no_splash -exit -threads $(THREADS) $(ROOT)/scripts/check_floorplan.py $<
@@ -104,7 +109,7 @@ clean:
 check-broken: $(BUILD)/detail_place.odb
 	openroad -python -no_splash -exit -threads $(THREADS) $(ROOT)/tests/cases/broken_floorplan.py $< $(BUILD)/broken.odb $(call log,broken)
 	! openroad -python -no_splash -exit -threads $(THREADS) $(ROOT)/scripts/check_floorplan.py $(BUILD)/broken.odb > $(BUILD)/check_broken.log 2>&1
-	@for name in "snapshot lower row" "west pad order" "keep-out cells" "keep-out metal" "scan flops" "routing layers"; do \
+	@for name in "snapshot lower row" "west pad order" "keep-out cells" "keep-out metal" "energy logic in the channel" "scan flops" "routing layers"; do \
 	  grep -q "^FAIL $$name:" $(BUILD)/check_broken.log || { echo "check_floorplan missed: $$name"; exit 1; }; \
 	done
 	@grep "^FAIL\|passed" $(BUILD)/check_broken.log

@@ -86,7 +86,10 @@ def macro(pattern):
 halo = 20.0
 side_channel = 40.0
 snap_channel = 70.0
-energy_channel = 80.0
+
+# egy and the energy collars held 105,273 um2 of cells in release 1.0's final netlist, which take 206.5 um
+# of rows over the macros' 784.48 um at 65%. With the halos, 250 um leaves 55 rows (207.9 um).
+energy_channel = 250.0
 
 snapshot = [macro(rf"u_snap_ram{index}\b") for index in range(4)]
 snap_width = snapshot[0].getMaster().getWidth() / 1000

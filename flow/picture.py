@@ -1,4 +1,10 @@
+import os
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_window import save_image
 
 # boxes written by picture.tcl, in database units
 layout = pya.Layout()
@@ -26,5 +32,4 @@ for layer in view.each_layer():
     layer.fill_color = color
     layer.frame_color = color
     layer.dither_pattern = pattern
-view.zoom_fit()
-view.save_image(image, 900, 900)
+save_image(view, image, globals().get("window"))

@@ -12,7 +12,7 @@ route: $(BUILD)/route.odb
 route_eco: $(BUILD)/route_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/timing_final.rpt
 gds: $(BUILD)/final.gds
-pictures: $(BUILD)/congestion.png $(BUILD)/routed.png
+pictures: $(BUILD)/congestion.png $(BUILD)/routed.png $(BUILD)/placed.png
 
 $(BUILD)/global_route.stamp: $(ROUTE_START) FORCE
 	@$(STAMP) $@ $< global_route.tcl sram_load.tcl routing.tcl corners.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
@@ -36,7 +36,7 @@ $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $< stream.py fill.py $(ROOT)/scripts/keepout_gds.py
 
 $(BUILD)/routed.stamp: $(BUILD)/final.gds FORCE
-	@$(STAMP) $@ $< routed_picture.py
+	@$(STAMP) $@ $< routed_picture.py picture_window.py
 
 # global route, with the overflow from the router's own report
 $(BUILD)/global_route.odb: $(BUILD)/global_route.stamp
@@ -88,6 +88,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.stamp
 
 $(BUILD)/routed.png: $(BUILD)/routed.stamp
 	klayout -b -r routed_picture.py -rd layout=$(BUILD)/final_stream.gds -rd image=$@ $(call log,routed_picture)
+	klayout -b -r routed_picture.py -rd layout=$(BUILD)/final_stream.gds -rd image=$(BUILD)/routed_energy.png \
+	  -rd window="$(ENERGY_WINDOW)" $(call log,routed_picture_energy)
 
 # the keep-out check must fail on a copy of the GDS with shapes planted in the keep-out
 keepout-broken: $(BUILD)/final.gds

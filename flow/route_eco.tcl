@@ -41,9 +41,8 @@ set load_report [open $::env(BUILD)/route_eco_sram_load.rpt w]
 report_sram_load $load_report "routed, before the routed repair"
 close $load_report
 
-# Much of the energy logic lies north of the upper energy macro, so its nets reach the macros' pins in the
-# channel over several hundred microns, and the resizer's buffers stay at the driver's end. Each net whose
-# slew at a macro pin nears the slow limit (0.6 ns) gets a buffer beside those pins.
+# The resizer's buffers stay at the driver's end, so a long net into a macro's inputs can break the pins'
+# slow limit of 0.6 ns once routed. Each net whose slew at a macro pin nears it gets a buffer beside the pins.
 set macro_buffers 0
 set slow_pins [dict create]
 foreach inst [$block getInsts] {

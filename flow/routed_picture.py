@@ -1,4 +1,10 @@
+import os
+import sys
+
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from picture_window import save_image
 
 # the routing layers and the supply mesh, without fill
 style = {(10, 0): ("Metal2", 0x3060d0), (30, 0): ("Metal3", 0x20a040), (50, 0): ("Metal4", 0xe08020),
@@ -20,5 +26,4 @@ for (number, datatype), (name, color) in style.items():
     properties.dither_pattern = 1 if number in (126, 134) else 0
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
-view.save_image(image, 900, 900)
+save_image(view, image, globals().get("window"))

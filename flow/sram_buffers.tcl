@@ -1,10 +1,11 @@
-# A buffer beside each SRAM data output, fixed in the nearest row of the channel before global placement.
+# A buffer beside each snapshot SRAM data output, fixed in the nearest row of the channel before global
+# placement.
 #
-# The SRAMs' data outputs may drive 64 fF, and the readers of the energy macros stand north of the upper
-# macro while both macros' pins face the channel between them, so each read-data net ran several hundred
-# microns round a macro and came out over the limit once routed. With a buffer 20 um from each pin, the
-# macro drives only that stub, and the resizer repairs the buffer's own net against the buffer's limit.
-# The stub is don't-touch, so that no later repair removes the buffer or buffers the stub again.
+# The SRAMs' data outputs may drive 64 fF. With a buffer 20 um from each pin, the macro drives only that
+# stub, and the resizer repairs the buffer's own net against the buffer's limit. The stub is don't-touch,
+# so that no later repair removes the buffer or buffers the stub again. The energy macros' readers stand
+# in the channel beside their pins, so those outputs get a buffer only where a repair finds the load
+# over its limit.
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -13,7 +14,7 @@ set buffer_width [$buffer_master getWidth]
 
 set sram_buffers 0
 foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} continue
+  if {![[$macro getMaster] isBlock] || ![string match *snap_ram* [$macro getName]]} continue
   set box [$macro getBBox]
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue

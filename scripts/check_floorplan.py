@@ -25,6 +25,10 @@ def microns(value):
     return value / micron
 
 
+def within(box, area):
+    return box.xMin() >= area[0] and box.yMin() >= area[1] and box.xMax() <= area[2] and box.yMax() <= area[3]
+
+
 def overlaps(box, area):
     return box.xMax() > area[0] and box.yMax() > area[1] and box.xMin() < area[2] and box.yMin() < area[3]
 
@@ -36,6 +40,7 @@ keepout_side = 300.0
 halo = 20.0
 min_channel = 40.0
 snapshot_channel = (60.0, 80.0)
+energy_channel = (240.0, 260.0)
 pad_order = {
     "west": ["vdd", "adc_d[0]", "adc_d[1]", "adc_d[2]", "adc_d[3]", "adc_clk",
              "adc_d[4]", "adc_d[5]", "adc_d[6]", "adc_d[7]", "vss"],
@@ -179,7 +184,12 @@ if len(snapshot) == 4 and len(energy) == 2:
           f"{bottom.getName()} {bottom.getOrient()}")
     check("energy upper row", upper.getOrient() == "R0", f"{upper.getName()} {upper.getOrient()}")
     gap = microns(upper.getBBox().yMin() - bottom.getBBox().yMax())
-    check("energy channel", gap >= min_channel, f"{gap:.2f} um")
+    check("energy channel", energy_channel[0] <= gap <= energy_channel[1], f"{gap:.2f} um")
+    channel = (min(inst.getBBox().xMin() for inst in energy), bottom.getBBox().yMax(), core.xMax(), upper.getBBox().yMin())
+    energy_logic = [inst for inst in cells if re.match(r"u_core\.(u_egy|u_collar_egy[01])\.", inst.getName())]
+    strays = [inst.getName() for inst in energy_logic if not within(inst.getBBox(), channel)]
+    check("energy logic in the channel", energy_logic and not strays,
+          f"{len(energy_logic) - len(strays)} of {len(energy_logic)} cells of egy and the energy collars inside {strays[:3]}")
     east = microns(core.xMax() - max(inst.getBBox().xMax() for inst in energy))
     check("energy in the southeast corner", 0 <= east < 1.0, f"{east:.2f} um from the east edge")
     spacing = []

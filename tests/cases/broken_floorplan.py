@@ -44,6 +44,10 @@ encoder.addPoint(core.xMax() - 50000, core.yMax() - 250000)
 encoder.addPoint(core.xMax() - 50000, core.yMax() - 20000)
 encoder.end()
 
+# an energy register out in the core
+energy_flop = next(inst for inst in block.getInsts() if inst.getName().startswith("u_core.u_egy.read_data"))
+energy_flop.setLocation(core.xMin() + 600000, core.yMin() + 900000)
+
 # a flop left without scan
 flop = odb.dbInst_create(block, design.getDb().findMaster("sg13g2_dfrbpq_1"), "unscanned_flop")
 flop.setLocation(core.xMin() + 500000, core.yMin() + 500000)

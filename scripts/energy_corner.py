@@ -1,0 +1,123 @@
+import argparse
+import os
+import re
+from pathlib import Path
+
+from openroad import Design, Tech
+
+parser = argparse.ArgumentParser()
+parser.add_argument("odb")
+parser.add_argument("--parasitics", choices=["placement", "global_route", "none"], default="placement")
+parser.add_argument("--label", default="")
+parser.add_argument("--signoff", help="a sign-off run's folder, whose slow func timing gives the accumulate's slack")
+arguments = parser.parse_args()
+
+root = os.environ["ROOT"]
+tech = Tech()
+design = Design(tech)
+design.readDb(arguments.odb)
+design.evalTclString(f"source {root}/flow/kit.tcl")
+design.evalTclString(f"source {root}/flow/energy_cells.tcl")
+block = design.getBlock()
+micron = block.getDbUnitsPerMicron()
+# the channel between the energy macros' faces
+macros = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock() and ".u_egy_ram" in inst.getName()),
+                key=lambda inst: inst.getName())
+if len(macros) != 2:
+    raise SystemExit(f"energy_corner: {len(macros)} energy macros")
+lower, upper = sorted(macros, key=lambda inst: inst.getBBox().yMin())
+channel = (lower.getBBox().xMin(), lower.getBBox().yMax(), block.getCoreArea().xMax(), upper.getBBox().yMin())
+print(f"{arguments.label} channel {channel[0] / micron:.2f} {channel[1] / micron:.2f} "
+       f"{channel[2] / micron:.2f} {channel[3] / micron:.2f} um, {(channel[3] - channel[1]) / micron:.2f} um high")
+
+
+def inside(box):
+    return box.xMin() >= channel[0] and box.xMax() <= channel[2] and box.yMin() >= channel[1] and box.yMax() <= channel[3]
+
+
+# energy logic and local density
+names = design.evalTclString("join [lmap inst [energy_cells [ord::get_db_block]] {$inst getName}] \\n")
+energy = [block.findInst(name) for name in names.split("\n")]
+outside = [inst for inst in energy if not inside(inst.getBBox())]
+flops = [inst for inst in energy if "sdf" in inst.getMaster().getName()]
+energy_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in energy) / micron ** 2
+print(f"energy logic: {len(energy)} cells ({len(flops)} flops), {energy_area:.0f} um2, "
+       f"{len(energy) - len(outside)} inside the channel, {len(outside)} outside")
+
+row_area = 0
+for row in block.getRows():
+    box = row.getBBox()
+    if inside(box) or (box.yMin() >= channel[1] and box.yMax() <= channel[3]):
+        width = min(box.xMax(), channel[2]) - max(box.xMin(), channel[0])
+        row_area += max(0, width) * box.dy()
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+                if not inst.getMaster().isBlock() and not inst.getMaster().isFiller() and inside(inst.getBBox()))
+if row_area == 0:
+    raise SystemExit("energy_corner: no rows in the channel")
+print(f"channel rows {row_area / micron ** 2:.0f} um2, cells {cell_area / micron ** 2:.0f} um2, "
+       f"local density {100 * cell_area / row_area:.1f}%")
+
+# read-data and write-data nets and the buffers on the read data
+lengths = {"A_DOUT": [], "A_DIN": []}
+routed = True
+buffers = 0
+for macro in macros:
+    for iterm in macro.getITerms():
+        pin = iterm.getMTerm().getName()
+        kind = pin.split("[")[0]
+        net = iterm.getNet()
+        if kind not in lengths or net is None:
+            continue
+        wire = net.getWire()
+        if wire is None:
+            routed = False
+            box = net.getTermBBox()
+            lengths[kind].append(((box.dx() + box.dy()) / micron, net.getName()))
+        else:
+            lengths[kind].append((wire.getLength() / micron, net.getName()))
+        if kind == "A_DOUT":
+            loads = [load for load in net.getITerms() if load.getInst() != macro]
+            if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
+                buffers += 1
+measure = "routed length" if routed else "half perimeter"
+for kind, name in [("A_DOUT", "read data"), ("A_DIN", "write data")]:
+    total = sum(length for length, _ in lengths[kind])
+    longest = max(lengths[kind])
+    print(f"{name}: {len(lengths[kind])} nets, {measure} {total:.0f} um in all, longest {longest[0]:.0f} um ({longest[1]})")
+print(f"read-data outputs driving a buffer alone: {buffers} of {len(lengths['A_DOUT'])}")
+
+# the accumulate, into the energy macros' write data, at the slow corner
+design.evalTclString(f"source {root}/flow/routing.tcl")
+paths = [("write data, from any register", ""),
+         ("accumulate, from the read registers", "-from [get_cells {u_core.u_egy.read_data*}]")]
+if arguments.parasitics == "global_route":
+    design.evalTclString("set ::clock_tree_built 1")
+    design.evalTclString(f"read_sdc {root}/constraints/func.sdc")
+    design.evalTclString("estimate_parasitics -global_routing")
+elif arguments.parasitics == "placement":
+    design.evalTclString(f"read_sdc {root}/constraints/func.sdc")
+    design.evalTclString("estimate_parasitics -placement")
+else:
+    paths = []
+source = arguments.parasitics.replace("_", " ") + " estimate"
+for name, start in paths:
+    design.evalTclString(f"set path [find_timing_paths {start} -to [get_pins u_core.u_egy_ram*.u_macro/A_DIN*] -path_delay max]")
+    slack = float(design.evalTclString("get_property [lindex $path 0] slack"))
+    first = design.evalTclString("get_full_name [get_property [lindex $path 0] startpoint]")
+    last = design.evalTclString("get_full_name [get_property [lindex $path 0] endpoint]")
+    print(f"{name}: setup slack {slack:+.3f} ns at slow, {source}, {first} to {last}")
+
+# sign-off's own endpoint slacks, where a run is named
+if arguments.signoff:
+    table = Path(arguments.signoff) / "timing" / "func" / "slow_1p08V_125C" / "sta.tsv"
+    worst = None
+    for line in table.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[:3] != ["slack", "max", "setup"]:
+            continue
+        if re.search(r"u_egy_ram[01]\.u_macro/A_DIN", fields[5]) and fields[6].startswith("u_core.u_egy.read_data"):
+            if worst is None or float(fields[4]) < float(worst[4]):
+                worst = fields
+    if worst is None:
+        raise SystemExit(f"energy_corner: no accumulate endpoint in {table}")
+    print(f"accumulate at sign-off: setup slack {float(worst[4]):+.3f} ns at slow_1p08V_125C, {worst[6]} to {worst[5]}")
