@@ -90,20 +90,30 @@ foreach line [split [read $report] "\n"] {
 close $report
 
 # Sign-off's slow corner takes the extracted capacitance times 1.12, and the resizer left a flop at 299.5 fF
-# here that sign-off read at 306.3 fF against 300 fF. Standard cells whose load is within 15% of their
-# Liberty limit are buffered too.
+# here that sign-off read at 306.3 fF against 300 fF. Drivers whose load is within 15% of their Liberty
+# limit are buffered too. The SRAMs' data outputs are among them, since the reroute after this repair
+# took an energy macro's output from under its 64 fF to 69.3 fF.
 set cap_limits [dict create]
-set liberty [open $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
-set cell ""
-foreach line [split [read $liberty] "\n"] {
-  if {[regexp {^\s*cell\s*\(\"?([^\")]+)\"?\)} $line -> cell]} continue
-  if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
-    if {![dict exists $cap_limits $cell] || $limit < [dict get $cap_limits $cell]} {
-      dict set cap_limits $cell $limit
+set cap_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro $macros {
+  lappend cap_libs $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+foreach lib $cap_libs {
+  set liberty [open $lib]
+  set cell ""
+  foreach line [split [read $liberty] "\n"] {
+    if {[regexp {^\s*cell\s*\(\"?([^\")]+)\"?\)} $line -> cell]} continue
+    if {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> limit]} {
+      if {![dict exists $cap_limits $cell] || $limit < [dict get $cap_limits $cell]} {
+        dict set cap_limits $cell $limit
+      }
     }
   }
+  close $liberty
 }
-close $liberty
+if {![dict exists $cap_limits RM_IHPSG13_1P_512x64_c2_bm_bist]} {
+  error "route_eco: no capacitance limit of the energy macros' data outputs"
+}
 set slow [sta::find_scene slow]
 set near_limit {}
 foreach inst [$block getInsts] {

@@ -1,4 +1,5 @@
 import argparse
+import collections
 import os
 import re
 from pathlib import Path
@@ -57,34 +58,84 @@ if row_area == 0:
 print(f"channel rows {row_area / micron ** 2:.0f} um2, cells {cell_area / micron ** 2:.0f} um2, "
        f"local density {100 * cell_area / row_area:.1f}%")
 
-# read-data and write-data nets and the buffers on the read data
-lengths = {"A_DOUT": [], "A_DIN": []}
-routed = True
-buffers = 0
+# Read-data and write-data nets, each with the nets of the buffers between the macro pin and the logic,
+# routed lengths once routed and half perimeters before
+routed = all(iterm.getNet() is None or iterm.getNet().getWire() is not None
+             for macro in macros for iterm in macro.getITerms() if iterm.getMTerm().getName().split("[")[0] in ("A_DIN", "A_DOUT"))
+
+
+def length(net):
+    if routed:
+        return net.getWire().getLength() / micron
+    box = net.getTermBBox()
+    return (box.dx() + box.dy()) / micron
+
+
+def buffer(inst):
+    return re.match(r"sg13g2_(buf|dlygate)", inst.getMaster().getName()) is not None
+
+
+def downstream(net, owner):
+    total, count = length(net), 0
+    for load in net.getITerms():
+        inst = load.getInst()
+        if inst != owner and load.isInputSignal() and buffer(inst):
+            output = next(iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal())
+            more, inner = downstream(output, inst)
+            total, count = total + more, count + 1 + inner
+    return total, count
+
+
+def upstream(net):
+    total, count = length(net), 0
+    driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+    while driver is not None and buffer(driver.getInst()):
+        net = next(iterm.getNet() for iterm in driver.getInst().getITerms() if iterm.isInputSignal())
+        total, count = total + length(net), count + 1
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+    return total, count
+
+
+# both macros take the same write data, so a write-data net counts once
+paths = {"A_DOUT": [], "A_DIN": []}
+seen = set()
 for macro in macros:
     for iterm in macro.getITerms():
-        pin = iterm.getMTerm().getName()
-        kind = pin.split("[")[0]
-        net = iterm.getNet()
-        if kind not in lengths or net is None:
-            continue
-        wire = net.getWire()
-        if wire is None:
-            routed = False
-            box = net.getTermBBox()
-            lengths[kind].append(((box.dx() + box.dy()) / micron, net.getName()))
-        else:
-            lengths[kind].append((wire.getLength() / micron, net.getName()))
-        if kind == "A_DOUT":
-            loads = [load for load in net.getITerms() if load.getInst() != macro]
-            if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("sg13g2_buf"):
-                buffers += 1
+        kind = iterm.getMTerm().getName().split("[")[0]
+        if kind in paths and iterm.getNet() is not None and iterm.getNet().getName() not in seen:
+            seen.add(iterm.getNet().getName())
+            total, count = downstream(iterm.getNet(), macro) if kind == "A_DOUT" else upstream(iterm.getNet())
+            paths[kind].append((total, count, f"{macro.getName()}/{iterm.getMTerm().getName()}"))
+# the buffers right at the read-data outputs, by the repair that named them
+first_buffers = collections.Counter()
+for macro in macros:
+    for iterm in macro.getITerms():
+        if iterm.getMTerm().getName().startswith("A_DOUT") and iterm.getNet() is not None:
+            for load in iterm.getNet().getITerms():
+                if load.getInst() != macro and buffer(load.getInst()):
+                    first_buffers[re.match(r"(sram_dout|load_buffer|macro_buffer|[a-z]+)", load.getInst().getName()).group(1)] += 1
 measure = "routed length" if routed else "half perimeter"
 for kind, name in [("A_DOUT", "read data"), ("A_DIN", "write data")]:
-    total = sum(length for length, _ in lengths[kind])
-    longest = max(lengths[kind])
-    print(f"{name}: {len(lengths[kind])} nets, {measure} {total:.0f} um in all, longest {longest[0]:.0f} um ({longest[1]})")
-print(f"read-data outputs driving a buffer alone: {buffers} of {len(lengths['A_DOUT'])}")
+    total = sum(path[0] for path in paths[kind])
+    longest = max(paths[kind])
+    buffered = [path for path in paths[kind] if path[1]]
+    print(f"{name}: {len(paths[kind])} nets, {measure} {total:.0f} um in all, longest {longest[0]:.0f} um "
+          f"(at {longest[2]}), {len(buffered)} nets with {sum(path[1] for path in buffered)} buffers on the way")
+print("buffers at the read-data outputs: " + (", ".join(f"{name} {count}" for name, count in sorted(first_buffers.items()))
+                                              or "none"))
+
+# no spare cells: every cell with an output drives a load or a port
+unloaded = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    if master.isBlock() or master.isPad() or master.isCover() or master.isFiller() or master.isEndCap():
+        continue
+    outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal()]
+    if outputs and not any(net is not None and (net.getBTerms() or any(load.getInst() != inst and load.isInputSignal()
+                                                                       for load in net.getITerms()))
+                           for net in outputs):
+        unloaded.append(inst.getName())
+print(f"cells whose outputs drive nothing: {len(unloaded)} {unloaded[:3]}")
 
 # the accumulate, into the energy macros' write data, at the slow corner
 design.evalTclString(f"source {root}/flow/routing.tcl")

@@ -1,0 +1,63 @@
+import argparse
+import json
+import re
+from pathlib import Path
+
+# sign-off figures of two builds side by side, as rows of a list-table
+parser = argparse.ArgumentParser()
+parser.add_argument("--build", nargs=2, action="append", metavar=("LABEL", "FOLDER"), required=True,
+                    help="a release's label and its build folder, which holds signoff/psync and handoff")
+arguments = parser.parse_args()
+
+columns = []
+for label, folder in arguments.build:
+    report = json.loads((Path(folder) / "signoff" / "psync" / "report.json").read_text())
+    readback = (Path(folder) / "handoff" / "readback.txt").read_text()
+    figures = dict(report["figures"])
+    for item in report["checks"]["ir"]["items"]:
+        found = re.match(r"drop/(\w+)$", item["name"])
+        drop = re.search(r"([0-9.]+) mV", item["text"])
+        if found and drop:
+            figures[f"ir_{found.group(1)}"] = float(drop.group(1))
+    handoff = re.search(r"^func\s+slow_1p08V_125C\s+handoff\s+(-?[0-9.]+)", readback, re.M)
+    if handoff is None:
+        raise SystemExit(f"release_compare: no func setup at slow in {folder}/handoff/readback.txt")
+    figures["handoff_setup"] = float(handoff.group(1))
+    columns.append((label, report["verdict"], figures))
+
+rows = [("verdict", None)]
+for mode in ["func", "bist", "shift", "capture"]:
+    for corner in ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]:
+        rows.append((f"setup and hold, {mode}, {corner} (ns)",
+                     (f"setup_slack_{mode}_{corner}_ns", f"hold_slack_{mode}_{corner}_ns")))
+rows += [("hand-off read-back, func setup at slow on the PDK's views (ns)", "handoff_setup"),
+         ("placed cells", "placed_cells"),
+         ("cell area (um2)", "cell_area_um2"),
+         ("wire length (um)", "wire_length_um"),
+         ("power at the virus load (mW)", "power_mw"),
+         ("IR drop VDD (mV)", "ir_VDD"),
+         ("IR drop VSS (mV)", "ir_VSS")]
+
+print(".. list-table::\n   :header-rows: 1\n")
+print("   * - Figure")
+for label, _, _ in columns:
+    print(f"     - {label}")
+
+
+def shown(figures, key):
+    if key not in figures:
+        raise SystemExit(f"release_compare: no figure {key}")
+    number = figures[key]
+    return f"{number:,.0f}" if abs(number) >= 1000 else f"{number:.3f}".rstrip("0").rstrip(".")
+
+
+for title, key in rows:
+    print(f"   * - {title}")
+    for _, verdict, figures in columns:
+        if key is None:
+            value = verdict
+        elif isinstance(key, tuple):
+            value = " / ".join(shown(figures, part) for part in key)
+        else:
+            value = shown(figures, key)
+        print(f"     - {value}")
