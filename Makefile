@@ -90,7 +90,8 @@ ENERGY_CORNER := ROOT=$(CURDIR) openroad -python -no_splash -exit -threads $(THR
 energy-corner:
 	$(ENERGY_CORNER) build/flow/detail_place.odb --label placed > build/energy_corner.txt
 	$(ENERGY_CORNER) build/flow/global_route.odb --parasitics global_route --label "global route" >> build/energy_corner.txt
-	$(ENERGY_CORNER) build/flow/final.odb --parasitics none --signoff build/signoff/psync --label final >> build/energy_corner.txt
+	$(ENERGY_CORNER) build/flow/final.odb --parasitics extracted --spef build/flow/final_slow.spef --signoff build/signoff/psync \
+	  --label final >> build/energy_corner.txt
 	@cat build/energy_corner.txt
 
 clean:

@@ -433,12 +433,14 @@ the netlist and not on the model.
 Sign-off status
 ---------------
 
-The chip is signed off at commit f0ebd65: make signoff from a clean checkout
-ended in SIGNOFF PASS, with setup and hold met in every mode and corner
-(worst +0.296 and +0.067 ns), DRC, LVS, IR drop (0.48% on VDD and 0.54% on
-VSS at the virus's power of 65.93 mW), power, the final-netlist BIST
+Release 1.1 of the chip is signed off at commit 6caba86: make signoff from a
+clean checkout ended in SIGNOFF PASS, with setup and hold met in every mode
+and corner (worst +0.503 and +0.068 ns), DRC, LVS, IR drop (0.51% on VDD and
+0.57% on VSS at the virus's power of 66.28 mW), power, the final-netlist BIST
 simulation, the scan flush and every other check passing. Sign-off times the
 standard cells on the flow platform's copy of the kit's Liberty views; the
 hand-off views' read-back, on the PDK's own views, gives setup at slow of
-+0.076 ns and hold at fast of +0.041 ns. Figures in these notes that come from
++0.254 ns and hold at fast of +0.039 ns. Release 1.0 (f0ebd65) has the same
+pins, pads and modes, with its energy logic placed north of the
+energy macros. Figures in these notes that come from
 the kit's Liberty are not measured on the chip.

@@ -204,4 +204,18 @@ stacks and Metal1 parts 1.16 and 0.95 mV, no 50 um tile over a share, and at
 24 mV. The worst macro pins were 3.85 mV (VDD, u_snap_ram3 VDDARRAY!) and
 4.12 mV (VSS, u_snap_ram3). Beside the keep-out the worst cell pins were
 3.80 mV (VDD) and 3.91 mV (VSS). runs/ir_map.png, runs/ir_vdd.png and
-runs/ir_vss.png are from that run. The grid stays as drawn.
+runs/ir_vss.png were drawn from that run for release 1.0.
+
+make signoff on 6caba86 (release 1.1, egy in the 250 um energy channel, the
+lane bank 170 um further north, the virus window exactly 40,000 cycles, 66.28
+mW) gave 6.12 mV (VDD, 0.51%) and 6.87 mV (VSS, 0.57%), and
+scripts/ir_report.py passed: pads and ring 2.12 and 2.66 mV, the largest mesh
+parts 2.82 and 3.16 mV, the largest via stacks and Metal1 parts 1.90 and
+2.66 mV, no 50 um tile over a share, and at 1.25 times the virus's power 7.65
+and 8.59 mV at the worst cell pins, against 24 mV. The worst cell pins of both
+rails are clock repeaters near (1,850, 1,010) um, north of the upper energy
+macro, where the via stacks and Metal1 part is largest. The worst macro pins
+are at u_egy_ram1, 4.15 mV (VDD, VDDARRAY!) and 4.11 mV (VSS). Beside the
+keep-out the worst cell pins were 3.57 mV (VDD) and 3.72 mV (VSS).
+runs/ir_map.png, runs/ir_vdd.png and runs/ir_vss.png are now from this run.
+The grid stays as drawn.

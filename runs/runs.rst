@@ -96,7 +96,7 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0.00
      - +0.069 (sign-off, every mode and corner)
      - 0
-     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
      - 892,510 (sign-off)
      - 54.6% (core 1,690 um)
    * - make signoff, clean checkout, 12 threads
@@ -106,7 +106,7 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0.00
      - +0.062 (sign-off, every mode and corner)
      - 0
-     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
      - 890,996 (sign-off)
      - 54.6% (core 1,690 um)
    * - SRAM output buffers, trial, 4 threads
@@ -126,7 +126,7 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0.00
      - +0.068 (sign-off, every mode and corner)
      - 0
-     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
      - 892,369 (sign-off)
      - 54.6% (core 1,690 um)
    * - make signoff, clean checkout, 12 threads
@@ -136,9 +136,39 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0.00
      - +0.067 (sign-off, every mode and corner)
      - 0
-     - 0 (604 bond-pad markers inside the kit's pads, not counted)
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
      - 892,135 (sign-off)
      - 54.6% (core 1,690 um)
+   * - energy corner trials, 4 and 8 threads
+     - before 33e88b1
+     - global placement, one to global route
+     - -5.16 to +0.29 (placement)
+     - -1,967 to 0.00 (placement)
+     - not timed
+     - 0 (one trial)
+     - not routed
+     - not read
+     - 53.3% (placement)
+   * - make signoff, clean checkout, 12 threads
+     - 68d43b2 (250 um energy channel)
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF FAIL, electrical)
+     - +0.503 (sign-off)
+     - 0.00
+     - +0.068 (sign-off)
+     - 0
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
+     - 895,107 (sign-off)
+     - 54.8% (core 1,690 um)
+   * - make signoff, clean checkout, 12 threads
+     - 6caba86
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS)
+     - +0.503 (sign-off, every mode and corner)
+     - 0.00
+     - +0.068 (sign-off, every mode and corner)
+     - 0
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
+     - 895,165 (sign-off)
+     - 54.8% (core 1,690 um)
 
 Records
 -------
@@ -150,4 +180,5 @@ Records
 - `Closure after the first full sign-off <closure.rst>`_
 - `Static IR drop at the virus load <ir.rst>`_
 - `Power virus activity <virus.rst>`_
-- `Release 1.0 <release.rst>`_
+- `Releases <release.rst>`_
+- `Release 1.1: the energy corner <energy_corner.rst>`_

@@ -1,18 +1,19 @@
 name,figure,value
-psync,bench_pass_cycles,4146
+psync,bench_pass_cycles,4145
+psync,bench_virus_cycles,40000
 psync,bench_virus_end_ns,1.21132e+06
-psync,bench_virus_start_ns,872238
-psync,cell_area_um2,892135
+psync,bench_virus_start_ns,872239
+psync,cell_area_um2,895165
 psync,core_area_um2,2.85485e+06
 psync,die_area_um2,5.7121e+06
-psync,excepted_endpoints,29552
+psync,excepted_endpoints,29576
 psync,exceptions,28
-psync,hold_slack_ns,0.06731
+psync,hold_slack_ns,0.067997
 psync,max_delays_ns,38.477
 psync,multicycles,17
 psync,period_ns,8.477
-psync,power_mw,65.9332
-psync,setup_slack_ns,0.295684
+psync,power_mw,66.2828
+psync,setup_slack_ns,0.502546
 psync,synth_cells,95129
-psync,timed_endpoints,85914
-psync,wire_length_um,2.82327e+06
+psync,timed_endpoints,85926
+psync,wire_length_um,2.8517e+06

@@ -5,11 +5,14 @@ The power virus is the testbench's run ``test=virus``. After a raw snapshot
 capture it assigns the three fingers at 16 chips a dump with the timing and
 frequency loops closed, gives the carrier NCO a base step, times eight passes,
 and then starts the passes of a whole window over random full-scale ADC
-samples, with a dump every 64 samples. Its window of 40,000 core cycles begins
-100 cycles after that command and is printed as the figures virus_start_ns and
-virus_end_ns. Ring frames read the snapshot and energy memories back to back
-throughout. The sign-off's power check takes the activity of this window on
-the final netlist, and its power is the load of the IR drop check.
+samples, with a dump every 64 samples. Its window of exactly 40,000 core
+cycles begins on the first whole nanosecond at least 100 cycles after that
+command and is printed as the figures virus_start_ns and virus_end_ns. The
+testbench counts the rising edges of core_clk in the window, prints the count
+as virus_cycles, and fails unless it is 40,000. Ring frames read the snapshot
+and energy memories back to back throughout. The sign-off's power check takes
+the activity of this window on the final netlist, and its power is the load of
+the IR drop check.
 
 Hand-off view
 -------------
@@ -20,15 +23,18 @@ variable VIRUS_NETLIST names the netlist (build/flow/final.v by default), and
 scripts/virus_activity.py does the work:
 
 1. It builds the testbench on the RTL in Verilator, runs ``test=virus`` to its
-   end, which must pass, and takes the window from its figures. A second run
-   counts every read and write at the pins of each macro in the window.
+   end, which must pass, and takes the window from its figures, whose
+   virus_cycles must be 40,000. A second run counts every read and write at
+   the pins of each macro in the window, and the rising edges of core_clk.
 2. It builds the testbench on the netlist with the kit's cell, pad and SRAM
    models, runs it to the end of the window, and traces every net of the chip
    from the start of the window.
 3. The netlist run must start its window at the same time, report no error,
-   and make exactly the RTL's reads and writes at every macro. The core clock
-   must make the window's cycles within 0.1%, and every connected pin of the
-   netlist must have a traced net.
+   and make exactly the RTL's reads and writes at every macro. The RTL and
+   netlist runs must each count exactly 40,000 rising edges of core_clk in the
+   window, the trace must give core_clk 80,000 toggles (within one, since a
+   falling edge can lie on a whole nanosecond at the window's ends), and every
+   connected pin of the netlist must have a traced net.
 4. The view gives every cell pin the activity of its net under the scope
    psync_tb/dut, because OpenSTA annotates pins and not the nets of a flat
    netlist. The script reads it back with ``read_saif -scope psync_tb/dut``
@@ -79,9 +85,9 @@ Macro accesses
 The counts are those of the RTL runs, and the netlist runs made exactly the
 same counts, since the script requires it. Before is the testbench of 1fe0d62,
 after is that of 93eb6a8 with the workload change, both on the final netlist
-of 1fe0d62. The window holds 39,995.5 core cycles rather than 40,000, because
-the testbench's half period of 4.2385 ns is rounded to 4.239 ns at its 1 ps
-precision, so the clock runs at 8.478 ns.
+of 1fe0d62. Both runs used the testbench's earlier 1 ps precision, at which
+the core clock ran at 8.478 ns. The counts in a window of exactly 40,000
+cycles are given under "Window of exactly 40,000 cycles" below.
 
 .. list-table:: Reads and writes in the window against the most that passes allow (scripts/virus_activity.py and virus_report.py)
    :header-rows: 1
@@ -136,37 +142,39 @@ precision, so the clock runs at 8.478 ns.
      - 1,857
      - 1,875
 
-The maxima follow from the specification. A pass streams one snapshot sample
-a cycle and reads a 32-bit word, two samples, every other cycle. Each snapshot
+The maxima follow from the specification. A pass streams one snapshot sample a
+cycle and reads a 32-bit word, two samples, every other cycle. Each snapshot
 macro holds a quarter of the samples, so it is read 512 times a pass, and a
-window of 39,995.5 cycles overlaps at most ten quarters of one macro, 5,120
+window of 40,000 cycles overlaps at most ten quarters of one macro, 5,120
 reads. The four macros together can give at most one read every other cycle,
-19,998 in the window, against the 19,835 made. Snapshot writes come only from
-captures, which never overlap passes, so a window of passes has none. A raw
-capture would write one word every 24 cycles at most, about 1,670 in the
-window, with the lanes and the energy path idle. Ring reads come on top of
-either memory's count, at most one a frame of 661 core cycles, 60 in the
-window.
+20,000 in the window, against 19,837 made in the 40,000-cycle run (19,835 in
+the runs above). Snapshot writes come only from captures, which never overlap
+passes, so a window of passes has none. A raw capture would write one word
+every 24 cycles at most, about 1,670 in the window, with the lanes and the
+energy path idle. Ring reads come on top of either memory's count, at most one
+a frame of 661 core cycles, 60 in the window.
 
 Every dump of a pass sends 24 lanes to the energy path, that is six energy
 words, each read and written once, three in each macro. Dumps come at most
 once every 64 samples (log2_len 6), so each energy macro can be read and
-written 3 x 39,995.5 / 64 = 1,875 times. With the default coherent length of
+written 3 x 40,000 / 64 = 1,875 times. With the default coherent length of
 512 samples the virus reached one eighth of that, and with 64 it reaches 99%.
 
 Toggle rate of each unit
 ------------------------
 
 The rates come from the two views of the final netlist of 1fe0d62, before and
-after the workload change. A rate is the transitions per core cycle averaged
-over the nets that a unit's cells drive, or over the outputs of its registers
-alone. Register and macro names give their unit. An unnamed cell joins the
-unit whose registers its outputs feed, found forward through other unnamed
-cells by the count of input pins. Cells found backwards from the clock pins
-of registers, clock gates, latches and macros form the clock tree, clock muxes
-and gates included. The scan group holds the scan-enable tree, the lockup
-latches and the buffers between chain links. A macro's name alone (egy_ram0)
-stands for the cells that drive its pins, mostly ties and pin buffers.
+after the workload change. Both views were made with the earlier 1 ps
+testbench and its 8.478 ns clock, and the rates were not measured again in the
+exact window. A rate is the transitions per core cycle averaged over the nets
+that a unit's cells drive, or over the outputs of its registers alone.
+Register and macro names give their unit. An unnamed cell joins the unit whose
+registers its outputs feed, found forward through other unnamed cells by the
+count of input pins. Cells found backwards from the clock pins of registers,
+clock gates, latches and macros form the clock tree, clock muxes and gates
+included. The scan group holds the scan-enable tree, the lockup latches and
+the buffers between chain links. A macro's name alone (egy_ram0) stands for
+the cells that drive its pins, mostly ties and pin buffers.
 
 .. list-table:: Toggle rate in the window, transitions per core cycle (scripts/virus_report.py, final netlist of 1fe0d62)
    :header-rows: 1
@@ -298,8 +306,9 @@ Power of each group
 The sign-off's instance power of the virus window (``make signoff`` at
 1fe0d62, power/instances.tsv at the typical corner) is summed here by the same
 grouping, read from the netlist that the sign-off run wrote from its own
-database. That run used the workload before the change. The 115,114 fill
-cells draw nothing and are left out. The power tables came from::
+database. That run used the workload before the change and, like the run of
+f0ebd65 below, the earlier 1 ps testbench. The 115,114 fill cells draw nothing
+and are left out. The power tables came from::
 
     python3 scripts/virus_report.py --netlist build/virus/netlist.v \
         --power build/signoff/psync/power/instances.tsv --power-netlist build/signoff/psync/layout/final.v
@@ -439,14 +448,17 @@ Power with the new workload
 
 ``make signoff`` at f0ebd65, the first sign-off run with the workload of
 93eb6a8, put the virus window from 872,238 to 1,211,319 ns and its power at
-65.93 mW (typical corner), against 63.77 mW at 1fe0d62. The same command as
-above, on that run's netlists and instance power, gave the table below. Each
-energy macro now draws 0.33 mW against 8 uW, egy 4.00 mW against 3.71 mW, and
-srch 17.58 mW against 16.78 mW. In the same window the energy macros made 1,869
-and 1,871 reads and 1,857 writes each of the 1,875 that the passes allow, and
-the snapshot macros 5,109, 5,121, 4,996 and 4,609 reads, the counts that the
-same workload made on the netlist of 1fe0d62. Leakage adds 0.01 mW in all, and the 115,124 fill and tap cells draw
-nothing. The clock tree and srch together draw 58% of the power.
+65.93 mW (typical corner), against 63.77 mW at 1fe0d62. It ran the earlier
+1 ps testbench with its 8.478 ns clock. The power and IR drop of release 1.0
+are those of that window; release 1.1 ran the exact one (last section). The
+same command as above, on that run's netlists and instance power, gave the table
+below. Each energy macro now draws 0.33 mW against 8 uW, egy 4.00 mW against
+3.71 mW, and srch 17.58 mW against 16.78 mW. In the same window the energy
+macros made 1,869 and 1,871 reads and 1,857 writes each of the 1,875 that the
+passes allow, and the snapshot macros 5,109, 5,121, 4,996 and 4,609 reads, the
+counts that the same workload made on the netlist of 1fe0d62. Leakage adds
+0.01 mW in all, and the 115,124 fill and tap cells draw nothing. The clock
+tree and srch together draw 58% of the power.
 
 .. list-table:: Power of each group in mW, workload of 93eb6a8 (sign-off instance power at f0ebd65)
    :header-rows: 1
@@ -603,14 +615,138 @@ of passes. The fingers, the FLL and the front end already run at their
 fastest settings (16 chips a dump, loops closed), regs and ring_if are limited
 by the ring's 10 MHz frames, and seq only starts passes.
 
+Window of exactly 40,000 cycles
+-------------------------------
+
+The testbench ran at a precision of 1 ps until this change. The core clock's
+half period of 4.2385 ns was rounded to 4.239 ns, so the clock ran at
+8.478 ns, and the window printed from the nominal period held 39,995.5 core
+cycles. The view of release 1.0 (``make virus`` in ``make signoff`` at
+f0ebd65) reports::
+
+    window 872238 to 1211319 ns, 39995.5 core cycles (40000 at the nominal period)
+
+The testbench now has a precision of 100 fs (``timescale 1ns/100fs``), at
+which the half periods of the core clock and of the ADC clock (50.8625 ns) are
+exact. The window starts on a whole nanosecond, and 40,000 periods of
+8.477 ns are 339,080 ns, so both ends are printed exactly. The rising edges of
+core_clk lie at 7.5385 + 8.477k ns and never on a whole nanosecond, so the
+count of edges in [virus_start_ns, virus_end_ns) does not depend on the order
+of events at either end. Verilator writes the finest precision of the build
+as the trace's TIMESCALE, now 100fs, and scripts/virus_activity.py reads it
+in any unit from s to fs. The workload's register accesses and passes are
+unchanged.
+
+The other files built with a testbench were checked for the same rounding.
+tb/dac_monitor.sv stays at 1 ps, because its only delay is 1 ps. The wrapper
+that the script writes also stays at 1 ps, because it waits whole nanoseconds
+only. ``--timescale 1ns/1ps`` in the script and in tests/unit/run.sh sets the
+default for files without a directive, that is the RTL and the netlist, which
+have no delays. The unit benches that run the core period, the reset sweep,
+the whole-window bench and the four-state bench still round its half period at
+1 ps, but they count core cycles by their edges or check function, and time no
+window, so they are unchanged.
+
+The testbench and script of aeef3ec were run with the final netlist of release
+1.0 (build/flow/final.v of ``make signoff`` at f0ebd65, md5 adb233da) as
+``--netlist``::
+
+    python3 scripts/virus_activity.py --netlist build/flow/final.v --out OUT --work WORK --threads 2
+
+They ran from a working tree of 4c14408 that held the same two files, so the
+summary names 4c14408 with local changes. The run ended in VIRUS PASS with
+these lines::
+
+    window 872239 to 1211319 ns, 40000 core cycles in the bench and in the RTL and netlist runs, 80000 core_clk toggles in the trace at 100fs
+    pass_cycles 4145
+    annotated 185388 pin activities
+
+.. list-table:: The virus window on the final netlist of release 1.0, with the 1 ps and the 100 fs testbench
+   :header-rows: 1
+
+   * - Figure
+     - 1 ps (make virus at f0ebd65, 12 jobs)
+     - 100 fs (aeef3ec, 2 jobs)
+   * - window
+     - 872,238 to 1,211,319 ns (339,081 ns)
+     - 872,239 to 1,211,319 ns (339,080 ns)
+   * - core cycles in the window
+     - 39,995.5, from the trace
+     - 40,000 in the bench, the RTL run and the netlist run
+   * - core_clk toggles in the trace
+     - 79,991
+     - 80,000
+   * - trace time scale
+     - 1ps
+     - 100fs
+   * - pass_cycles
+     - 4,146
+     - 4,145
+   * - reads of u_snap_ram0 to u_snap_ram3
+     - 5,109, 5,121, 4,996, 4,609
+     - 5,109, 5,121, 4,998, 4,609
+   * - reads and writes of u_egy_ram0 and u_egy_ram1
+     - 1,869 and 1,857, 1,871 and 1,857
+     - 1,869 and 1,857, 1,871 and 1,857
+   * - nets, pins and annotated pin activities of the view
+     - 53,737, 185,354, 185,388
+     - 53,737, 185,354, 185,388
+   * - netlist build, netlist run, whole script
+     - 310 s, 554 s, 892 s
+     - 407 s, 407 s, 851 s
+
+The bench's pass figure fell from 4,146 to 4,145 cycles. It divides the time
+of eight passes by 8.477 ns, which overstated a pass by 0.012% while the clock
+ran at 8.478 ns. A copy of the testbench built at 1 ps gives 4,146 again, and
+its virus run fails on the new count::
+
+    FIGURE virus_cycles 39996
+    ERROR 1211319.0 ns: the virus window holds 39996 core cycles, not 40,000
+    BENCH FAIL (1 errors)
+
+The script with the plant of ``make virus-broken``, on the same netlist and
+with its own work folder, still fails on the count of the tied macro, after
+the netlist run has counted its 40,000 cycles::
+
+    virus: u_core.u_snap_ram1.u_macro has (0, 0) reads and writes on the netlist, (5121, 0) on the RTL
+    VIRUS FAIL
+
+``signoff run signoff/psync.toml --only bench`` with the new testbench passed
+17 of 17 items, every one of the twelve runs included, with
+bench_virus_cycles=40000 and bench_pass_cycles=4145. The RTL bench's
+``test=virus`` alone, built by tests/unit/run.sh, prints the same window and
+count. The script's own checks of the cycle count and of the clock's toggles
+were not seen to fail on a plant.
+
 What was not run
 ----------------
 
-The sign-off has not yet run the changed workload, so its power and IR drop
-are not measured. The view is the functional mode's window only, at zero
-delay, so it has no glitches, like the sign-off's own activity. The netlist
-run stops at the end of the window, so the rest of ``test=virus`` on the
-netlist is left to the sign-off's gate-level runs. No activity was taken from
-an RTL trace, and no tool other than OpenSTA has read the view. The grouping
-of unnamed cells into units follows their fanout and is an attribution, not a
-hierarchy that synthesis kept.
+The sign-off's power and IR checks have not run the window of exactly 40,000
+cycles, only its bench check has. Power, IR drop, the toggle rates, the power
+of each group and the counts under Macro accesses therefore still come from
+the older window with the 8.478 ns clock. The view is the functional mode's window
+only, at zero delay, so it has no glitches, like the sign-off's own activity.
+The netlist run stops at the end of the window, so the rest of ``test=virus``
+on the netlist is left to the sign-off's gate-level runs. No activity was
+taken from an RTL trace, and no tool other than OpenSTA has read the view. The
+grouping of unnamed cells into units follows their fanout and is an
+attribution, not a hierarchy that synthesis kept.
+
+Release 1.1
+-----------
+
+``make signoff`` at 6caba86, the layout of release 1.1 with egy in the energy
+channel, is the first sign-off run with the 100 fs testbench. Its bench put the
+window from 872,239 to 1,211,319 ns with bench_virus_cycles=40000 and
+bench_pass_cycles=4145, and sign-off's power check counted activity over that
+window: 66.28 mW at the typical corner, against 65.93 mW for release 1.0 in
+its 39,995.5-cycle window. ``make virus`` in the same run, on its final
+netlist (md5 8bb2d539), reported::
+
+    window 872239 to 1211319 ns, 40000 core cycles in the bench and in the RTL and netlist runs, 80000 core_clk toggles in the trace at 100fs
+    annotated 186422 pin activities
+
+with the same macro accesses as the 100 fs run above: 5,109, 5,121, 4,998 and
+4,609 snapshot reads, and 1,869 and 1,871 reads and 1,857 writes each at the
+energy macros. The toggle rates and the group power tables above were not
+made again for release 1.1.

@@ -8,7 +8,8 @@ from openroad import Design, Tech
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb")
-parser.add_argument("--parasitics", choices=["placement", "global_route", "none"], default="placement")
+parser.add_argument("--parasitics", choices=["placement", "global_route", "extracted", "none"], default="placement")
+parser.add_argument("--spef", help="the flow's extraction at the slow corner, with --parasitics extracted")
 parser.add_argument("--label", default="")
 parser.add_argument("--signoff", help="a sign-off run's folder, whose slow func timing gives the accumulate's slack")
 arguments = parser.parse_args()
@@ -145,12 +146,17 @@ if arguments.parasitics == "global_route":
     design.evalTclString("set ::clock_tree_built 1")
     design.evalTclString(f"read_sdc {root}/constraints/func.sdc")
     design.evalTclString("estimate_parasitics -global_routing")
+elif arguments.parasitics == "extracted":
+    design.evalTclString("set ::clock_tree_built 1")
+    design.evalTclString(f"read_sdc {root}/constraints/func.sdc")
+    design.evalTclString(f"read_spef {arguments.spef}")
 elif arguments.parasitics == "placement":
     design.evalTclString(f"read_sdc {root}/constraints/func.sdc")
     design.evalTclString("estimate_parasitics -placement")
 else:
     paths = []
-source = arguments.parasitics.replace("_", " ") + " estimate"
+source = {"placement": "placement estimate", "global_route": "global route estimate",
+          "extracted": "the flow's final extraction, PDK Liberty"}.get(arguments.parasitics)
 for name, start in paths:
     design.evalTclString(f"set path [find_timing_paths {start} -to [get_pins u_core.u_egy_ram*.u_macro/A_DIN*] -path_delay max]")
     slack = float(design.evalTclString("get_property [lindex $path 0] slack"))
@@ -158,17 +164,18 @@ for name, start in paths:
     last = design.evalTclString("get_full_name [get_property [lindex $path 0] endpoint]")
     print(f"{name}: setup slack {slack:+.3f} ns at slow, {source}, {first} to {last}")
 
-# sign-off's own endpoint slacks, where a run is named
+# sign-off's own slack at each energy macro's write-data pin, the worst path's start alone
 if arguments.signoff:
     table = Path(arguments.signoff) / "timing" / "func" / "slow_1p08V_125C" / "sta.tsv"
-    worst = None
+    worst = {}
     for line in table.read_text().splitlines():
         fields = line.split("\t")
-        if fields[:3] != ["slack", "max", "setup"]:
-            continue
-        if re.search(r"u_egy_ram[01]\.u_macro/A_DIN", fields[5]) and fields[6].startswith("u_core.u_egy.read_data"):
-            if worst is None or float(fields[4]) < float(worst[4]):
-                worst = fields
-    if worst is None:
-        raise SystemExit(f"energy_corner: no accumulate endpoint in {table}")
-    print(f"accumulate at sign-off: setup slack {float(worst[4]):+.3f} ns at slow_1p08V_125C, {worst[6]} to {worst[5]}")
+        if fields[:3] == ["slack", "max", "setup"] and re.search(r"u_egy_ram[01]\.u_macro/A_DIN", fields[5]):
+            start = "read registers" if fields[6].startswith("u_core.u_egy.read_data") else "other"
+            if start not in worst or float(fields[4]) < float(worst[start][4]):
+                worst[start] = fields
+    if not worst:
+        raise SystemExit(f"energy_corner: no write-data endpoint in {table}")
+    for start, fields in sorted(worst.items()):
+        print(f"write data at sign-off, worst path from {start}: setup slack {float(fields[4]):+.3f} ns at "
+              f"slow_1p08V_125C, {fields[6]} to {fields[5]}")

@@ -48,7 +48,7 @@ def shown(figures, key):
     if key not in figures:
         raise SystemExit(f"release_compare: no figure {key}")
     number = figures[key]
-    return f"{number:,.0f}" if abs(number) >= 1000 else f"{number:.3f}".rstrip("0").rstrip(".")
+    return f"{number:,.0f}" if abs(number) >= 1000 else f"{number:.3f}"
 
 
 for title, key in rows:

@@ -9,14 +9,15 @@ through a serial DAC. The core runs at 117.96 MHz with six SRAM macros in a
 
 ![routed chip](runs/routed.png)
 
-The routed chip on the 1,690 um core and 2,390 um die, from `make signoff` on
-commit f0ebd65 (fill not drawn): snapshot macros in the northwest corner, energy macros in the
-southeast, the process-monitor keep-out in the northeast corner, the lane bank
-between them.
+The routed chip of release 1.1 on the 1,690 um core and 2,390 um die, from
+`make signoff` on commit 6caba86 (fill not drawn): snapshot macros in the
+northwest corner, energy macros in the southeast with egy and the energy
+collars in the 250 um channel between them, the process-monitor keep-out in
+the northeast corner, and the lane bank between them.
 
 ## Targets
 
-`make signoff THREADS=12` in a clean checkout of f0ebd65 ended in SIGNOFF PASS
+`make signoff THREADS=12` in a clean checkout of 6caba86 ended in SIGNOFF PASS
 (28 checks passed; lock, frozen, rebuilt, levels, faults and record not
 applicable, the lock because a clean checkout has no locked limits beside it),
 and every script of the project passed, each also failing on its planted
@@ -25,53 +26,65 @@ unless another is named.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup in every mode, slow_1p08V_125C, extracted, 5% OCV | 0 | met, worst +0.296 ns (func and bist, energy read data to A_DIN) | make signoff, f0ebd65 |
-| hold in every mode, every corner, extracted | 0 | met, worst +0.067 ns at fast | make signoff, f0ebd65 |
-| setup at slow on the PDK's own Liberty views (hand-off read-back) | 0 | +0.076 ns in func and bist | make handoff in make signoff, f0ebd65 |
-| port budgets against the clock pins | the specification's | met in all four modes (`sdc` 40 of 40) | make signoff, f0ebd65 |
-| port register skew, every mode | 1.2 ns in shift and capture | met; shift and capture 0.647 ns (func adc_clk 0.745 ns against its 3.05 ns) | make signoff, f0ebd65 |
-| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (`electrical` 37 of 37); worst SRAM data output load 10.60 fF against 64 fF | make signoff, f0ebd65; flow/sram_load.tcl |
-| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.790 to 0.989 ns | scripts/clock_lead.py in make signoff, f0ebd65 |
-| clock-pin slew at typ | 150 ps | 66.8 ps | make signoff, f0ebd65 |
-| pass length | at most 4,200 core cycles | 4,146 | bench test=virus, make signoff, f0ebd65 |
-| passes a window | at most 171 | 171 | scripts/window.sh in make signoff, f0ebd65 |
-| logic cells | about 33,000 (bar 66,000) | 44,487 (`size` passes) | make signoff, f0ebd65 |
-| die area | at most 5,712,100 um2 | 5,712,100 um2 (2,390 um square), core 1,690 um | make signoff, f0ebd65 |
-| power at the virus load | none | 65.93 mW (typ) | make signoff, f0ebd65 |
-| static IR drop, 1.25 times the virus's power | 2% (24 mV) a rail | VDD 7.25 mV, VSS 8.05 mV (sign-off 0.48% and 0.54% at the virus's power, limit 1.6%) | make signoff, f0ebd65; scripts/ir_report.py |
-| IR drop parts at the virus's power | pads and ring 4 mV, mesh 7 mV, via stacks and Metal1 8 mV | VDD 2.21, 3.12 and 1.16 mV; VSS 2.67, 3.42 and 0.95 mV; no 50 um tile over a share | scripts/ir_report.py in make signoff, f0ebd65 |
-| memory BIST, final netlist | every macro passes | passes, a word of each of the six macros read back after BIST in bist and func mode (`gatesim` 24 of 24) | make signoff, f0ebd65 |
-| bench runs, RTL and both netlists | all pass | all pass (`bench` 17 of 17) | make signoff, f0ebd65 |
-| mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | make signoff, f0ebd65 |
-| line and branch coverage | 90% | 98.1% and 96.6% | make signoff, f0ebd65 |
-| scan chains, final netlist | four, balanced | 1,755 to 1,756 flops, each flushed | scripts/scan_shift.py in make signoff, f0ebd65 |
-| resets at their minimum length, random start, across each crossing, during BIST and capture, in test mode | all pass | 38 of 38 | scripts/resets.sh in make signoff, f0ebd65 |
-| global route overflow | 0 | 0 gcells over capacity | flow `global_route`, f0ebd65 |
-| detailed route, antennas | no violation | 0 and 0 | flow `route` and `route_eco`, f0ebd65 |
-| no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, f0ebd65 |
-| keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, f0ebd65 |
-| LVS | clean | clean | make signoff, f0ebd65 |
-| DRC, density and fill included | no marker | none counted. The sign-off command notes 604 markers of Pad.fR, the kit's recommended rule that metal leaving a pad opening runs on for at least 7 um, and does not count them. All lie inside the I/O cells, 3 to 7 um from the bond pad, at each of the 48 pads, and none elsewhere | make signoff, f0ebd65 |
+| setup in every mode, slow_1p08V_125C, extracted, 5% OCV | 0 | met, worst +0.503 ns (func and bist, egy's word_line[0] to the sorter) | make signoff, 6caba86 |
+| hold in every mode, every corner, extracted | 0 | met, worst +0.068 ns at fast | make signoff, 6caba86 |
+| setup at slow on the PDK's own Liberty views (hand-off read-back) | 0 | +0.254 ns in func and bist | make handoff in make signoff, 6caba86 |
+| port budgets against the clock pins | the specification's | met in all four modes (`sdc` 40 of 40) | make signoff, 6caba86 |
+| port register skew, every mode | 1.2 ns in shift and capture | met; shift and capture 0.811 ns (func adc_clk 0.880 ns against its 3.05 ns) | make signoff, 6caba86 |
+| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (`electrical` 37 of 37); worst SRAM data output load 54.50 fF against 64 fF | make signoff, 6caba86; flow/sram_load.tcl |
+| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.723 to 0.824 ns | scripts/clock_lead.py in make signoff, 6caba86 |
+| clock-pin slew at typ | 150 ps | 100.0 ps | make signoff, 6caba86 |
+| pass length | at most 4,200 core cycles | 4,145 | bench test=virus, make signoff, 6caba86 |
+| passes a window | at most 171 | 171 | scripts/window.sh in make signoff, 6caba86 |
+| virus window | 40,000 core cycles | 40,000 | bench test=virus, make signoff, 6caba86 |
+| logic cells | about 33,000 (bar 66,000) | 44,487 (`size` passes) | make signoff, 6caba86 |
+| die area | at most 5,712,100 um2 | 5,712,100 um2 (2,390 um square), core 1,690 um | make signoff, 6caba86 |
+| energy logic between the energy macros | egy and the energy collars in the channel | all 910 registers and 6,142 of 6,147 cells, at 66.0% local density | scripts/energy_corner.py on the final layout, 6caba86 |
+| power at the virus load | none | 66.28 mW (typ) | make signoff, 6caba86 |
+| static IR drop, 1.25 times the virus's power | 2% (24 mV) a rail | VDD 7.65 mV, VSS 8.59 mV (sign-off 0.51% and 0.57% at the virus's power, limit 1.6%) | make signoff, 6caba86; scripts/ir_report.py |
+| IR drop parts at the virus's power | pads and ring 4 mV, mesh 7 mV, via stacks and Metal1 8 mV | VDD 2.12, 2.82 and 1.90 mV; VSS 2.66, 3.16 and 2.66 mV; no 50 um tile over a share | scripts/ir_report.py in make signoff, 6caba86 |
+| memory BIST, final netlist | every macro passes | passes, a word of each of the six macros read back after BIST in bist and func mode (`gatesim` 24 of 24) | make signoff, 6caba86 |
+| bench runs, RTL and both netlists | all pass | all pass (`bench` 17 of 17) | make signoff, 6caba86 |
+| mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | make signoff, 6caba86 |
+| line and branch coverage | 90% | 98.1% and 96.6% | make signoff, 6caba86 |
+| scan chains, final netlist | four, balanced | 1,755 to 1,756 flops, each flushed | scripts/scan_shift.py in make signoff, 6caba86 |
+| resets at their minimum length, random start, across each crossing, during BIST and capture, in test mode | all pass | 38 of 38 | scripts/resets.sh in make signoff, 6caba86 |
+| global route overflow | 0 | 0 gcells over capacity | flow `global_route`, 6caba86 |
+| detailed route, antennas | no violation | 0 and 0 | flow `route` and `route_eco`, 6caba86 |
+| no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, 6caba86 |
+| keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, 6caba86 |
+| LVS | clean | clean | make signoff, 6caba86 |
+| DRC, density and fill included | no marker | none counted. The sign-off command notes 604 markers of Pad.fR, the kit's recommended rule that metal leaving a pad opening runs on for at least 7 um, and does not count them. All lie inside the I/O cells, 3 to 7 um from the bond pad, at each of the 48 pads, and none elsewhere (positions read on f0ebd65, the same counts on each layer on 6caba86) | make signoff, 6caba86 |
 
 ![static IR drop](runs/ir_map.png)
 
 Static IR drop at the virus's power, worst of VDD and VSS in 20 um tiles, in
-six steps from the least (light blue) to the worst, 6.44 mV (purple), drawn by
+six steps from the least (light blue) to the worst, 6.87 mV (purple), drawn by
 scripts/ir_map.py from the sign-off run above. Each rail alone is in
 runs/ir_vdd.png and runs/ir_vss.png, the congestion map of the global route in
-runs/congestion.png, and the run records in runs/.
+runs/congestion.png, the energy corner placed and routed in
+runs/placed_energy.png and runs/routed_energy.png, and the run records in
+runs/.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 5815564. It is f0ebd65 with the record of the make
-signoff run above (runs/signoff.csv), that run's pictures and the documents.
-On it, `signoff run signoff/psync.toml --release`, run in a clean clone with
-the locked limits beside it and the build of that make signoff run, ended in
-SIGNOFF PASS (30 checks passed, lock and record included; frozen, rebuilt,
-levels and faults had nothing to judge), with nothing on the pending list.
-runs/release.rst holds both runs.
+| Release | Commit | Built from | Energy corner | Rebuilt by |
+|---|---|---|---|---|
+| 1.0 | 5815564 | f0ebd65 | egy north of the upper energy macro, 80 um channel | `git checkout f0ebd65`, then `make signoff THREADS=12` |
+| 1.1 | the commit that adds the record of 6caba86 | 6caba86 | egy and the energy collars in a 250 um channel between the macros | `git checkout 6caba86`, then `make signoff THREADS=12` |
 
-The hand-off views of release 1.0, built by `make handoff` from the final
+Each release commit is its build commit with the record of that make signoff
+run (runs/signoff.csv), the run's pictures and the documents, and for 1.1 the
+record scripts (scripts/energy_corner.py, scripts/release_compare.py, `make
+energy-corner`); no input of the flow, the benches or the sign-off
+configuration differs. On release 1.0, `signoff run signoff/psync.toml
+--release`, run in a clean clone with the locked limits beside it and the
+build of its make signoff run, ended in SIGNOFF PASS with nothing on the
+pending list; the same run on release 1.1 is recorded in runs/release.rst. Release 1.1
+is the same RTL and synthesized netlist as 1.0 with a new layout of the energy
+corner; runs/energy_corner.rst compares the two.
+
+The hand-off views of release 1.1, built by `make handoff` from the final
 database and each read back by the tool that consumes it (details under Use):
 
 | View | File in build/handoff | Generator |
@@ -99,21 +112,24 @@ size with LANES = 24, the top-level testbench and the unit benches, the reset
 sweep, the constraints of all four modes, the clock-domain crossings, and the
 flow from synthesis to a GDS with seal ring and fill, with a routed repair
 stage on its own extraction. `make signoff` rebuilds all of it from a clean
-checkout and signs the chip off; on f0ebd65 it took 2 h 48 min with twelve
-threads (the flow 58 minutes, the reset sweep's planted faults 17, the
-sign-off run 49, the hand-off views 19 and the virus view's planted fault 13).
+checkout and signs the chip off; on 6caba86 it took 2 h 14 min with twelve
+threads.
 
-The virus workload of commit 93eb6a8 (the energy path at 99% of the
-read-modify-writes that the design allows, runs/virus.rst) is in the run
-above: the power at the virus load rose from 63.77 mW (1fe0d62) to 65.93 mW,
-and IR drop stayed met. The two Liberty sets behind sign-off (the flow
-platform's copy of the standard cells) and the flow and hand-off (the PDK's
-own) are traced in runs/closure.rst: on the same netlist and SPEF they
-differed by 0.19 ns on the worst path, which ran through a chain of 20
-single-load buffers from global route's repair. The routed repair now removes
-such chains (flow/buffer_chains.tcl), and setup at slow is met on both sets
-(+0.296 ns at sign-off, +0.076 ns on the PDK's views in the hand-off
-read-back, against +0.170 and -0.016 ns on 1fe0d62).
+Release 1.1 moved egy and the energy collars into a 250 um channel between
+the energy macros (runs/energy_corner.rst). Against release 1.0, the
+read-data nets of the energy macros are 24,067 um routed in all instead of
+38,745 um, and the longest 642 um instead of 1,606 um; 38 of the 128 outputs
+keep a buffer instead of all of them. No write-data pin of the energy macros
+has its worst path from the read registers any more: sign-off's worst there is
++0.666 ns from word_line[0], against +0.296 ns for the accumulate in release
+1.0, and the worst setup path of the chip is +0.503 ns.
+
+The power virus runs a window of exactly 40,000 core cycles since aeef3ec
+(runs/virus.rst), and its power at 6caba86 is 66.28 mW. The two Liberty sets
+behind sign-off (the flow platform's copy of the standard cells) and the flow
+and hand-off (the PDK's own) are traced in runs/closure.rst. The routed repair
+removes chains of single-load buffers (flow/buffer_chains.tcl), which had
+made most of their difference on release 1.0's worst path.
 
 Open:
 
@@ -128,16 +144,14 @@ Open:
   Resets section states this, and the RTL is unchanged.
 - Sign-off times the standard cells on the flow platform's copy of the
   kit's Liberty views, whose data differ from the PDK's own; on the PDK's
-  views the worst setup slack at slow is 0.22 ns smaller (+0.076 ns against
-  +0.296 ns). Which of the two revisions matches silicon is not known here.
-- The virus window holds 39,995.5 core cycles rather than 40,000, because the
-  testbench's 1 ps precision rounds the core clock's half period up
-  (runs/virus.rst).
+  views the worst setup slack at slow is 0.25 ns smaller (+0.254 ns against
+  +0.503 ns). Which of the two
+  revisions matches silicon is not known here.
+- scripts/virus_activity.py requires 40,000 core cycles in its RTL and netlist
+  runs, but that check of its own has not been seen to fail on a bad input;
+  the bench's count, which the script also requires, failed on a copy at 1 ps
+  (39,996 cycles).
 - The logic is 35% over the planned 33,000 cells (see runs/first_synthesis.rst).
-- The energy logic stands north of the upper energy macro. The buffers beside
-  the SRAM outputs and the routed repair's buffers carry its long nets
-  (runs/closure.rst), and a channel placement of it remains untried beyond
-  the trial that overflowed global route (runs/routing.rst).
 
 The sign-off's lock check reads the locked limits beside the checkout, so in
 a clean checkout elsewhere it reports nothing to compare (N/A); in the working
