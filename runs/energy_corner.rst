@@ -165,6 +165,25 @@ global route and routed lengths on the final layout.
      - 0
      - 0
 
+`make energy-corner` in a clone of e2849f9 with the build of the 6caba86 run
+printed for the final layout:
+
+.. code-block:: text
+
+   final channel 1255.20 542.88 2040.00 792.88 um, 250.00 um high
+   energy logic: 6147 cells (910 flops), 103060 um2, 6142 inside the channel, 5 outside
+   channel rows 163160 um2, cells 107670 um2, local density 66.0%
+   read data: 128 nets, routed length 24067 um in all, longest 642 um (at u_core.u_egy_ram1.u_macro/A_DOUT[7]), 38 nets with 44 buffers on the way
+   write data: 69 nets, routed length 30477 um in all, longest 786 um (at u_core.u_egy_ram0.u_macro/A_DIN[6]), 66 nets with 67 buffers on the way
+   buffers at the read-data outputs: load_buffer 5, wire 33
+   cells whose outputs drive nothing: 0 []
+   accumulate, from the read registers: setup slack +0.948 ns at slow, the flow's final extraction, PDK Liberty, u_core.u_egy.read_data[80]$_DFF_PN0_/Q to u_core.u_egy_ram0.u_macro/A_DIN[19]
+   write data at sign-off, worst path from other: setup slack +0.666 ns at slow_1p08V_125C, u_core.u_egy.word_line[0]$_DFF_PN0_/Q to u_core.u_egy_ram0.u_macro/A_DIN[14]
+
+The 1.0 column came from the same script on the databases of the f0ebd65 run.
+The count of cells whose outputs drive nothing read 1 on a copy of the final
+database of f0ebd65 with the spare inverter of tests/cases/spare_cell_planted.py.
+
 The accumulate gained at every stage after placement: by 0.785 ns at global
 route and 0.872 ns on the flow's final extraction, since its nets no longer run
 round the upper macro. Sign-off's report gives each endpoint's worst path

@@ -145,3 +145,31 @@ The make signoff run on 68d43b2 before it, the first with the new corner,
 failed only sign-off's electrical check, on one energy macro output at
 69.17 fF against 64 fF; 6caba86 fixes the routed repair's rule
 (runs/energy_corner.rst).
+
+Release run on e2849f9
+~~~~~~~~~~~~~~~~~~~~~~
+
+`signoff run signoff/psync.toml --release -j 12` ran from 21:24 to 22:03 in a
+clean clone of e2849f9 with the locked limits beside it (`signoff lock`: LOCK
+PASS) and the build of the make signoff run above linked as its build folder.
+Nothing is on the pending list (signoff/pending is empty). It ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  slack        78 of 78 items passed, 134 s
+   PASS  ir           2 of 2 items passed, 599 s
+   PASS  lvs          26 of 26 items passed, 1034 s
+   PASS  drc          3 of 3 items passed, 1908 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_pass_cycles=4145 bench_virus_start_ns=8.7224e+05 bench_virus_end_ns=1.2113e+06 bench_virus_cycles=40000 synth_cells=95129 die_area_um2=5.7121e+06 core_area_um2=2.8548e+06 cell_area_um2=8.9517e+05 wire_length_um=2.8517e+06 power_mw=66.283 period_ns=8.477 setup_slack_ns=0.50255 hold_slack_ns=0.067997 timed_endpoints=85926 exceptions=28 excepted_endpoints=29576 max_delays_ns=38.477 multicycles=17
+   SIGNOFF PASS psync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Thirty checks passed; frozen, rebuilt, levels and faults had nothing to judge.
+The figures equal those of the make signoff run, and the record check
+compared all 20 items of runs/signoff.csv with them. Release 1.1 is therefore
+commit e2849f9. Release 1.0 stays buildable from f0ebd65, whose flow is that
+of its own commit.

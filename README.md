@@ -71,16 +71,16 @@ runs/.
 | Release | Commit | Built from | Energy corner | Rebuilt by |
 |---|---|---|---|---|
 | 1.0 | 5815564 | f0ebd65 | egy north of the upper energy macro, 80 um channel | `git checkout f0ebd65`, then `make signoff THREADS=12` |
-| 1.1 | the commit that adds the record of 6caba86 | 6caba86 | egy and the energy collars in a 250 um channel between the macros | `git checkout 6caba86`, then `make signoff THREADS=12` |
+| 1.1 | e2849f9 | 6caba86 | egy and the energy collars in a 250 um channel between the macros | `git checkout 6caba86`, then `make signoff THREADS=12` |
 
 Each release commit is its build commit with the record of that make signoff
 run (runs/signoff.csv), the run's pictures and the documents, and for 1.1 the
 record scripts (scripts/energy_corner.py, scripts/release_compare.py, `make
 energy-corner`); no input of the flow, the benches or the sign-off
-configuration differs. On release 1.0, `signoff run signoff/psync.toml
---release`, run in a clean clone with the locked limits beside it and the
-build of its make signoff run, ended in SIGNOFF PASS with nothing on the
-pending list; the same run on release 1.1 is recorded in runs/release.rst. Release 1.1
+configuration differs. On each, `signoff run signoff/psync.toml --release`,
+run in a clean clone with the locked limits beside it and the build of its
+make signoff run, ended in SIGNOFF PASS with nothing on the pending list (30
+checks passed, lock and record included; runs/release.rst). Release 1.1
 is the same RTL and synthesized netlist as 1.0 with a new layout of the energy
 corner; runs/energy_corner.rst compares the two.
 
