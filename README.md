@@ -127,9 +127,7 @@ has its worst path from the read registers any more: sign-off's worst there is
 The power virus runs a window of exactly 40,000 core cycles since aeef3ec
 (runs/virus.rst), and its power at 6caba86 is 66.28 mW. The two Liberty sets
 behind sign-off (the flow platform's copy of the standard cells) and the flow
-and hand-off (the PDK's own) are traced in runs/closure.rst. The routed repair
-removes chains of single-load buffers (flow/buffer_chains.tcl), which had
-made most of their difference on release 1.0's worst path.
+and hand-off (the PDK's own) are traced in runs/closure.rst.
 
 Open:
 
@@ -145,8 +143,11 @@ Open:
 - Sign-off times the standard cells on the flow platform's copy of the
   kit's Liberty views, whose data differ from the PDK's own; on the PDK's
   views the worst setup slack at slow is 0.25 ns smaller (+0.254 ns against
-  +0.503 ns). Which of the two
-  revisions matches silicon is not known here.
+  +0.503 ns). Which of the two revisions matches silicon is not known here.
+- Sign-off reports each endpoint's worst path only, so the accumulate's own
+  slack at sign-off in release 1.1 is known only to be above +0.666 ns; the
+  flow's final extraction on the PDK's views gives +0.948 ns
+  (runs/energy_corner.rst).
 - scripts/virus_activity.py requires 40,000 core cycles in its RTL and netlist
   runs, but that check of its own has not been seen to fail on a bad input;
   the bench's count, which the script also requires, failed on a copy at 1 ps
