@@ -7,7 +7,7 @@ SIGNOFF := signoff run signoff/psync.toml -j $(THREADS)
 .PHONY: ci model units units-broken bench mutants coverage resets resets-broken resets-planted place early floorplan-check signoff clean
 
 # what every landing runs
-ci: model units units-broken bench coverage resets resets-broken place early floorplan-check
+ci: model units units-broken bench coverage resets resets-broken place early floorplan-check eco-ci
 
 model:
 	python3 -m model.test_model
@@ -57,12 +57,15 @@ floorplan-check: place
 	$(MAKE) -C flow check check-broken checks-broken THREADS=$(THREADS)
 
 # The chip from this checkout to GDS, then the whole sign-off and the project's own checks, each of which
-# must also fail on its planted fault. Every step runs, and the verdicts are listed in build/signoff.txt.
+# must also fail on its planted fault: release 1.1 first, then the holdover ECO of release 1.2 on its final
+# database (ECO_STEPS, eco/eco.mk). Every step runs, and the verdicts are listed in build/signoff.txt.
+# run NAME COMMAND: the command's output in build/signoff_NAME.log and its verdict in build/signoff.txt
+RUN_STEP := run() { name=$$1; shift; if "$$@" > build/signoff_$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "$$verdict $$name" | tee -a build/signoff.txt; tail -n 3 build/signoff_$$name.log; }; mkdir -p build;
+
 signoff:
 	@rm -f build/signoff.txt
-	@run() { name=$$1; shift; if "$$@" > build/signoff_$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  echo "$$verdict $$name" | tee -a build/signoff.txt; tail -n 3 build/signoff_$$name.log; }; \
-	mkdir -p build; \
+	@$(RUN_STEP) \
 	run flow $(MAKE) -C flow gds pictures THREADS=$(THREADS); \
 	run final_checks $(MAKE) -C flow final-checks THREADS=$(THREADS); \
 	run xcheck bash scripts/xcheck.sh; \
@@ -81,7 +84,16 @@ signoff:
 	run handoff $(MAKE) handoff THREADS=$(THREADS); \
 	run handoff_broken $(MAKE) handoff-broken THREADS=$(THREADS); \
 	run virus_broken $(MAKE) virus-broken THREADS=$(THREADS); \
-	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt
+	run virus_cycles_broken $(MAKE) virus-cycles-broken THREADS=$(THREADS); \
+	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt; \
+	$(ECO_STEPS)
+	@! grep -q "^FAIL\|^NOT" build/signoff.txt
+
+# the ECO's steps of make signoff alone, on a build folder that holds release 1.1's flow and sign-off run
+.PHONY: eco-signoff
+eco-signoff:
+	@rm -f build/signoff.txt
+	@$(RUN_STEP) $(ECO_STEPS)
 	@! grep -q "^FAIL\|^NOT" build/signoff.txt
 
 # the energy corner at placement, at global route and on the final layout with sign-off's slack
@@ -99,17 +111,33 @@ clean:
 
 # activity of the virus window on the final netlist, a hand-off view
 VIRUS_NETLIST ?= build/flow/final.v
+VIRUS_DESIGN ?= design.json
 
-.PHONY: virus virus-broken
+# the work folder sits beside the hand-off folder (build/virus, build/eco/virus), so that release 1.1 and the
+# ECO keep their own simulation builds
+VIRUS_WORK ?= $(patsubst %handoff,%virus,$(or $(HANDOFF),build/handoff))
+
+.PHONY: virus virus-broken virus-cycles-broken
 
 virus:
-	python3 scripts/virus_activity.py --netlist $(VIRUS_NETLIST) --out $(or $(HANDOFF),build/handoff) --threads $(THREADS)
+	python3 scripts/virus_activity.py --netlist $(VIRUS_NETLIST) --design $(VIRUS_DESIGN) --out $(or $(HANDOFF),build/handoff) \
+	  --work $(VIRUS_WORK) --threads $(THREADS)
 
 # with one macro's enable tied low in the netlist, its accesses in the window no longer match the RTL's
 virus-broken:
 	! python3 scripts/virus_activity.py --netlist $(VIRUS_NETLIST) --out build/virus_broken --work build/virus_broken --threads $(THREADS) \
 	  --plant tests/cases/virus_snap_ram1_enable_low.txt > build/virus_broken.log 2>&1
 	grep "u_snap_ram1.u_macro has .* on the netlist" build/virus_broken.log
+
+# with the RTL run's monitor stopped one core period early, the script's own count of the window must fail
+VIRUS_CYCLES_BROKEN ?= build/virus_cycles_broken
+
+virus-cycles-broken:
+	mkdir -p $(VIRUS_CYCLES_BROKEN)
+	! python3 scripts/virus_activity.py --netlist $(VIRUS_NETLIST) --out $(VIRUS_CYCLES_BROKEN) --work $(VIRUS_CYCLES_BROKEN) \
+	  --threads $(THREADS) --plant-window tests/cases/virus_window_short.txt > $(VIRUS_CYCLES_BROKEN).log 2>&1
+	grep "the RTL run counts 39999 core cycles in the window, not 40000" $(VIRUS_CYCLES_BROKEN).log
+	grep -q "^VIRUS FAIL" $(VIRUS_CYCLES_BROKEN).log
 
 # Hand-off views from the final database into HANDOFF, each read back by the tool that consumes it.
 # HANDOFF_SOURCE is the build folder that holds flow/ and the sign-off run of the same database.
@@ -131,3 +159,6 @@ handoff-broken:
 	  grep -q "^FAIL $$name:" $(HANDOFF)_broken.log || { echo "handoff_check missed: $$name"; exit 1; }; \
 	done
 	@grep "^FAIL" $(HANDOFF)_broken.log
+
+# release 1.2, the holdover ECO on release 1.1's final database
+include eco/eco.mk

@@ -5,8 +5,9 @@ The plan was reviewed against the requirements before design work, and again
 later from the requirements and the plan alone. Each finding below gives the
 failing case, its severity, the fix now in the specification, and the test or
 run that covers it. Findings R1 to R10 come from the first review and S1 to S5
-from the second. R11 to R14 come from the review of the release 1.1 plan, in
-the last section.
+from the second. R11 to R14 come from the review of the release 1.1 plan and
+R15 to R19 from the review of the release 1.2 plan, each in its own section
+below.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,84 @@ cells.
      - the cell count of release 1.1 in the run record: the synthesized
        netlist is that of release 1.0, and the final netlist has no cell
        without a load
+
+Release 1.2 plan
+----------------
+
+The plan's frequency-loop holdover for release 1.2, made as an ECO on the
+routed database of release 1.1, was reviewed against the requirements and the
+rest of the plan, looking for failures at limits, on errors and at mode
+changes. The tests and runs named below are planned with the ECO, and each
+entry's coverage is to be confirmed by the ECO sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Finger 0 has lost its pilot and dac_acc holds the disciplined word. A
+       DSP reset loads dac_acc from DAC_INIT, the word differs from the last
+       one sent, and a DAC frame steps the oscillator by the whole learned
+       correction.
+     - medium
+     - The reset behaviour of release 1.1 is kept, and DAC_INIT is the word a
+       DSP reset starts from. The specification says that software copies
+       DAC_WORD into DAC_INIT before the reset to keep the held word, and that
+       the frame that the reset requests is sent once the reset has ended.
+     - planned: top-level bench +test=fll, a DSP reset during holdover with
+       and without DAC_WORD copied into DAC_INIT, checking the DAC frames and
+       the word after relock. Coverage to be confirmed by the ECO sign-off
+       run.
+   * - R16
+     - Each new gate stands on sites freed from filler cells, so a bound of 0
+       on removed cells and a bound of the hand count on added cells both
+       fail at the first gate, and release 1.2 cannot pass.
+     - high
+     - Fillers and decaps are excepted in the [frozen] table of the ECO with a
+       reason. The goals bound logic cells only, or, if the sign-off command
+       counts fillers, the hand count plus the fillers that the script
+       reports (specification, section ECO cell count).
+     - planned: ECO sign-off at level psync-holdover, frozen and goals, with
+       the fillers listed in the ECO report. Coverage to be confirmed by the
+       ECO sign-off run.
+   * - R17
+     - A repair after the ECO route adds a buffer or upsizes a flop on finger
+       0's lock net. The cell reaches extraction and the GDS without its
+       connections, so LVS fails, and a resize breaks the frozen placement.
+     - medium
+     - Repair runs after legalization and before the ECO route, with every
+       start cell held, so any fix is an added buffer that is counted and
+       routed.
+     - planned: the ECO flow, repair before the ECO route with every start
+       cell held; sign-off LVS, frozen and goals. Coverage to be confirmed by
+       the ECO sign-off run.
+   * - R18
+     - Signals route on Metal1, mostly over fillers, so a gate placed on a
+       filler site overlaps a neighbour's Metal1 or Via1. The neighbour must
+       be rerouted, or the overlap reaches DRC and LVS as a short.
+     - low
+     - The ECO script prefers filler sites with no Metal1 or Via1 signal
+       shape over the new cell's footprint, and the nets_rerouted bound counts
+       the neighbours that the route moves.
+     - planned: the ECO script's site choice (no Metal1 or Via1 signal shape
+       over the footprint); sign-off DRC, LVS and the nets_rerouted goal.
+       Coverage to be confirmed by the ECO sign-off run.
+   * - R19
+     - A disabled finger makes no dumps, so a carrier clear taken only at a
+       dump never comes, and carrier_corr keeps its last value while fingers
+       1 and 2 track with that offset. A reassignment was checked too: it
+       clears the lock, and the first dump after it only records, so no cross
+       product spans two paths.
+     - medium
+     - carrier_corr is cleared from finger 0's lock flop itself, which a lock
+       loss, a disable and a reassignment all clear. It is 0 from the edge
+       after the lock flop falls.
+     - planned: top-level bench +test=fll, finger 0 disabled and reassigned
+       during tracking with fll_enable set, checking FE_NCO_CORR and DAC_WORD
+       against the model; the unit bench tests/unit/fll_tb.sv. Coverage to be
+       confirmed by the ECO sign-off run.

@@ -260,6 +260,23 @@ of it. A frame is sent whenever the word changes, and once after rst_n or a
 DSP reset. The board must wire the DAC and the oscillator so that a word above
 0x8000 lowers the received carrier frequency.
 
+Frequency-loop holdover (release 1.2)
+-------------------------------------
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on
+release 1.1's routed layout: with CTRL.fll_enable set, the frequency loop
+updates FE_NCO_CORR and the DAC word only while finger 0 is locked, and holds
+the DAC word while finger 0 has lost its pilot. Pins, pads, modes, clocks,
+scan chains and the floorplan are those of release 1.1. Software tells the
+two apart by ID[15:8], 0x00 in releases 1.0 and 1.1 and 0x01 in release 1.2.
+
+For the board, the DAC port sends no frame while the loop holds, so the
+reference oscillator keeps its disciplined word through a loss of pilot. A DSP
+reset still loads the DAC word from DAC_INIT; to keep the held word across
+it, software copies DAC_WORD into DAC_INIT first, as the PSYNC interface
+states in its section Frequency loop. Without the copy the DAC port sends
+DAC_INIT during the reset.
+
 Output loads and drive
 ----------------------
 

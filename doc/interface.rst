@@ -159,8 +159,9 @@ writes. A write to a read-only register is ignored.
    * - 0x0000
      - ID
      - RO
-     - 0x5053_00LL
-     - 15:0 is 0x00 followed by LANES, 31:16 is 0x5053
+     - 0x5053_00LL, 0x5053_01LL in release 1.2
+     - 7:0 LANES, 15:8 revision (0x00 in releases 1.0 and 1.1, 0x01 in
+       release 1.2), 31:16 0x5053
    * - 0x0001
      - CTRL
      - RW
@@ -223,7 +224,8 @@ writes. A write to a read-only register is ignored.
      - FE_NCO_CORR
      - RO
      - 0
-     - 31:0 frequency loop correction, signed
+     - 31:0 frequency loop correction, signed; in release 1.2 0 while
+       finger 0 is not locked
    * - 0x0022
      - TIMING_CORR
      - RO
@@ -238,7 +240,8 @@ writes. A write to a read-only register is ignored.
      - DAC_WORD
      - RO
      - 0x0000_8000
-     - 15:0 current DAC word
+     - 15:0 current DAC word; in release 1.2 held while finger 0 is not
+       locked
    * - 0x002A
      - DAC_INIT
      - RW
@@ -289,6 +292,63 @@ writes. A write to a read-only register is ignored.
 Values written outside a field's range are clamped: log2_len to 6 to 12 and
 chips to 16 to 256.
 
+Frequency loop
+--------------
+
+The frequency loop runs while CTRL.fll_enable is 1. Its carrier correction
+reads in FE_NCO_CORR, and the carrier NCO steps by FE_NCO_BASE plus
+FE_NCO_CORR. Its DAC word reads in DAC_WORD, and the DAC port sends the word
+whenever it changes. rst_n and a DSP reset load DAC_WORD from DAC_INIT, and the
+port then sends the word once after the reset. Finger 0's lock reads in
+FNG_STATUS.locked of finger 0 (0x0033) and STATUS bit 8, and on sts[2] in func
+mode. ID[15:8] tells the two releases of the loop apart.
+
+In releases 1.0 and 1.1 (ID[15:8] = 0x00) the loop updates FE_NCO_CORR and
+DAC_WORD at every dump of finger 0 while fll_enable is 1, whether finger 0 is
+locked or not. The first dump after fll_enable rises and the first after an
+assignment of finger 0 only record.
+
+In release 1.2 (ID[15:8] = 0x01) the loop updates them only while fll_enable
+is 1 and finger 0 is locked, and holds otherwise. It decides at each dump of
+finger 0 from the lock as it is then, and that decision covers both words of
+the dump.
+
+- FE_NCO_CORR reads 0 from the core_clk edge after the one at which finger
+  0's lock falls, so the carrier NCO steps by FE_NCO_BASE alone. If the lock
+  falls at a dump at which the loop updates, that dump's correction stands in
+  FE_NCO_CORR for one core cycle, and the dump still updates DAC_WORD.
+- While the loop holds, DAC_WORD keeps its value, so no new DAC frame is sent.
+- After finger 0 locks again (FNG_STATUS.locked reads 1), its next dump only
+  records and the one after updates FE_NCO_CORR and DAC_WORD again.
+- Clearing FNG_CTRL.enable of finger 0, or writing its FNG_HYP while it is
+  enabled, clears its lock at the next core_clk edge after the register
+  changes, so FE_NCO_CORR reads 0 one edge later. In releases 1.0 and 1.1
+  FE_NCO_CORR keeps its last value until the loop next updates it, which a
+  disabled finger 0 never lets it do.
+- Writing CTRL.fll_enable = 0 clears the loop and FE_NCO_CORR, as in release
+  1.1. Writing fll_enable = 1 during holdover has no effect until a dump at
+  which finger 0 is locked, and that dump only records.
+- A DSP reset loads DAC_WORD from DAC_INIT, as in release 1.1, and so gives up
+  a held word unless it has been copied into DAC_INIT.
+
+To keep the held word across a DSP reset, software copies it into DAC_INIT
+first:
+
+1. Write CTRL with fll_enable = 0 and the other bits as they are. DAC_WORD
+   cannot change while fll_enable is 0, so it cannot change between the read
+   and the reset even if finger 0 locks again meanwhile.
+2. Read DAC_WORD and write its bits 15:0 into DAC_INIT.
+3. Write CTRL with dsp_reset = 1, then with dsp_reset = 0.
+4. Write CTRL with fll_enable = 1 when the loop is to run again. This can be
+   the write that ends the reset.
+
+DAC_WORD then does not change, so no frame goes out during the reset, and the
+one frame that the reset requests, sent once the reset has ended, carries the
+held word. Without the copy the word becomes DAC_INIT at the start of the
+reset, and a frame carrying it goes out during the reset, before the frame
+that follows the reset. After the reset finger 0 assigns itself again,
+and the loop updates from the second dump after it locks.
+
 Where requests meet
 -------------------
 
@@ -334,6 +394,23 @@ Where requests meet
        write.
    * - A DAC word change during a frame
      - The frame completes; the latest word follows.
+   * - Finger 0's lock lost at a dump at which the frequency loop updates
+       (release 1.2)
+     - FE_NCO_CORR holds that dump's correction for one core cycle and then
+       reads 0. The dump's DAC_WORD update still takes place, and later dumps
+       hold until finger 0 locks again.
+   * - FNG_CTRL.enable cleared, or FNG_HYP written, for finger 0 while the
+       frequency loop updates (release 1.2)
+     - Finger 0's lock is cleared at the next core_clk edge after the register
+       changes, and FE_NCO_CORR reads 0 from the edge after that. A dump
+       whose strobe came before still updates DAC_WORD if the loop acts on
+       it.
+   * - CTRL.fll_enable written while the frequency loop holds (release 1.2)
+     - 0 clears the loop as in release 1.1. 1 has no effect until a dump at
+       which finger 0 is locked, and that dump only records.
+   * - A DSP reset while the frequency loop holds
+     - DAC_WORD is loaded from DAC_INIT, as in release 1.1. Copying DAC_WORD
+       into DAC_INIT first keeps the held word (see `Frequency loop`_).
    * - A ring frame during a ring reset or rst_n
      - Not accepted. Frames that arrive during rst_n are not forwarded either,
        since the forward path is in reset.

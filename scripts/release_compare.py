@@ -23,6 +23,13 @@ for label, folder in arguments.build:
     if handoff is None:
         raise SystemExit(f"release_compare: no func setup at slow in {folder}/handoff/readback.txt")
     figures["handoff_setup"] = float(handoff.group(1))
+    # DRC and LVS as the check's verdict and item count
+    for check in ["drc", "lvs"]:
+        if check not in report["checks"]:
+            raise SystemExit(f"release_compare: no {check} check in {folder}/signoff/psync/report.json")
+        items = report["checks"][check]["items"]
+        passed = sum(1 for item in items if item.get("status", item.get("verdict")) in ("PASS", "pass"))
+        figures[check] = f"{report['checks'][check].get('status', report['checks'][check].get('verdict'))}, {passed} of {len(items)} items"
     columns.append((label, report["verdict"], figures))
 
 rows = [("verdict", None)]
@@ -36,7 +43,9 @@ rows += [("hand-off read-back, func setup at slow on the PDK's views (ns)", "han
          ("wire length (um)", "wire_length_um"),
          ("power at the virus load (mW)", "power_mw"),
          ("IR drop VDD (mV)", "ir_VDD"),
-         ("IR drop VSS (mV)", "ir_VSS")]
+         ("IR drop VSS (mV)", "ir_VSS"),
+         ("DRC", "drc"),
+         ("LVS", "lvs")]
 
 print(".. list-table::\n   :header-rows: 1\n")
 print("   * - Figure")
@@ -48,6 +57,8 @@ def shown(figures, key):
     if key not in figures:
         raise SystemExit(f"release_compare: no figure {key}")
     number = figures[key]
+    if isinstance(number, str):
+        return number
     return f"{number:,.0f}" if abs(number) >= 1000 else f"{number:.3f}"
 
 

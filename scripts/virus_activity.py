@@ -11,9 +11,12 @@ from pathlib import Path
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True, help="final netlist, written from the routed database")
+parser.add_argument("--design", default="design.json",
+                    help="design description whose RTL, bench and bench data are run, from the project's root")
 parser.add_argument("--out", default="build/handoff")
 parser.add_argument("--work", default="build/virus")
 parser.add_argument("--plant", help="file of instance, pin and constant lines tied in a copy of the netlist")
+parser.add_argument("--plant-window", help="file of run, plusarg and offset lines that move the window the monitor counts")
 parser.add_argument("--threads", type=int, default=2)
 arguments = parser.parse_args()
 
@@ -40,25 +43,53 @@ for tool in ["verilator", "sta"]:
 if not os.environ.get("PDK_ROOT"):
     fail("PDK_ROOT is not set")
 kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.ref"
-design = json.loads(Path("design.json").read_text())
+design_path = Path(arguments.design)
+if not design_path.is_file():
+    fail(f"{design_path} is missing")
+design = json.loads(design_path.read_text())
 netlist_path = Path(arguments.netlist).resolve()
+macro_kinds = design.get("macros") or []
 liberty = [kit / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib",
            kit / "sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib",
-           kit / "sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib",
-           kit / "sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib"]
+           *[kit / f"sg13g2_sram/lib/{kind}_typ_1p20V_25C.lib" for kind in macro_kinds]]
 models = [kit / "sg13g2_stdcell/verilog/sg13g2_udp.v",
           kit / "sg13g2_io/verilog/sg13g2_io.v",
           kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-          kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-          kit / "sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+          *[kit / f"sg13g2_sram/verilog/{kind}.v" for kind in macro_kinds]]
 cell_models = kit / "sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+
+# RTL, bench, include folders and vectors all come from the design description, so that a patched copy
+# runs as a whole
+bench_top = design["bench"]["top"]
 bench = [Path(name) for name in design["bench"]["files"]]
 rtl = [Path(name) for name in design["files"]]
+include_folders = [Path(name) for name in (design.get("inc") or []) + (design["bench"].get("inc") or [])]
+data_folders = [Path(name) for name in design["bench"].get("data") or []]
 for path in [netlist_path, cell_models, *liberty, *models, *bench, *rtl]:
     if not path.is_file():
         fail(f"{path} is missing")
-if arguments.plant and not Path(arguments.plant).is_file():
-    fail(f"{arguments.plant} is missing")
+for path in [*include_folders, *data_folders]:
+    if not path.is_dir():
+        fail(f"{path} is missing")
+workload = next((entry.split() for entry in design["bench"]["plusargs"] if "+test=virus" in entry.split()), None)
+if workload is None:
+    fail(f"{design_path} has no bench run with +test=virus")
+bench_plusargs = [*workload]
+if len(data_folders) == 1:
+    bench_plusargs.append(f"+cases={data_folders[0]}")
+for plant in [arguments.plant, arguments.plant_window]:
+    if plant and not Path(plant).is_file():
+        fail(f"{plant} is missing")
+
+
+def sources_md5():
+    digest = hashlib.md5()
+    for path in [*rtl, *bench]:
+        digest.update(path.read_bytes())
+    return digest.hexdigest()
+
+
+sources_digest = sources_md5()
 
 work.mkdir(parents=True, exist_ok=True)
 out.mkdir(parents=True, exist_ok=True)
@@ -112,7 +143,7 @@ if not macros:
 # The monitor runs the bench as it stands. With a window it counts every macro access and core cycle in it,
 # optionally traces the chip's nets, and ends the run at the window's end.
 def monitor(gates):
-    lines = ["`timescale 1ns/1ps", "module virus_top;", "  psync_tb tb ();", "  real from_ns;", "  real to_ns;",
+    lines = ["`timescale 1ns/1ps", "module virus_top;", f"  {bench_top} tb ();", "  real from_ns;", "  real to_ns;",
              "  string trace;", "  bit counting;", f"  longint reads [{len(macros)}];", f"  longint writes [{len(macros)}];",
              "  longint cycles;", "", "  always @(posedge tb.core_clk) begin",
              "    if ($realtime >= from_ns && $realtime < to_ns) begin", "      cycles++;", "    end", "  end",
@@ -146,6 +177,7 @@ def build(name, sources, gates):
                "--top-module", "virus_top", "--Mdir", str(directory / "obj"), "-o", "virus"]
     if gates:
         command += ["--trace-saif", "--trace-depth", "3", "--trace-underscore"]
+    command += [f"+incdir+{path}" for path in include_folders]
     command += [str(path) for path in sources] + [str(path) for path in bench] + [str(directory / "virus_top.sv")]
     digest = hashlib.md5(" ".join(command).encode())
     for path in [*sources, *bench, directory / "virus_top.sv"]:
@@ -167,7 +199,7 @@ def run(name, plusargs, limit):
     directory = work / name
     begin = time.time()
     try:
-        result = subprocess.run([str(directory / "obj" / "virus"), "+test=virus", *plusargs,
+        result = subprocess.run([str(directory / "obj" / "virus"), *bench_plusargs, *plusargs,
                                  f"+period_ns={clock_period_ns}"], capture_output=True, text=True, timeout=limit)
     except subprocess.TimeoutExpired:
         fail(f"{name} run passed its time limit of {limit} s")
@@ -219,8 +251,27 @@ if bench_cycles != window_cycles:
     fail(f"the bench counts {bench_cycles} core cycles in the window, not {window_cycles}")
 if abs(end_ns - start_ns - window_cycles * clock_period_ns) > 1e-6:
     fail(f"the window from {start_ns} to {end_ns} ns is not {window_cycles} periods of {clock_period_ns} ns")
-window = [f"+virus_from_ns={start_ns}", f"+virus_to_ns={end_ns}"]
-log, _ = run("rtl", window, 300)
+window = {"virus_from_ns": start_ns, "virus_to_ns": end_ns}
+
+# A planted window moves the ends that the monitor counts between, after the checks above, so that the
+# monitor's own count of 40,000 cycles is seen to fail.
+moved = {"rtl": dict(window), "netlist": dict(window)}
+if arguments.plant_window:
+    for line in Path(arguments.plant_window).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        name, plusarg, offset = line.split()
+        if name not in moved or plusarg not in window:
+            fail(f"planted window line '{line}' names no run and window end")
+        moved[name][plusarg] += float(offset)
+        print(f"virus: {plusarg} of the {name} run moved by {offset} ns")
+
+
+def window_plusargs(name):
+    return [f"+{plusarg}={value}" for plusarg, value in moved[name].items()]
+
+
+log, _ = run("rtl", window_plusargs("rtl"), 300)
 rtl_counts = accesses(log)
 window_edges(log, "RTL")
 
@@ -228,7 +279,7 @@ window_edges(log, "RTL")
 saif_raw = work / "netlist" / "trace.saif"
 saif_raw.unlink(missing_ok=True)
 netlist_build = build("netlist", [work / "cells.v", *models, work / "netlist.v"], gates=True)
-log, netlist_run = run("netlist", [*window, f"+trace={saif_raw}"], 3600)
+log, netlist_run = run("netlist", [*window_plusargs("netlist"), f"+trace={saif_raw}"], 3600)
 if figure(log, "virus_start_ns") != start_ns:
     fail("the netlist run starts its window at another time than the RTL run")
 netlist_counts = accesses(log)
@@ -272,7 +323,7 @@ if abs(clock_toggles - 2 * cycles) > 1:
 lines = ["(SAIFILE", "(SAIFVERSION \"2.0\")", "(DIRECTION \"backward\")", "(DESIGN \"" + design["top"] + "\")",
          "(PROGRAM_NAME \"scripts/virus_activity.py\")", "(DIVIDER / )",
          f"(TIMESCALE {timescale})", f"(DURATION {window_units})",
-         "(INSTANCE psync_tb", " (INSTANCE dut", "  (NET"]
+         f"(INSTANCE {bench_top}", " (INSTANCE dut", "  (NET"]
 lines += [f"   ({name} {values})" for name, values in activity.values()]
 lines.append("  )")
 pins = 0
@@ -312,7 +363,7 @@ saif.write_text("\n".join(lines) + "\n")
 sta_script = work / "annotation.tcl"
 sta_script.write_text("".join(f"read_liberty {path}\n" for path in liberty)
                       + f"read_verilog {work / 'netlist.v'}\nlink_design {design['top']}\n"
-                      + f"read_saif -scope psync_tb/dut {saif}\nreport_activity_annotation\n")
+                      + f"read_saif -scope {bench_top}/dut {saif}\nreport_activity_annotation\n")
 result = subprocess.run(["sta", "-no_splash", "-exit", str(sta_script)], capture_output=True, text=True, timeout=900)
 (work / "annotation.log").write_text(result.stdout + result.stderr)
 annotated = re.search(r"Annotated\s+(\d+)\s+pin activities", result.stdout + result.stderr)
@@ -322,13 +373,17 @@ if result.returncode != 0 or annotated is None or int(annotated.group(1)) == 0:
 
 commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
 changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True).stdout
+if sources_md5() != sources_digest:
+    fail(f"the RTL or bench files of {design_path} changed during the run")
 summary = [f"commit {commit}{' with local changes' if changed.strip() else ''}",
            f"netlist {netlist_path} md5 {hashlib.md5(netlist_path.read_bytes()).hexdigest()}",
-           f"planted {arguments.plant or 'none'}",
+           f"design {design_path}, {len(rtl)} RTL and {len(bench)} bench files, md5 of them in order "
+           f"{sources_digest}, bench plusargs {' '.join(bench_plusargs)}",
+           f"planted {arguments.plant or 'none'}, window {arguments.plant_window or 'none'}",
            f"window {start_ns} to {end_ns} ns, {cycles} core cycles in the bench and in the RTL and netlist runs, "
            f"{clock_toggles} core_clk toggles in the trace at {timescale}",
            f"pass_cycles {pass_cycles}",
-           f"saif {saif} scope psync_tb/dut, {len(activity)} nets, {pins} pins",
+           f"saif {saif} scope {bench_top}/dut, {len(activity)} nets, {pins} pins",
            f"annotated {annotated.group(1)} pin activities",
            f"rtl build {rtl_build:.0f} s (0 when reused), run {rtl_run:.1f} s",
            f"netlist build {netlist_build:.0f} s (0 when reused), run {netlist_run:.0f} s",
