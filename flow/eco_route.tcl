@@ -116,25 +116,52 @@ foreach net [$block getNets] {
   }
 }
 
-# ECO route: every net that gained or lost a pin is routed again
+# ECO route: every net that gained or lost a pin is routed again. The incremental global router takes only
+# the nets that are made while it listens, and the ECO script made its edits in another session, so each
+# changed net is destroyed here, with its wire and guides, and made again under its own name and signal type
+# with the same pins. Removing the wires alone, or connecting the pins again, left the seven new nets with no
+# guide and so with no wire (seen on the first ECO builds), and the changed nets of the start with their old
+# guides.
 global_route -start_incremental
 set removed 0
+set pins 0
 foreach name $changed {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco_route: no net $name"
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[llength [$net getBTerms]]} {
+    error "eco_route: net $name reaches a port"
+  }
+  if {[$net getWire] ne "NULL"} {
     incr removed
   }
+  set raw [$net getName]
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
+    $iterm disconnect
+  }
+  odb::dbNet_destroy $net
+  set net [odb::dbNet_create $block $raw]
+  $net setSigType $type
+  foreach iterm $iterms {
+    $iterm connect $net
+    incr pins
+  }
 }
-puts "eco_route: [llength $changed] changed nets, $removed wires removed"
+puts "eco_route: [llength $changed] changed nets made again with $pins pins, $removed wires removed"
 global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_eco.rpt
 detailed_route -output_drc $::env(BUILD)/eco_route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 if {[check_antennas -report_file $::env(BUILD)/eco_route_antenna.rpt]} {
   error "eco_route: antenna violations after the ECO route"
+}
+
+# every net of the change has a wire now
+foreach name $changed {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    error "eco_route: net $name has no wire after the ECO route"
+  }
 }
 
 # the nets whose wires the route changed beyond those of the change

@@ -23,8 +23,8 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 # Bounds of the change. The logic cells added are the hand count of the specification's section "ECO cell
 # count" (7 gates), plus repair buffers, of which the ECO stage lists none (eco_route.log: repair added 0
 # cells). No start cell is moved, resized or removed. The nets rerouted are the 17 nets whose pins change
-# (eco_edit.nets) and the 66 neighbours whose wires the router moved (eco_route_nets.txt, with the ECO route
-# pinned at 8 threads); the command counts 80 of these 83 on the ECO's final database.
+# (eco_edit.nets) and the 70 neighbours whose wires the router moved (eco_route_nets.txt, with the ECO route
+# pinned at 8 threads).
 [[goal]]
 figure = "cells_added"
 max = 7
@@ -39,4 +39,4 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 83
+max = 87
