@@ -64,13 +64,18 @@ eco: eco-synth
 eco-final-checks: eco
 	$(MAKE) -C flow -f eco.mk final-checks THREADS=$(THREADS)
 
-# make signoff's steps for the ECO, after release 1.1's: the patched copy's project scripts run inside the
-# copy, and the sign-off run goes to build/eco/signoff/psync, where the hand-off build looks for it
+# make signoff's steps for the ECO, after release 1.1's: the ECO's layout and its sign-off run first, which
+# goes to build/eco/signoff/psync, where the hand-off build looks for it, then the patched copy's project
+# scripts, run inside the copy, and the hand-off views
 ECO_TREE_MAKE := $(MAKE) -C $(ECO)/tree THREADS=$(THREADS)
 ECO_RUN := $(ECO)/signoff/psync
 define ECO_STEPS
 run eco_flow $(MAKE) eco THREADS=$(THREADS); \
 run eco_final_checks $(MAKE) -C flow -f eco.mk final-checks THREADS=$(THREADS); \
+run eco_signoff signoff run signoff/psync_holdover.toml -j $(THREADS) --record --out $(ECO_RUN); \
+run eco_ir_map python3 scripts/ir_map.py $(ECO_RUN)/ir $(ECO)/flow/outline.txt $(ECO)/ir_map.png; \
+run eco_ir_maps bash -c 'python3 scripts/ir_map.py $(ECO_RUN)/ir $(ECO)/flow/outline.txt $(ECO)/ir_vdd.png --net VDD && python3 scripts/ir_map.py $(ECO_RUN)/ir $(ECO)/flow/outline.txt $(ECO)/ir_vss.png --net VSS'; \
+run eco_ir_report python3 scripts/ir_report.py $(ECO_RUN) $(ECO)/flow/outline.txt; \
 run eco_model $(MAKE) eco-model; \
 run eco_units $(MAKE) eco-units THREADS=$(THREADS); \
 run eco_walk $(MAKE) eco-walk; \
@@ -83,10 +88,6 @@ run eco_resets bash $(ECO)/tree/scripts/resets.sh; \
 run eco_resets_broken bash $(ECO)/tree/scripts/resets.sh --broken tests/cases/resets_raw_valid_first_cycle.patch; \
 run eco_resets_planted $(ECO_TREE_MAKE) resets-planted; \
 run eco_units_broken $(ECO_TREE_MAKE) units-broken; \
-run eco_signoff signoff run signoff/psync_holdover.toml -j $(THREADS) --record --out $(ECO_RUN); \
-run eco_ir_map python3 scripts/ir_map.py $(ECO_RUN)/ir $(ECO)/flow/outline.txt $(ECO)/ir_map.png; \
-run eco_ir_maps bash -c 'python3 scripts/ir_map.py $(ECO_RUN)/ir $(ECO)/flow/outline.txt $(ECO)/ir_vdd.png --net VDD && python3 scripts/ir_map.py $(ECO_RUN)/ir $(ECO)/flow/outline.txt $(ECO)/ir_vss.png --net VSS'; \
-run eco_ir_report python3 scripts/ir_report.py $(ECO_RUN) $(ECO)/flow/outline.txt; \
 run eco_handoff $(MAKE) handoff THREADS=$(THREADS) HANDOFF_SOURCE=$(ECO) HANDOFF=$(ECO)/handoff VIRUS_NETLIST=$(ECO)/flow/final.v VIRUS_DESIGN=$(ECO)/design.json; \
 run eco_handoff_broken $(MAKE) handoff-broken THREADS=$(THREADS) HANDOFF=$(ECO)/handoff; \
 grep -q "^SIGNOFF PASS" build/signoff_eco_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_eco_signoff.log)" | tee -a build/signoff.txt
