@@ -58,6 +58,12 @@ $(ECO)/eco_cells.png: $(ECO)/route_eco.odb eco_picture.py
 	klayout -b -r eco_picture.py -rd layout=$(ECO)/final_stream.gds -rd boxes=$(ECO)/eco_cells.txt -rd image=$@ $(call log,eco_picture)
 	@cat $(ECO)/eco_picture.log
 
-# the project's own checks on the final layout and netlist, as the flow runs them for release 1.1
+# The project's own checks on the final layout and netlist, as the flow runs them for release 1.1: the SRAM
+# clock lead, the scan flush with its planted break, and the keep-out with its planted shapes. The clock-lead
+# check's own planted fault runs on the placed scan database, which the ECO does not have; release 1.1's
+# steps run it. Only these targets are named, since the flow's final-checks would rebuild the ECO folder from
+# synthesis.
+ECO_FINAL_CHECKS := clock-lead-final scan-shift-final scan-shift-final-broken keepout-broken
+
 final-checks: $(ECO)/route_eco.odb
-	$(MAKE) -f Makefile -o $(ECO)/route_eco.odb BUILD=$(ECO) final-checks THREADS=$(THREADS)
+	$(MAKE) -f Makefile -o $(ECO)/route_eco.odb BUILD=$(ECO) $(ECO_FINAL_CHECKS) THREADS=$(THREADS)
