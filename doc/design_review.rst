@@ -203,11 +203,10 @@ cells.
 Release 1.2 plan
 ----------------
 
-The plan's frequency-loop holdover for release 1.2, made as an ECO on the
-routed database of release 1.1, was reviewed against the requirements and the
-rest of the plan, looking for failures at limits, on errors and at mode
-changes. The tests and runs named below are planned with the ECO, and each
-entry's coverage is to be confirmed by the ECO sign-off run.
+Entries R15 to R19 are the faults found in the plan of release 1.2, the
+frequency-loop holdover made as an ECO on the routed database of release
+1.1, with their fixes and the tests and runs that cover them. The runs are
+those of the ECO's run record (Frequency-loop holdover ECO, release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -228,22 +227,22 @@ entry's coverage is to be confirmed by the ECO sign-off run.
        DSP reset starts from. The specification says that software copies
        DAC_WORD into DAC_INIT before the reset to keep the held word, and that
        the frame that the reset requests is sent once the reset has ended.
-     - planned: top-level bench +test=fll, a DSP reset during holdover with
-       and without DAC_WORD copied into DAC_INIT, checking the DAC frames and
-       the word after relock. Coverage to be confirmed by the ECO sign-off
-       run.
+     - top-level bench test=fll on the patched RTL, a DSP reset during
+       holdover with and without DAC_WORD copied into DAC_INIT, checking the
+       DAC frames and the word after relock; passes in the ECO's sign-off
+       bench.
    * - R16
      - Each new gate stands on sites freed from filler cells, so a bound of 0
        on removed cells and a bound of the hand count on added cells both
        fail at the first gate, and release 1.2 cannot pass.
      - high
-     - Fillers and decaps are excepted in the [frozen] table of the ECO with a
-       reason. The goals bound logic cells only, or, if the sign-off command
-       counts fillers, the hand count plus the fillers that the script
-       reports (specification, section ECO cell count).
-     - planned: ECO sign-off at level psync-holdover, frozen and goals, with
-       the fillers listed in the ECO report. Coverage to be confirmed by the
-       ECO sign-off run.
+     - The sign-off command's frozen figures leave fillers out (7 cells added
+       and 0 removed with 10 fillers removed), and an except that names them
+       fails as matching no change, so the [frozen] table keeps no except and
+       says why. The goals bound the added cells by the hand count
+       (specification, section ECO cell count) and moved, removed and
+       resized cells at 0; the ECO report lists the fillers.
+     - ECO sign-off at level psync-holdover: frozen and goals pass.
    * - R17
      - A repair after the ECO route adds a buffer or upsizes a flop on finger
        0's lock net. The cell reaches extraction and the GDS without its
@@ -252,9 +251,9 @@ entry's coverage is to be confirmed by the ECO sign-off run.
      - Repair runs after legalization and before the ECO route, with every
        start cell held, so any fix is an added buffer that is counted and
        routed.
-     - planned: the ECO flow, repair before the ECO route with every start
-       cell held; sign-off LVS, frozen and goals. Coverage to be confirmed by
-       the ECO sign-off run.
+     - flow/eco_route.tcl, repair before the ECO route with every start cell
+       and net held, stopping if it adds a cell (it added none); sign-off
+       LVS, frozen and goals pass.
    * - R18
      - Signals route on Metal1, mostly over fillers, so a gate placed on a
        filler site overlaps a neighbour's Metal1 or Via1. The neighbour must
@@ -263,9 +262,9 @@ entry's coverage is to be confirmed by the ECO sign-off run.
      - The ECO script prefers filler sites with no Metal1 or Via1 signal
        shape over the new cell's footprint, and the nets_rerouted bound counts
        the neighbours that the route moves.
-     - planned: the ECO script's site choice (no Metal1 or Via1 signal shape
-       over the footprint); sign-off DRC, LVS and the nets_rerouted goal.
-       Coverage to be confirmed by the ECO sign-off run.
+     - flow/eco_holdover.py, all 7 gates on sites with no Metal1 or Via1
+       signal shape; sign-off DRC, LVS and the nets_rerouted goal (17 nets of
+       the change and 70 neighbours) pass.
    * - R19
      - A disabled finger makes no dumps, so a carrier clear taken only at a
        dump never comes, and carrier_corr keeps its last value while fingers
@@ -276,7 +275,8 @@ entry's coverage is to be confirmed by the ECO sign-off run.
      - carrier_corr is cleared from finger 0's lock flop itself, which a lock
        loss, a disable and a reassignment all clear. It is 0 from the edge
        after the lock flop falls.
-     - planned: top-level bench +test=fll, finger 0 disabled and reassigned
-       during tracking with fll_enable set, checking FE_NCO_CORR and DAC_WORD
-       against the model; the unit bench tests/unit/fll_tb.sv. Coverage to be
-       confirmed by the ECO sign-off run.
+     - top-level bench test=fll, finger 0 disabled and reassigned during
+       tracking with fll_enable set, checking FE_NCO_CORR and DAC_WORD
+       against the bench's loop reference; the unit bench tests/unit/fll_tb.sv;
+       the planted fault tests/cases/holdover_carrier_kept_unlocked.patch,
+       which both must find.

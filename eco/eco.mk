@@ -58,7 +58,7 @@ eco-synth: eco-tree
 # the ECO's gates on release 1.1's final database (build/flow), routed, with the final database, netlist,
 # extracted timing, GDS and picture in build/eco/flow
 eco: eco-synth
-	$(MAKE) -C flow -f eco.mk gds picture THREADS=$(THREADS)
+	$(MAKE) -C flow -f eco.mk gds picture nets THREADS=$(THREADS)
 
 # the project's own checks on the ECO's final layout and netlist, as for release 1.1
 eco-final-checks: eco

@@ -14,7 +14,7 @@ STAMP := python3 stamp.py
 CONSTRAINTS := $(wildcard $(ROOT)/constraints/*.sdc)
 log = > $(ECO)/$(1).log 2>&1 || { tail -n 40 $(ECO)/$(1).log; exit 1; }
 
-.PHONY: edit route final gds picture final-checks FORCE
+.PHONY: edit route final gds picture nets final-checks FORCE
 
 edit: $(ECO)/eco_edit.odb
 route: $(ECO)/route_eco.odb
@@ -49,6 +49,15 @@ $(ECO)/route_eco.odb: $(ECO)/route_eco.stamp
 final gds: $(ECO)/route_eco.odb
 	cp $(START)/scan_chains.json $(ECO)/scan_chains.json
 	$(MAKE) -f Makefile -o $(ECO)/route_eco.odb BUILD=$(ECO) $@ THREADS=$(THREADS)
+
+# the nets whose routing the ECO changed: those of the change and the neighbours that the router moved
+nets: $(ECO)/eco_nets.txt
+
+$(ECO)/eco_nets.txt: $(START)/final.def $(ECO)/final.def $(ECO)/eco_edit.nets eco_nets.py
+	python3 eco_nets.py $(START)/final.def $(ECO)/final.def $(ECO)/eco_edit.nets $@
+
+$(ECO)/final.def: $(ECO)/route_eco.odb
+	$(MAKE) -f Makefile -o $(ECO)/route_eco.odb BUILD=$(ECO) final THREADS=$(THREADS)
 
 # the ECO's cells on the routed layout
 picture: $(ECO)/eco_cells.png

@@ -182,3 +182,4 @@ Records
 - `Power virus activity <virus.rst>`_
 - `Releases <release.rst>`_
 - `Release 1.1: the energy corner <energy_corner.rst>`_
+- `Release 1.2: frequency-loop holdover ECO <eco_holdover.rst>`_

@@ -17,3 +17,22 @@ psync,setup_slack_ns,0.502546
 psync,synth_cells,95129
 psync,timed_endpoints,85926
 psync,wire_length_um,2.8517e+06
+psync-holdover,bench_holdover_dac_walk,0
+psync-holdover,bench_pass_cycles,4145
+psync-holdover,bench_virus_cycles,40000
+psync-holdover,bench_virus_end_ns,1.21132e+06
+psync-holdover,bench_virus_start_ns,872239
+psync-holdover,cell_area_um2,895232
+psync-holdover,core_area_um2,2.85485e+06
+psync-holdover,die_area_um2,5.7121e+06
+psync-holdover,excepted_endpoints,29576
+psync-holdover,exceptions,28
+psync-holdover,hold_slack_ns,0.067564
+psync-holdover,max_delays_ns,38.477
+psync-holdover,multicycles,17
+psync-holdover,period_ns,8.477
+psync-holdover,power_mw,66.3194
+psync-holdover,setup_slack_ns,0.502459
+psync-holdover,synth_cells,95306
+psync-holdover,timed_endpoints,85926
+psync-holdover,wire_length_um,2.85249e+06

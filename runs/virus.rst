@@ -750,3 +750,87 @@ with the same macro accesses as the 100 fs run above: 5,109, 5,121, 4,998 and
 4,609 snapshot reads, and 1,869 and 1,871 reads and 1,857 writes each at the
 energy macros. The toggle rates and the group power tables above were not
 made again for release 1.1.
+
+Release 1.2 (holdover ECO)
+--------------------------
+
+The ECO of release 1.2 adds seven gates to the frequency loop and the
+register read data. ``make virus`` ran on each of the two final netlists of
+one build folder made on commit COMMIT_ECO (release 1.1's flow and the ECO
+stage on it; see the ECO's run record, Frequency-loop holdover ECO): on
+release 1.1's netlist (md5 8bb2d539, the same as release 1.1's ``make
+signoff`` run) with design.json, and on the ECO's netlist (md5 1cdc345a) with
+the patched RTL and bench (``VIRUS_DESIGN=build/eco/design.json``).
+scripts/virus_report.py then read each summary and SAIF with the instance
+power of that netlist's sign-off run (``signoff run signoff/psync.toml`` and
+``signoff run signoff/psync_holdover.toml`` in the same folder).
+
+Both runs put the window from 872,239 to 1,211,319 ns and counted 40,000
+core cycles in the bench and in the RTL and netlist runs, with 80,000
+core_clk toggles in the trace and 4,145 cycles a pass. The macro accesses are
+the same in both: 5,109, 5,121, 4,998 and 4,609 snapshot reads, and 1,869 and
+1,871 reads and 1,857 writes each at the energy macros. The ECO's view holds
+54,274 nets and 186,410 pins (release 1.1: 54,267 and 186,388), and OpenSTA
+annotated 186,444 pin activities (186,422).
+
+.. list-table:: Toggle rate (transitions per core cycle) and power (mW, typ) of the groups that differ, release 1.1 against 1.2
+   :header-rows: 1
+
+   * - Group
+     - Cells 1.1 / 1.2
+     - Toggle rate, all nets
+     - Toggle rate, registers
+     - Power
+   * - fll
+     - 2,534 / 2,539
+     - 0.0149 / 0.0148
+     - 0.0004 / 0.0003
+     - 0.901 / 0.932
+   * - regs
+     - 2,374 / 2,376
+     - 0.0020 / 0.0020
+     - 0.0001 / 0.0001
+     - 1.341 / 1.341
+   * - fe_derot
+     - 1,961 / 1,961
+     - 0.0957 / 0.0952
+     - 0.0637 / 0.0630
+     - 1.100 / 1.109
+   * - dac_if
+     - 197 / 197
+     - 0.0360 / 0.0355
+     - 0.0457 / 0.0455
+     - 0.241 / 0.242
+   * - pads
+     - 272 / 272
+     - 0.0872 / 0.0871
+     - (none)
+     - 1.781 / 1.775
+   * - clock tree
+     - 1,855 / 1,855
+     - 1.8821 / 1.8821
+     - (none)
+     - 20.719 / 20.719
+   * - whole chip
+     - 168,796 / 168,808 instances
+     -
+     -
+     - 66.283 / 66.319
+
+Every other group has the same toggle rates within 0.0001 and the same power
+within 0.001 mW. The patched bench's virus workload is the same as release
+1.1's. The window runs on random ADC samples, and the patched loop holds
+while finger 0 is unlocked, so the carrier correction, the derotator and the
+DAC port can switch differently; the small changes in those groups fit that,
+but the runs do not record finger 0's lock in the window, so the cause is
+not shown. The loop's own power rises by 0.031 mW with its five new gates.
+
+scripts/virus_activity.py's own count of 40,000 core cycles was seen to fail
+on a bad input: ``make virus-cycles-broken`` moves the end of the RTL run's
+window one core period early (tests/cases/virus_window_short.txt), after the
+bench's count has passed, and requires the script to end with::
+
+    virus: the RTL run counts 39999 core cycles in the window, not 40000
+    VIRUS FAIL
+
+It did, on release 1.1's netlist in the same build folder (40 s).

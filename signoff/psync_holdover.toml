@@ -23,8 +23,9 @@ keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
 # Bounds of the change. The logic cells added are the hand count of the specification's section "ECO cell
 # count" (7 gates), plus repair buffers, of which the ECO stage lists none (eco_route.log: repair added 0
 # cells). No start cell is moved, resized or removed. The nets rerouted are the 17 nets whose pins change
-# (eco_edit.nets) and the 70 neighbours whose wires the router moved (eco_route_nets.txt, with the ECO route
-# pinned at 8 threads).
+# (eco_edit.nets) and the 79 neighbours whose routing statement in the final DEF differs from the start's
+# (flow/eco_nets.py, eco_nets.txt; the ECO route is pinned at 8 threads): 52 of them differ in their shapes
+# and 27 clock-tree nets of a non-default rule only in TAPER flags that the detailed router wrote again.
 [[goal]]
 figure = "cells_added"
 max = 7
@@ -39,4 +40,4 @@ figure = "cells_resized"
 max = 0
 [[goal]]
 figure = "nets_rerouted"
-max = 87
+max = 96

@@ -72,6 +72,7 @@ runs/.
 |---|---|---|---|---|
 | 1.0 | 5815564 | f0ebd65 | egy north of the upper energy macro, 80 um channel | `git checkout f0ebd65`, then `make signoff THREADS=12` |
 | 1.1 | e2849f9 | 6caba86 | egy and the energy collars in a 250 um channel between the macros | `git checkout 6caba86`, then `make signoff THREADS=12` |
+| 1.2 | not released | | release 1.1's layout with the frequency-loop holdover as an ECO (7 gates) | `make signoff THREADS=12` on a checkout that holds eco/ builds and signs off 1.1 and then the ECO; not yet run from a clean checkout |
 
 Each release commit is its build commit with the record of that make signoff
 run (runs/signoff.csv), the run's pictures and the documents, and for 1.1 the
@@ -104,6 +105,29 @@ database and each read back by the tool that consumes it (details under Use):
 (`make signoff` does all three); build/handoff/sources.txt names the file that
 each copied view came from, and build/handoff/readback.txt the read-back of
 each with the slack of every timing session.
+
+## Release 1.2: frequency-loop holdover (ECO)
+
+Release 1.2 makes the frequency loop hold the DAC word while finger 0 has lost
+its pilot, and sets ID[15:8] to 0x01 (the specification's sections Tracking
+and "Holdover ECO (release 1.2)", the interface's section Frequency loop). It
+is a functional ECO on release 1.1's final database: the RTL, benches and
+model of release 1.1 stay as committed, and eco/holdover.patch changes a copy
+of them in build/eco/tree (scripts/eco_tree.py). flow/eco_holdover.py adds the
+seven gates that the specification counts by hand, flow/eco_route.tcl places
+and routes them with every start cell held, and the flow's own final, GDS and
+checks run on the result (flow/eco.mk, eco/eco.mk). signoff/psync_holdover.toml
+signs off the patched RTL and the ECO's layout, with a [frozen] table that
+starts from release 1.1's final database and goals on the cells and nets that
+the ECO may change.
+
+ECO_STATUS
+
+runs/eco_holdover.rst is the ECO's run record: the DAC word walking on
+release 1.1's RTL (2 LSB and 4 DAC frames in 60 dumps without lock) and held
+with the patch (0 and 0), the gates, nets and fillers changed, the attempts,
+and release 1.1 against 1.2 in every mode and corner. runs/virus.rst has the
+virus window on both netlists, and runs/eco_cells.png shows the gates.
 
 ## What is closed and what is open
 
@@ -148,10 +172,6 @@ Open:
   slack at sign-off in release 1.1 is known only to be above +0.666 ns; the
   flow's final extraction on the PDK's views gives +0.948 ns
   (runs/energy_corner.rst).
-- scripts/virus_activity.py requires 40,000 core cycles in its RTL and netlist
-  runs, but that check of its own has not been seen to fail on a bad input;
-  the bench's count, which the script also requires, failed on a copy at 1 ps
-  (39,996 cycles).
 - The logic is 35% over the planned 33,000 cells (see runs/first_synthesis.rst).
 
 The sign-off's lock check reads the locked limits beside the checkout, so in
@@ -181,17 +201,35 @@ lock,design,bench,mutants` and `--only coverage`, the reset sweep, the flow
 through detailed placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, `signoff run
 --early` on the placed database, and the floorplan check, each with its
-planted-fault run.
+planted-fault run. For the ECO of release 1.2 (`make eco-ci`) it applies
+eco/holdover.patch to a clean copy and runs the patched model's self-test, the
+unit benches that the patch changes (fll_tb, tracking_tb, ring_if_tb) and
+`signoff run signoff/psync_holdover.toml --only lock,design,bench`. CI on
+commit CI_COMMIT took CI_MINUTES minutes. CI leaves to `make signoff`: the
+flow past placement, the ECO stage, every layout, timing, power, IR and
+equivalence check, mutants and coverage of the patched RTL, the other unit
+benches and project scripts on the patched copy, the ECO's planted faults, the
+walk on release 1.1's RTL, and the hand-off views.
 
     make signoff THREADS=12
 
-builds the chip to GDS from the checkout, runs `signoff run
+builds the chip to GDS from the checkout, then the ECO of release 1.2 on its
+final database, and signs off both. For release 1.1 it runs `signoff run
 signoff/psync.toml --record`, the SRAM clock lead and the scan flush on the
 final layout and netlist, the four-state reset check, the whole-window run,
 the reset sweep, the keep-out check and the IR report, each with its planted
-fault, draws the IR maps, and builds and reads back the hand-off views. The
-verdicts are listed in build/signoff.txt. Only SIGNOFF PASS signs the chip
-off.
+fault, draws the IR maps, and builds and reads back the hand-off views, and
+`make virus-cycles-broken` must see scripts/virus_activity.py's own count of
+the window fail. For the ECO it then builds the patched copy and its
+synthesis, the ECO's layout and GDS (`make eco`), runs the ECO's final-layout
+checks, `signoff run signoff/psync_holdover.toml --record` into
+build/eco/signoff/psync, the IR maps and report, the patched copy's model,
+unit benches, walk on release 1.1's RTL (`make eco-walk`), planted holdover
+faults (`make eco-units-broken`), four-state, whole-window and reset runs with
+their planted faults, and the ECO's hand-off views in build/eco/handoff.
+`make eco-signoff` runs the ECO's steps alone on a build folder that holds
+release 1.1's flow and sign-off run. The verdicts are listed in
+build/signoff.txt. Only SIGNOFF PASS signs the chip off.
 
     make handoff THREADS=12
 
