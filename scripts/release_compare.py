@@ -5,13 +5,18 @@ from pathlib import Path
 
 # sign-off figures of two builds side by side, as rows of a list-table
 parser = argparse.ArgumentParser()
-parser.add_argument("--build", nargs=2, action="append", metavar=("LABEL", "FOLDER"), required=True,
-                    help="a release's label and its build folder, which holds signoff/psync and handoff")
+parser.add_argument("--build", nargs="+", action="append", metavar="LABEL FOLDER [RUN]", required=True,
+                    help="a release's label and its build folder, which holds handoff and the sign-off run in "
+                         "signoff/psync, or in RUN if given")
 arguments = parser.parse_args()
 
 columns = []
-for label, folder in arguments.build:
-    report = json.loads((Path(folder) / "signoff" / "psync" / "report.json").read_text())
+for build in arguments.build:
+    if len(build) not in (2, 3):
+        raise SystemExit(f"release_compare: --build takes a label, a folder and optionally a run folder, not {build}")
+    label, folder = build[:2]
+    run = Path(build[2]) if len(build) == 3 else Path(folder) / "signoff" / "psync"
+    report = json.loads((run / "report.json").read_text())
     readback = (Path(folder) / "handoff" / "readback.txt").read_text()
     figures = dict(report["figures"])
     for item in report["checks"]["ir"]["items"]:
