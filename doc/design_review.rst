@@ -263,8 +263,9 @@ those of the ECO's run record (Frequency-loop holdover ECO, release 1.2).
        shape over the new cell's footprint, and the nets_rerouted bound counts
        the neighbours that the route moves.
      - flow/eco_holdover.py, all 7 gates on sites with no Metal1 or Via1
-       signal shape; sign-off DRC, LVS and the nets_rerouted goal (17 nets of
-       the change and 70 neighbours) pass.
+       signal shape; sign-off DRC, LVS and the nets_rerouted goal (bound 96:
+       17 nets of the change and 79 neighbours whose routing statement
+       differs, flow/eco_nets.py) pass.
    * - R19
      - A disabled finger makes no dumps, so a carrier clear taken only at a
        dump never comes, and carrier_corr keeps its last value while fingers

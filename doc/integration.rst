@@ -459,5 +459,11 @@ standard cells on the flow platform's copy of the kit's Liberty views; the
 hand-off views' read-back, on the PDK's own views, gives setup at slow of
 +0.254 ns and hold at fast of +0.039 ns. Release 1.0 (f0ebd65) has the same
 pins, pads and modes, with its energy logic placed north of the
-energy macros. Figures in these notes that come from
-the kit's Liberty are not measured on the chip.
+energy macros. Release 1.2 (0fd820b) is release 1.1 with the frequency-loop
+holdover as an ECO of seven gates on its layout; make signoff from a clean
+checkout signed off both releases in one run, and release 1.2's sign-off
+gives setup and hold of +0.502 and +0.068 ns in every mode and corner, IR
+drop of 0.51% on VDD and 0.57% on VSS at the virus's power of 66.32 mW, DRC
+and LVS clean, with pins, pin order, outline, clock tree and placement kept
+from release 1.1. Figures in these notes that come from the kit's Liberty are
+not measured on the chip.

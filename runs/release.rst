@@ -173,3 +173,171 @@ The figures equal those of the make signoff run, and the record check
 compared all 20 items of runs/signoff.csv with them. Release 1.1 is therefore
 commit e2849f9. Release 1.0 stays buildable from f0ebd65, whose flow is that
 of its own commit.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with the frequency-loop holdover, made as an ECO on
+release 1.1's final database (Frequency-loop holdover ECO). Release 1.2 is
+commit 0fd820b itself: its runs/signoff.csv already holds the figures that
+the make signoff run below recorded for both levels, psync and
+psync-holdover, and its pictures (release 1.1's and runs/eco_cells.png) equal
+those that run drew. The documents that record the run, and copies of the
+ECO's reports (runs/eco_edit.rpt, runs/eco_nets.txt), came in later commits,
+which change no input of the flow, the ECO stage, the benches, the patch or
+the sign-off configuration.
+
+make signoff on 0fd820b
+~~~~~~~~~~~~~~~~~~~~~~~
+
+`make signoff THREADS=12` ran in a clean clone of 0fd820b with an empty build
+folder, from 03:17 to 08:11 (4 h 54 min). Every step passed (build/signoff.txt):
+flow, final_checks, xcheck, xcheck_broken, window, window_broken, resets, resets_broken, resets_planted, units_broken, signoff, ir_map, ir_maps, ir_report, ir_report_broken, handoff, handoff_broken, virus_broken, virus_cycles_broken, eco_flow, eco_final_checks, eco_signoff, eco_ir_map, eco_ir_maps, eco_ir_report, eco_model, eco_units, eco_walk, eco_holdover_broken, eco_xcheck, eco_xcheck_broken, eco_window, eco_window_broken, eco_resets, eco_resets_broken, eco_resets_planted, eco_units_broken, eco_handoff and eco_handoff_broken.
+
+Release 1.1's final netlist in that run has the md5 8bb2d539 of release 1.1's
+own make signoff run, and its sign-off step ended as release 1.1's did (29
+passed, setup +0.50255 ns, hold +0.067997 ns, 66.283 mW). The ECO's sign-off
+step ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  placement    3 of 3 items passed, 37 s
+   PASS  bench        17 of 17 items passed, 37 s
+   PASS  antenna      1 of 1 items passed, 51 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  grid         11 of 11 items passed, 85 s
+   PASS  structure    7 of 7 items passed, 85 s
+   PASS  parasitics   3 of 3 items passed, 115 s
+   PASS  slack        78 of 78 items passed, 131 s
+   PASS  corners      18 of 18 items passed, 138 s
+   PASS  crossings    13 of 13 items passed, 140 s
+   PASS  electrical   37 of 37 items passed, 142 s
+   PASS  macros       11 of 11 items passed, 149 s
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  coverage     3 of 3 items passed, 209 s
+   PASS  clocks       32 of 32 items passed, 213 s
+   PASS  exceptions   3 of 3 items passed, 213 s
+   PASS  constrained  33 of 33 items passed, 214 s
+   PASS  sdc          40 of 40 items passed, 215 s
+   PASS  frozen       5 of 5 items passed, 238 s
+   PASS  gatesim      24 of 24 items passed, 684 s
+   PASS  routing      6 of 6 items passed, 696 s
+   PASS  power        5 of 5 items passed, 697 s
+   PASS  mutants      2 of 2 items passed, 708 s
+   PASS  ir           2 of 2 items passed, 779 s
+   PASS  rtl          6 of 6 items passed, 812 s
+   PASS  lvs          26 of 26 items passed, 1631 s
+   PASS  drc          3 of 3 items passed, 2978 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_holdover_dac_walk=0 bench_pass_cycles=4145 bench_virus_start_ns=8.7224e+05 bench_virus_end_ns=1.2113e+06 bench_virus_cycles=40000 synth_cells=95306 die_area_um2=5.7121e+06 core_area_um2=2.8548e+06 cell_area_um2=8.9523e+05 wire_length_um=2.8525e+06 power_mw=66.319 period_ns=8.477 setup_slack_ns=0.50246 hold_slack_ns=0.067564 timed_endpoints=85926 exceptions=28 excepted_endpoints=29576 max_delays_ns=38.477 multicycles=17
+   SIGNOFF PASS psync-holdover: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Release runs on 0fd820b
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Both release runs ran in a clean clone of 0fd820b beside the locked limits
+(`signoff lock`: LOCK PASS), with the build folder of the make signoff run
+above linked as its build folder and each run's output in a folder of its
+own, while that run's later steps went on. Nothing is on the pending list
+(signoff/pending is empty).
+
+`signoff run signoff/psync.toml --release -j 6 --out build/signoff/psync-release`
+ran from 05:26 to 06:10, after the make signoff run's sign-off step of release
+1.1, and ended:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  placement    3 of 3 items passed, 58 s
+   PASS  antenna      1 of 1 items passed, 62 s
+   PASS  bench        17 of 17 items passed, 69 s
+   PASS  grid         11 of 11 items passed, 111 s
+   PASS  equiv        6 of 6 items passed, 115 s
+   PASS  crossings    13 of 13 items passed, 128 s
+   PASS  coverage     3 of 3 items passed, 131 s
+   PASS  macros       11 of 11 items passed, 174 s
+   PASS  parasitics   3 of 3 items passed, 202 s
+   PASS  electrical   37 of 37 items passed, 202 s
+   PASS  slack        78 of 78 items passed, 248 s
+   PASS  corners      18 of 18 items passed, 248 s
+   PASS  clocks       32 of 32 items passed, 555 s
+   PASS  constrained  33 of 33 items passed, 556 s
+   PASS  exceptions   3 of 3 items passed, 558 s
+   PASS  sdc          40 of 40 items passed, 570 s
+   PASS  routing      6 of 6 items passed, 666 s
+   PASS  power        5 of 5 items passed, 687 s
+   PASS  ir           2 of 2 items passed, 1222 s
+   PASS  gatesim      24 of 24 items passed, 1262 s
+   PASS  rtl          6 of 6 items passed, 1370 s
+   PASS  mutants      2 of 2 items passed, 1445 s
+   PASS  lvs          26 of 26 items passed, 1694 s
+   PASS  drc          3 of 3 items passed, 2594 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   figures: bench_pass_cycles=4145 bench_virus_start_ns=8.7224e+05 bench_virus_end_ns=1.2113e+06 bench_virus_cycles=40000 synth_cells=95129 die_area_um2=5.7121e+06 core_area_um2=2.8548e+06 cell_area_um2=8.9517e+05 wire_length_um=2.8517e+06 power_mw=66.283 period_ns=8.477 setup_slack_ns=0.50255 hold_slack_ns=0.067997 timed_endpoints=85926 exceptions=28 excepted_endpoints=29576 max_delays_ns=38.477 multicycles=17
+   SIGNOFF PASS psync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+`signoff run signoff/psync_holdover.toml --release -j 8 --out
+build/eco/signoff/release` ran from 07:13 to 07:54, after the ECO's
+sign-off step, and ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 67 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 71 s
+   PASS  placement    3 of 3 items passed, 111 s
+   PASS  crossings    13 of 13 items passed, 126 s
+   PASS  antenna      1 of 1 items passed, 132 s
+   PASS  grid         11 of 11 items passed, 134 s
+   PASS  equiv        6 of 6 items passed, 156 s
+   PASS  parasitics   3 of 3 items passed, 180 s
+   PASS  electrical   37 of 37 items passed, 184 s
+   PASS  corners      18 of 18 items passed, 197 s
+   PASS  slack        78 of 78 items passed, 205 s
+   PASS  macros       11 of 11 items passed, 249 s
+   PASS  frozen       5 of 5 items passed, 272 s
+   PASS  coverage     3 of 3 items passed, 276 s
+   PASS  exceptions   3 of 3 items passed, 380 s
+   PASS  clocks       32 of 32 items passed, 386 s
+   PASS  sdc          40 of 40 items passed, 387 s
+   PASS  constrained  33 of 33 items passed, 387 s
+   PASS  power        5 of 5 items passed, 676 s
+   PASS  routing      6 of 6 items passed, 682 s
+   PASS  ir           2 of 2 items passed, 872 s
+   PASS  gatesim      24 of 24 items passed, 894 s
+   PASS  rtl          6 of 6 items passed, 1122 s
+   PASS  mutants      2 of 2 items passed, 1195 s
+   PASS  lvs          26 of 26 items passed, 1848 s
+   PASS  drc          3 of 3 items passed, 2500 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_holdover_dac_walk=0 bench_pass_cycles=4145 bench_virus_start_ns=8.7224e+05 bench_virus_end_ns=1.2113e+06 bench_virus_cycles=40000 synth_cells=95306 die_area_um2=5.7121e+06 core_area_um2=2.8548e+06 cell_area_um2=8.9523e+05 wire_length_um=2.8525e+06 power_mw=66.319 period_ns=8.477 setup_slack_ns=0.50246 hold_slack_ns=0.067564 timed_endpoints=85926 exceptions=28 excepted_endpoints=29576 max_delays_ns=38.477 multicycles=17
+   SIGNOFF PASS psync-holdover: 31 passed; not applicable: rebuilt, levels, faults
+
+Each run's figures equal those of the make signoff run, and its record check
+compared them with runs/signoff.csv of 0fd820b: 20 items for psync and
+21 for psync-holdover. Release 1.2 is therefore commit 0fd820b, and
+releases 1.0 and 1.1 stay buildable from f0ebd65 and 6caba86, whose flows are
+those of their own commits. The hand-off views of release 1.2 are built from
+the ECO's database and read back in build/eco/handoff by the run's eco_handoff step: 0 of 19 views
+failed, and the read-back on the PDK's views gives func setup at slow of
++0.254 ns and hold at fast of +0.039 ns, as for release 1.1.

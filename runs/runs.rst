@@ -169,6 +169,26 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
      - 895,165 (sign-off)
      - 54.8% (core 1,690 um)
+   * - make signoff, clean checkout, 12 threads: release 1.1
+     - 0fd820b
+     - GDS with seal ring and fill; whole sign-off (SIGNOFF PASS)
+     - +0.503 (sign-off, every mode and corner)
+     - 0.00
+     - +0.068 (sign-off, every mode and corner)
+     - 0
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
+     - 895,165 (sign-off)
+     - 54.8% (core 1,690 um)
+   * - same run: holdover ECO of release 1.2 on it
+     - 0fd820b
+     - 7 gates on the final database, ECO route, GDS with seal ring and fill; whole sign-off (SIGNOFF PASS)
+     - +0.502 (sign-off, every mode and corner)
+     - 0.00
+     - +0.068 (sign-off, every mode and corner)
+     - 0
+     - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
+     - 895,232 (sign-off)
+     - 54.8% (core 1,690 um)
 
 Records
 -------

@@ -756,14 +756,15 @@ Release 1.2 (holdover ECO)
 
 The ECO of release 1.2 adds seven gates to the frequency loop and the
 register read data. ``make virus`` ran on each of the two final netlists of
-one build folder made on commit COMMIT_ECO (release 1.1's flow and the ECO
-stage on it; see the ECO's run record, Frequency-loop holdover ECO): on
-release 1.1's netlist (md5 8bb2d539, the same as release 1.1's ``make
-signoff`` run) with design.json, and on the ECO's netlist (md5 1cdc345a) with
-the patched RTL and bench (``VIRUS_DESIGN=build/eco/design.json``).
-scripts/virus_report.py then read each summary and SAIF with the instance
-power of that netlist's sign-off run (``signoff run signoff/psync.toml`` and
-``signoff run signoff/psync_holdover.toml`` in the same folder).
+the make signoff run on commit 0fd820b, in a clean clone with an empty build
+folder (see the ECO's run record, Frequency-loop holdover ECO): on release
+1.1's netlist (md5 8bb2d539, the same as release 1.1's own ``make signoff``
+run) with design.json, in its hand-off step, and on the ECO's netlist (md5
+1cdc345a) with the patched RTL and bench (``VIRUS_DESIGN=build/eco/design.json``),
+in the ECO's hand-off step. scripts/virus_report.py then read each summary
+and SAIF with the instance power of that netlist's sign-off step
+(``signoff run signoff/psync.toml`` and ``signoff run
+signoff/psync_holdover.toml`` in the same run).
 
 Both runs put the window from 872,239 to 1,211,319 ns and counted 40,000
 core cycles in the bench and in the RTL and netlist runs, with 80,000

@@ -11,6 +11,7 @@ parser.add_argument("--build", nargs="+", action="append", metavar="LABEL FOLDER
 arguments = parser.parse_args()
 
 columns = []
+readbacks = []
 for build in arguments.build:
     if len(build) not in (2, 3):
         raise SystemExit(f"release_compare: --build takes a label, a folder and optionally a run folder, not {build}")
@@ -24,10 +25,20 @@ for build in arguments.build:
         drop = re.search(r"([0-9.]+) mV", item["text"])
         if found and drop:
             figures[f"ir_{found.group(1)}"] = float(drop.group(1))
-    handoff = re.search(r"^func\s+slow_1p08V_125C\s+handoff\s+(-?[0-9.]+)", readback, re.M)
-    if handoff is None:
-        raise SystemExit(f"release_compare: no func setup at slow in {folder}/handoff/readback.txt")
-    figures["handoff_setup"] = float(handoff.group(1))
+    # every timing session of the read-back on the handed-off views (constraints handoff) and on the Liberty
+    # model (constraints model): setup and hold WNS
+    sessions = []
+    for line in readback.splitlines():
+        found = re.match(r"^(\w+)\s+(\w+)\s+(handoff|model)\s+(-?[0-9.]+)\s+(?:-?[0-9.]+\s+)?(-?[0-9.]+)", line)
+        if found:
+            mode, corner, kind, setup, hold = found.groups()
+            key = f"readback_{kind}_{mode}_{corner}"
+            figures[key + "_setup"] = float(setup)
+            figures[key + "_hold"] = float(hold)
+            sessions.append((mode, corner, kind))
+    if ("func", "slow_1p08V_125C", "handoff") not in sessions:
+        raise SystemExit(f"release_compare: no func session at slow in {folder}/handoff/readback.txt")
+    readbacks.append(sessions)
     # DRC and LVS as the check's verdict and item count
     for check in ["drc", "lvs"]:
         if check not in report["checks"]:
@@ -42,8 +53,13 @@ for mode in ["func", "bist", "shift", "capture"]:
     for corner in ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]:
         rows.append((f"setup and hold, {mode}, {corner} (ns)",
                      (f"setup_slack_{mode}_{corner}_ns", f"hold_slack_{mode}_{corner}_ns")))
-rows += [("hand-off read-back, func setup at slow on the PDK's views (ns)", "handoff_setup"),
-         ("placed cells", "placed_cells"),
+if any(sessions != readbacks[0] for sessions in readbacks):
+    raise SystemExit("release_compare: the builds' read-backs hold different timing sessions")
+for mode, corner, kind in readbacks[0]:
+    view = "the hand-off views" if kind == "handoff" else "the Liberty model"
+    rows.append((f"read-back on the PDK's views, {view}, {mode}, {corner}, setup and hold (ns)",
+                 (f"readback_{kind}_{mode}_{corner}_setup", f"readback_{kind}_{mode}_{corner}_hold")))
+rows += [("placed cells", "placed_cells"),
          ("cell area (um2)", "cell_area_um2"),
          ("wire length (um)", "wire_length_um"),
          ("power at the virus load (mW)", "power_mw"),

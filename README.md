@@ -72,16 +72,19 @@ runs/.
 |---|---|---|---|---|
 | 1.0 | 5815564 | f0ebd65 | egy north of the upper energy macro, 80 um channel | `git checkout f0ebd65`, then `make signoff THREADS=12` |
 | 1.1 | e2849f9 | 6caba86 | egy and the energy collars in a 250 um channel between the macros | `git checkout 6caba86`, then `make signoff THREADS=12` |
-| 1.2 | not released | | release 1.1's layout with the frequency-loop holdover as an ECO (7 gates) | `make signoff THREADS=12` on a checkout that holds eco/ builds and signs off 1.1 and then the ECO; not yet run from a clean checkout |
+| 1.2 | 0fd820b | 0fd820b | release 1.1's layout with the frequency-loop holdover as an ECO (7 gates) | `git checkout 0fd820b`, then `make signoff THREADS=12`, which builds and signs off 1.1 and then the ECO |
 
-Each release commit is its build commit with the record of that make signoff
-run (runs/signoff.csv), the run's pictures and the documents, and for 1.1 the
-record scripts (scripts/energy_corner.py, scripts/release_compare.py, `make
-energy-corner`); no input of the flow, the benches or the sign-off
-configuration differs. On each, `signoff run signoff/psync.toml --release`,
-run in a clean clone with the locked limits beside it and the build of its
-make signoff run, ended in SIGNOFF PASS with nothing on the pending list (30
-checks passed, lock and record included; runs/release.rst). Release 1.1
+The release commits of 1.0 and 1.1 are their build commits with the record of
+that make signoff run (runs/signoff.csv), the run's pictures and the
+documents, and for 1.1 the record scripts (scripts/energy_corner.py,
+scripts/release_compare.py, `make energy-corner`); no input of the flow, the
+benches or the sign-off configuration differs. Release 1.2 is its build
+commit itself: its runs/signoff.csv and pictures already equal those that its
+make signoff run wrote, and the documents that record the run came after it.
+On each, `signoff run signoff/psync.toml --release` (for 1.2 also
+`signoff run signoff/psync_holdover.toml --release`), run in a clean clone
+with the locked limits beside it and the build of its make signoff run, ended
+in SIGNOFF PASS with nothing on the pending list (Releases). Release 1.1
 is the same RTL and synthesized netlist as 1.0 with a new layout of the energy
 corner; runs/energy_corner.rst compares the two.
 
@@ -121,7 +124,37 @@ signs off the patched RTL and the ECO's layout, with a [frozen] table that
 starts from release 1.1's final database and goals on the cells and nets that
 the ECO may change.
 
-ECO_STATUS
+`make signoff THREADS=12` in a clean clone of 0fd820b with an empty build
+folder built release 1.1 and signed it off (its final netlist is release
+1.1's, md5 8bb2d539), then built the ECO on its final database and signed
+that off: both levels ended in SIGNOFF PASS, and every project script passed,
+each also failing on its planted fault (Releases, section Release 1.2). The
+ECO's sign-off (level psync-holdover) passed 30 checks; rebuilt, levels,
+faults and record (which the run wrote) had nothing to judge. `signoff run
+--release` of both configurations on 0fd820b, with the locked limits beside
+it and nothing pending, then ended in SIGNOFF PASS: 30 checks for psync and
+31 for psync-holdover, the record check included. Release 1.2 is commit 0fd820b. Figures of both releases from
+that run:
+
+| Target | Limit | Release 1.1 | Release 1.2 (ECO) | Run, commit |
+|---|---|---|---|---|
+| setup in every mode and corner, extracted, 5% OCV | 0 | +0.503 ns | +0.502 ns | make signoff, 0fd820b |
+| hold in every mode and corner, extracted | 0 | +0.068 ns | +0.068 ns | make signoff, 0fd820b |
+| setup and hold on the PDK's own Liberty views (hand-off read-back), func | 0 | +0.254 ns at slow, +0.039 ns at fast | +0.254 ns at slow, +0.039 ns at fast | make handoff in make signoff, 0fd820b |
+| DAC word during a 60-dump loss of finger 0's pilot, fll_enable set | the disciplined word held | walks 2 LSB, 4 DAC frames (patched bench on release 1.1's RTL, `make eco-walk`) | held: 0 LSB, 0 frames (`bench_holdover_dac_walk` = 0) | make signoff, 0fd820b |
+| logic cells | about 33,000 (bar 66,000) | 44,487 | 44,567 (synthesis of the patched RTL) | make signoff, 0fd820b |
+| ECO netlist against the patched RTL's synthesis | equal | | proved (`equiv` 6 of 6) | make signoff, 0fd820b |
+| pins, pin order, outline, clock tree and placement of release 1.1 | kept | | kept (`frozen` 5 of 5, 0 placement changes) | make signoff, 0fd820b |
+| cells added, removed, moved, resized; nets rerouted | 7, 0, 0, 0; 96 | | 7, 0, 0, 0; 91 | make signoff, 0fd820b |
+| power at the virus load | none | 66.28 mW (typ) | 66.32 mW (typ), on the ECO netlist's own activity | make signoff, 0fd820b |
+| static IR drop at the virus's power (sign-off) | 1.6% a rail | VDD 0.51%, VSS 0.57% | VDD 0.51%, VSS 0.57% | make signoff, 0fd820b |
+| static IR drop, 1.25 times the virus's power | 2% (24 mV) a rail | VDD 7.65 mV, VSS 8.59 mV | VDD 7.65 mV, VSS 8.60 mV | scripts/ir_report.py in make signoff, 0fd820b |
+| bench runs, RTL and both netlists | all pass | 17 of 17 | 17 of 17 | make signoff, 0fd820b |
+| mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20 | make signoff, 0fd820b |
+| line and branch coverage | 90% | 98.1% and 96.6% | 98.1% and 96.6% | make signoff, 0fd820b |
+| memory BIST and the other benches, final netlist | every macro passes | `gatesim` 24 of 24 | `gatesim` 24 of 24 | make signoff, 0fd820b |
+| scan chains, final netlist | each flushed | each flushed | each flushed | scripts/scan_shift.py in make signoff, 0fd820b |
+| DRC and LVS | clean | clean (`drc` 3 of 3, `lvs` 26 of 26) | clean (`drc` 3 of 3, `lvs` 26 of 26) | make signoff, 0fd820b |
 
 runs/eco_holdover.rst is the ECO's run record: the DAC word walking on
 release 1.1's RTL (2 LSB and 4 DAC frames in 60 dumps without lock) and held
@@ -137,7 +170,8 @@ sweep, the constraints of all four modes, the clock-domain crossings, and the
 flow from synthesis to a GDS with seal ring and fill, with a routed repair
 stage on its own extraction. `make signoff` rebuilds all of it from a clean
 checkout and signs the chip off; on 6caba86 it took 2 h 14 min with twelve
-threads.
+threads, and on 0fd820b, with the ECO of release 1.2 after release 1.1, 4 h
+54 min.
 
 Release 1.1 moved egy and the energy collars into a 250 um channel between
 the energy macros (runs/energy_corner.rst). Against release 1.0, the
@@ -147,6 +181,10 @@ keep a buffer instead of all of them. No write-data pin of the energy macros
 has its worst path from the read registers any more: sign-off's worst there is
 +0.666 ns from word_line[0], against +0.296 ns for the accumulate in release
 1.0, and the worst setup path of the chip is +0.503 ns.
+
+Release 1.2 adds the frequency-loop holdover as an ECO of seven gates on
+release 1.1's final database, signed off at 0fd820b (above, and
+runs/eco_holdover.rst).
 
 The power virus runs a window of exactly 40,000 core cycles since aeef3ec
 (runs/virus.rst), and its power at 6caba86 is 66.28 mW. The two Liberty sets
@@ -173,6 +211,14 @@ Open:
   flow's final extraction on the PDK's views gives +0.948 ns
   (runs/energy_corner.rst).
 - The logic is 35% over the planned 33,000 cells (see runs/first_synthesis.rst).
+- Release 1.2's tests, as its run record lists them: the DSP reset during
+  holdover in the top-level bench is the shortest one that a ring write makes
+  (one frame, 5.6 us), not the two-cycle minimum; the top-level bench checks
+  its holdover tests against its own SystemVerilog reference of the loop, and
+  only the unit bench fll_tb compares the RTL's holdover with the reference
+  model's vectors; and on the patched copy the reset sweep forces the loop's
+  lock input to 1 in its traffic, since its ADC stream has no pilot, so it
+  runs release 1.1's loop behaviour and tests no holdover.
 
 The sign-off's lock check reads the locked limits beside the checkout, so in
 a clean checkout elsewhere it reports nothing to compare (N/A); in the working
@@ -205,7 +251,7 @@ planted-fault run. For the ECO of release 1.2 (`make eco-ci`) it applies
 eco/holdover.patch to a clean copy and runs the patched model's self-test, the
 unit benches that the patch changes (fll_tb, tracking_tb, ring_if_tb) and
 `signoff run signoff/psync_holdover.toml --only lock,design,bench`. CI on
-commit CI_COMMIT took CI_MINUTES minutes. CI leaves to `make signoff`: the
+commit 0fd820b took 18 minutes. CI leaves to `make signoff`: the
 flow past placement, the ECO stage, every layout, timing, power, IR and
 equivalence check, mutants and coverage of the patched RTL, the other unit
 benches and project scripts on the patched copy, the ECO's planted faults, the
