@@ -7,7 +7,7 @@ SIGNOFF := signoff run signoff/psync.toml -j $(THREADS)
 .PHONY: ci model units units-broken bench mutants coverage resets resets-broken resets-planted place early floorplan-check signoff clean
 
 # what every landing runs
-ci: model units units-broken bench coverage resets resets-broken place early floorplan-check eco-ci
+ci: model units units-broken bench coverage resets resets-broken place early floorplan-check
 
 model:
 	python3 -m model.test_model
@@ -21,6 +21,10 @@ units-broken:
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/mbist_compare_low_half.patch mbist_tb
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/finger2_gain_of_finger1.patch psync_tb:frontend
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/bist_snap_ram2_address.patch psync_tb:bist
+	for fault in holdover_acting_ignores_lock holdover_recorded_ignores_lock holdover_carrier_kept_unlocked; do \
+	  UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/$$fault.patch psync_tb:fll fll_tb || exit 1; \
+	done
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/holdover_id_revision_zero.patch psync_tb:fll psync_tb:regs
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
@@ -57,8 +61,7 @@ floorplan-check: place
 	$(MAKE) -C flow check check-broken checks-broken THREADS=$(THREADS)
 
 # The chip from this checkout to GDS, then the whole sign-off and the project's own checks, each of which
-# must also fail on its planted fault: release 1.1 first, then the holdover ECO of release 1.2 on its final
-# database (ECO_STEPS, eco/eco.mk). Every step runs, and the verdicts are listed in build/signoff.txt.
+# must also fail on its planted fault. Every step runs, and the verdicts are listed in build/signoff.txt.
 # run NAME COMMAND: the command's output in build/signoff_NAME.log and its verdict in build/signoff.txt
 RUN_STEP := run() { name=$$1; shift; if "$$@" > build/signoff_$$name.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
 	  echo "$$verdict $$name" | tee -a build/signoff.txt; tail -n 3 build/signoff_$$name.log; }; mkdir -p build;
@@ -85,15 +88,7 @@ signoff:
 	run handoff_broken $(MAKE) handoff-broken THREADS=$(THREADS); \
 	run virus_broken $(MAKE) virus-broken THREADS=$(THREADS); \
 	run virus_cycles_broken $(MAKE) virus-cycles-broken THREADS=$(THREADS); \
-	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt; \
-	$(ECO_STEPS)
-	@! grep -q "^FAIL\|^NOT" build/signoff.txt
-
-# the ECO's steps of make signoff alone, on a build folder that holds release 1.1's flow and sign-off run
-.PHONY: eco-signoff
-eco-signoff:
-	@rm -f build/signoff.txt
-	@$(RUN_STEP) $(ECO_STEPS)
+	grep -q "^SIGNOFF PASS" build/signoff_signoff.log || echo "NOT SIGNED OFF: $$(tail -n 1 build/signoff_signoff.log)" | tee -a build/signoff.txt
 	@! grep -q "^FAIL\|^NOT" build/signoff.txt
 
 # the energy corner at placement, at global route and on the final layout with sign-off's slack
@@ -113,8 +108,7 @@ clean:
 VIRUS_NETLIST ?= build/flow/final.v
 VIRUS_DESIGN ?= design.json
 
-# the work folder sits beside the hand-off folder (build/virus, build/eco/virus), so that release 1.1 and the
-# ECO keep their own simulation builds
+# the work folder sits beside the hand-off folder (build/virus for build/handoff)
 VIRUS_WORK ?= $(patsubst %handoff,%virus,$(or $(HANDOFF),build/handoff))
 
 .PHONY: virus virus-broken virus-cycles-broken
@@ -159,6 +153,3 @@ handoff-broken:
 	  grep -q "^FAIL $$name:" $(HANDOFF)_broken.log || { echo "handoff_check missed: $$name"; exit 1; }; \
 	done
 	@grep "^FAIL" $(HANDOFF)_broken.log
-
-# release 1.2, the holdover ECO on release 1.1's final database
-include eco/eco.mk

@@ -184,10 +184,14 @@ def loop_vectors():
 
     FLL record: 0 control (31 reset before this dump, loading dac_acc with
     DAC_INIT x 2^16; 30 restart before this dump, as an assignment of finger
-    0; 28 fll_enable; 11:8 ki_shift; 7:4 kp_shift, as in FLL_CFG), 1 the
-    scaled prompt as FNG_PROMPT, 2 DAC_INIT, then the expected 3 update (1
-    when the dump changed the loop), 4 x, 5 carrier_corr, 6 dac_acc and 7 the
-    DAC word.
+    0; 28 fll_enable; 27 finger 0 locked from before the strobe to the DLL's
+    update, 9 cycles after it; 26 locked from that update on; 11:8 ki_shift;
+    7:4 kp_shift, as in FLL_CFG), 1 the scaled prompt as FNG_PROMPT, 2
+    DAC_INIT, then the expected 3 update (1 when the dump wrote the carrier
+    word), 4 x, 5 carrier_corr in the cycle after that write, 6 carrier_corr
+    from the next cycle to the next dump and 7 dac_acc, whose upper half is
+    the DAC word. A lock state at the strobe that differs from the previous
+    record's state after the update changes between the two dumps.
     """
     dll_words = dll_records()
     fll_words = fll_records()
@@ -267,20 +271,26 @@ def fll_records():
     def draw(limit):
         return next(random_words) % (2 * limit + 1) - limit
 
-    def record(prompt, enable, kp_shift, ki_shift, dac_init=0x8000, reset=False, restart=False):
+    def record(prompt, enable, kp_shift, ki_shift, dac_init=0x8000, reset=False, restart=False, locked=True,
+               locked_after=None):
+        if locked_after is None:
+            locked_after = locked
         if reset:
             loop.reset(dac_init)
         if restart:
             loop.restart()
-        cross = loop.dump(prompt, enable, kp_shift, ki_shift)
-        control = reset << 31 | restart << 30 | enable << 28 | ki_shift << 8 | kp_shift << 4
-        words.extend([control, prompt_word(prompt), dac_init, int(cross is not None),
-                      signed_word(cross or 0), signed_word(loop.carrier_corr), loop.dac_acc,
-                      loop.dac_word])
+        cross = loop.dump(prompt, enable, kp_shift, ki_shift, locked, locked_after)
+        control = (reset << 31 | restart << 30 | enable << 28 | locked << 27 | locked_after << 26
+                   | ki_shift << 8 | kp_shift << 4)
+        words.extend([control, prompt_word(prompt), dac_init, int(cross is not None), signed_word(cross or 0),
+                      signed_word(loop.written), signed_word(loop.carrier_corr), loop.dac_acc])
 
     def rotating(amplitude, step, index):
         angle = 0.3 + step * index
         return (int(round(amplitude * math.cos(angle))), int(round(amplitude * math.sin(angle))))
+
+    def noise():
+        return (draw(511), draw(511))
 
     # carrier offset at the default gains
     for index in range(60):
@@ -305,6 +315,66 @@ def fll_records():
         if index % 7 == 0:
             prompt = (-511, 511)
         record(prompt, True, index % 16, (5 * index) % 16, dac_init=0x7FFF, reset=index == 0)
+
+    # holdover: lock lost at an acting dump, full-scale noise held off, lock back at a DLL update, a
+    # record-only dump, and lock lost again at the first dump that acts after it
+    step = 0.07
+    phase = 0
+    for locked, locked_after, count in ((True, True, 6), (True, False, 1), (False, False, 10), (False, True, 1),
+                                        (True, True, 1), (True, False, 1), (False, False, 2), (False, True, 1),
+                                        (True, True, 5)):
+        for index in range(count):
+            prompt = rotating(400, step, phase) if locked or locked_after else noise()
+            record(prompt, True, 7, 12, reset=phase == 0, locked=locked, locked_after=locked_after)
+            phase += 1
+
+    # fll_enable written during holdover, and cleared and set again while locked
+    for enable, locked, locked_after, count in ((True, True, False, 1), (True, False, False, 2),
+                                                (False, False, False, 2), (True, False, False, 3),
+                                                (True, False, True, 1), (True, True, True, 3),
+                                                (False, True, True, 1), (True, True, True, 3)):
+        for index in range(count):
+            prompt = rotating(400, step, phase) if locked or locked_after else noise()
+            record(prompt, enable, 7, 12, locked=locked, locked_after=locked_after)
+            phase += 1
+
+    # DSP reset during holdover, first with DAC_WORD copied into DAC_INIT, then without
+    for copy in (True, False):
+        for index in range(2):
+            record(rotating(400, step, phase), True, 7, 12)
+            phase += 1
+        record(rotating(400, step, phase), True, 7, 12, locked_after=False)
+        phase += 1
+        record(noise(), True, 7, 12, locked=False)
+        dac_init = loop.dac_word if copy else 0x8000
+        record(noise(), True, 7, 12, dac_init=dac_init, reset=True, locked=False)
+        record(noise(), True, 7, 12, dac_init=dac_init, locked=False)
+        record(rotating(400, step, phase), True, 7, 12, dac_init=dac_init, locked=False, locked_after=True)
+        phase += 1
+        for index in range(3):
+            record(rotating(400, step, phase), True, 7, 12, dac_init=dac_init)
+            phase += 1
+
+    # the lock falls between dumps: an assignment, then a lock cleared without one
+    for restart in (True, False):
+        for index in range(2):
+            record(rotating(400, step, phase), True, 7, 12)
+            phase += 1
+        record(noise(), True, 7, 12, restart=restart, locked=False)
+        record(noise(), True, 7, 12, locked=False, locked_after=True)
+        for index in range(3):
+            record(rotating(400, step, phase), True, 7, 12)
+            phase += 1
+
+    # random lock, enable and assignment at every dump
+    for index in range(20):
+        flags = next(random_words)
+        locked = flags & 3 != 0
+        locked_after = flags >> 2 & 3 != 0
+        enable = flags >> 4 & 7 != 0
+        restart = flags >> 7 & 7 == 0
+        record(noise(), enable, flags >> 10 & 15, flags >> 14 & 15, restart=restart, locked=locked,
+               locked_after=locked_after)
     return words
 
 

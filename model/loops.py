@@ -70,38 +70,80 @@ class DelayLockedLoop:
 class FrequencyLoop:
     """Frequency loop on finger 0's scaled prompt dumps (10-bit values).
 
-    A dump that only records P(k-1), after enabling or an assignment of
-    finger 0, leaves carrier_corr and dac_acc as they were. While fll_enable
-    is 0 a dump records nothing, carrier_corr is 0 and dac_acc holds, so the
-    first dump after enabling again only records.
+    The loop decides at each dump's strobe, from finger 0's lock state then,
+    whether the dump acts: it acts when fll_enable is 1, finger 0 is locked,
+    the dump before it was recorded (enabled and locked at its strobe) and it
+    is not the first dump after an assignment. An acting dump writes
+    carrier_corr 9 cycles after its strobe and adds to dac_acc 11 cycles
+    after it. The lock state that the DLL gives at the dump's own update (9
+    cycles after the strobe) does not change that decision, but carrier_corr
+    is 0 whenever finger 0 is unlocked, so a dump at which the lock is lost
+    leaves carrier_corr at 0 and still moves dac_acc.
+
+    While finger 0 is unlocked at the strobes the loop holds: dac_acc keeps
+    its value, carrier_corr is 0 and nothing is recorded, so the first locked
+    dump after that only records P(k-1), as after fll_enable rises or an
+    assignment. While fll_enable is 0 a dump records nothing, carrier_corr is
+    0 and dac_acc holds. A DSP reset loads dac_acc with DAC_INIT x 2^16.
     """
 
     def __init__(self, dac_init=0x8000):
+        self.previous = (0, 0)
         self.reset(dac_init)
 
     def reset(self, dac_init):
+        """DSP reset. P(k-1) is kept, but the next dump only records."""
         self.dac_acc = (dac_init & 0xFFFF) << 16
         self.carrier_corr = 0
-        self.previous = None
+        self.written = 0
+        self.recorded = False
+        self.first = False
 
     def restart(self):
-        self.previous = None
+        """The next dump is the first after an assignment of finger 0. In the
+        chip the assignment also clears the lock, which that dump gives as
+        locked=False."""
+        self.first = True
+
+    def unlock(self):
+        """Finger 0's lock falls between dumps (a disable or an assignment):
+        carrier_corr is 0 from the next cycle."""
+        self.carrier_corr = 0
 
     @property
     def dac_word(self):
         return self.dac_acc >> 16
 
-    def dump(self, prompt, enable, kp_shift, ki_shift):
+    def dump(self, prompt, enable, kp_shift, ki_shift, locked=True, locked_after=None):
+        """One dump of finger 0. locked is the lock state at the strobe (and
+        up to the DLL's update), locked_after the state from the DLL's update
+        on, the same by default. Returns the cross product of an acting dump,
+        else None. written is carrier_corr in the cycle after the write (9
+        cycles after the strobe), carrier_corr the value from the next cycle
+        until the next dump."""
+        if locked_after is None:
+            locked_after = locked
+        first = self.first
+        self.first = False
         if not enable:
             self.carrier_corr = 0
-            self.previous = None
-            return None
-        if self.previous is None:
-            self.previous = tuple(prompt)
+            self.written = 0
+            self.recorded = False
             return None
 
-        cross = self.previous[0] * prompt[1] - self.previous[1] * prompt[0]
-        self.carrier_corr = sat32(cross << kp_shift)
-        self.dac_acc = satu32(self.dac_acc + (cross << ki_shift))
+        acting = locked and self.recorded and not first
+        self.recorded = locked
+        previous = self.previous
         self.previous = tuple(prompt)
+        if not locked:
+            self.carrier_corr = 0
+
+        cross = None
+        if acting:
+            cross = previous[0] * prompt[1] - previous[1] * prompt[0]
+            self.carrier_corr = sat32(cross << kp_shift)
+            self.dac_acc = satu32(self.dac_acc + (cross << ki_shift))
+        self.written = self.carrier_corr
+        if not locked_after:
+            self.carrier_corr = 0
         return cross

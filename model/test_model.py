@@ -338,11 +338,13 @@ def test_loop_file_replays():
         if control >> 30 & 1:
             frequency.restart()
         prompt = (signed(record[1] & 0xFFFF, 16), signed(record[1] >> 16, 16))
-        cross = frequency.dump(prompt, control >> 28 & 1, control >> 4 & 15, control >> 8 & 15)
+        cross = frequency.dump(prompt, control >> 28 & 1, control >> 4 & 15, control >> 8 & 15,
+                               bool(control >> 27 & 1), bool(control >> 26 & 1))
         assert record[3] == int(cross is not None)
         assert signed(record[4]) == (cross or 0)
-        assert signed(record[5]) == frequency.carrier_corr
-        assert record[6] == frequency.dac_acc and record[7] == frequency.dac_word
+        assert signed(record[5]) == frequency.written
+        assert signed(record[6]) == frequency.carrier_corr
+        assert record[7] == frequency.dac_acc
 
 
 def test_loop_file_coverage():
@@ -353,9 +355,125 @@ def test_loop_file_coverage():
     assert {record[9] for record in dll} >= {0x7FFFFFFF, 0x80000000}
     assert {record[10] for record in dll} >= {0x7FFFFFFF, 0x80000000}
     assert any(record[11] & 1 for record in dll) and any(record[11] >> 8 == 255 for record in dll)
-    assert {record[5] for record in fll} >= {0x7FFFFFFF, 0x80000000}
-    assert {record[6] for record in fll} >= {0, 0xFFFFFFFF}
+    assert {record[6] for record in fll} >= {0x7FFFFFFF, 0x80000000}
+    assert {record[7] for record in fll} >= {0, 0xFFFFFFFF}
     assert any(record[3] == 0 and record[0] >> 28 & 1 for record in fll)
+    assert len(words) <= 8192
+
+    # holdover cases: a lock lost at an acting dump, unlocked dumps, a lock that rises at a dump, a record-only
+    # dump after relock, fll_enable and DSP resets while unlocked, and locks that fall between dumps
+    def flags(record):
+        return record[0] >> 26 & 3
+
+    assert any(flags(record) == 0b10 and record[3] == 1 and record[5] != 0 and record[6] == 0 for record in fll)
+    held = [(before, after) for before, after in zip(fll, fll[1:]) if flags(after) == 0 and after[0] >> 28 & 1
+            and not after[0] >> 31]
+    assert len(held) >= 10 and all(after[7] == before[7] and after[6] == 0 for before, after in held)
+    assert any(flags(record) == 0b01 and record[3] == 0 for record in fll)
+    assert any(flags(before) == 0b01 and flags(after) == 0b11 and after[3] == 0 and after[0] >> 28 & 1
+               and not after[0] >> 30 & 1 for before, after in zip(fll, fll[1:]))
+    assert any(not record[0] >> 28 & 1 and flags(record) == 0 for record in fll)
+    assert any(record[0] >> 31 and flags(record) == 0 for record in fll)
+    assert any(flags(before) & 1 and not flags(after) >> 1 for before, after in zip(fll, fll[1:]))
+
+
+def test_fll_holdover():
+    loop = loops.FrequencyLoop(0x8000)
+    loop.dump((100, 0), True, 8, 10)
+    assert loop.dump((0, 100), True, 8, 10) == 10000
+    acc = loop.dac_acc
+
+    # the lock falls at the DLL's update of an acting dump: the dump still acts, its carrier word stands
+    # for one cycle and dac_acc takes its sum
+    assert loop.dump((-100, 0), True, 8, 10, locked=True, locked_after=False) == 10000
+    assert loop.written == 10000 << 8 and loop.carrier_corr == 0
+    assert loop.dac_acc == acc + (10000 << 10)
+    acc = loop.dac_acc
+
+    # unlocked at the strobe: nothing is recorded and nothing moves, whatever the prompts
+    for prompt in ((511, -511), (-511, -511), (0, 511), (511, 511)):
+        assert loop.dump(prompt, True, 8, 10, locked=False) is None
+        assert loop.carrier_corr == 0 and loop.written == 0 and loop.dac_acc == acc
+
+    # the lock rises at a dump's update: that dump does not act, the next only records, then the loop acts
+    assert loop.dump((100, 0), True, 8, 10, locked=False, locked_after=True) is None
+    assert loop.dump((0, 100), True, 8, 10) is None
+    assert loop.carrier_corr == 0 and loop.dac_acc == acc
+    assert loop.dump((-100, 0), True, 8, 10) == 10000
+    assert loop.carrier_corr == 10000 << 8 and loop.dac_acc == acc + (10000 << 10)
+
+
+def test_fll_lock_lost_at_first_acting_dump():
+    loop = loops.FrequencyLoop(0x8000)
+    loop.dump((100, 0), True, 8, 10, locked=False, locked_after=True)
+    assert loop.dump((0, 100), True, 8, 10) is None
+    assert loop.dump((-100, 0), True, 8, 10, locked_after=False) == 10000
+    assert loop.written == 10000 << 8 and loop.carrier_corr == 0
+    assert loop.dac_acc == (0x8000 << 16) + (10000 << 10)
+    assert loop.dump((0, -100), True, 8, 10, locked=False) is None
+    assert loop.dac_acc == (0x8000 << 16) + (10000 << 10)
+
+
+def test_fll_enable_during_holdover():
+    loop = loops.FrequencyLoop(0x8000)
+    loop.dump((100, 0), True, 8, 10)
+    loop.dump((0, 100), True, 8, 10, locked_after=False)
+    acc = loop.dac_acc
+    assert loop.dump((5, 5), False, 8, 10, locked=False) is None
+    assert loop.dump((5, -5), True, 8, 10, locked=False) is None
+    assert loop.dump((-5, 5), True, 8, 10, locked=False, locked_after=True) is None
+    assert loop.dump((100, 0), True, 8, 10) is None
+    assert loop.carrier_corr == 0 and loop.dac_acc == acc
+    assert loop.dump((0, 100), True, 8, 10) == 10000
+
+    # cleared and set again while locked: the first dump after only records
+    assert loop.dump((-100, 0), False, 8, 10) is None
+    assert loop.carrier_corr == 0
+    assert loop.dump((0, -100), True, 8, 10) is None
+    assert loop.dump((100, 0), True, 8, 10) == 10000
+
+
+def test_fll_reset_during_holdover():
+    loop = loops.FrequencyLoop(0x8000)
+    loop.dump((100, 0), True, 8, 10)
+    loop.dump((0, 100), True, 8, 10, locked_after=False)
+    held = loop.dac_word
+    assert held != 0x8000 and loop.dac_acc & 0xFFFF != 0
+    loop.dump((511, 511), True, 8, 10, locked=False)
+
+    # with DAC_WORD copied into DAC_INIT the word is kept, without it the reset value returns
+    loop.reset(held)
+    assert loop.dac_word == held and loop.dac_acc == held << 16 and loop.carrier_corr == 0
+    loop.reset(0x8000)
+    assert loop.dac_word == 0x8000
+
+    # the loop restarts from DAC_INIT x 2^16 at relock, with a record-only dump first
+    loop.reset(held)
+    loop.dump((1, 2), True, 8, 10, locked=False, locked_after=True)
+    assert loop.dump((100, 0), True, 8, 10) is None
+    assert loop.dump((0, 100), True, 8, 10) == 10000
+    assert loop.dac_acc == (held << 16) + (10000 << 10)
+
+
+def test_fll_lock_falls_between_dumps():
+    loop = loops.FrequencyLoop(0x8000)
+    loop.dump((100, 0), True, 8, 10)
+    loop.dump((0, 100), True, 8, 10)
+    assert loop.carrier_corr == 10000 << 8
+    loop.unlock()
+    assert loop.carrier_corr == 0
+    acc = loop.dac_acc
+    loop.restart()
+    assert loop.dump((-100, 0), True, 8, 10, locked=False) is None
+    assert loop.dump((0, -100), True, 8, 10, locked=False, locked_after=True) is None
+    assert loop.dump((100, 0), True, 8, 10) is None
+    assert loop.dac_acc == acc and loop.carrier_corr == 0
+
+    # an assignment with the lock still set (possible only in a unit bench) records and keeps the carrier word
+    assert loop.dump((0, 100), True, 8, 10) == 10000
+    loop.restart()
+    assert loop.dump((-100, 0), True, 8, 10) is None
+    assert loop.carrier_corr == 10000 << 8
 
 
 def test_sine_table():

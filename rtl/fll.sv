@@ -9,6 +9,7 @@ module fll (
   input  logic [15:0] cfg_dac_init,
   input  logic        dump,
   input  logic        dump_first,
+  input  logic        locked,
   input  logic [21:0] dump_value,
   output logic [31:0] carrier_corr,
   output logic [15:0] dac_word,
@@ -105,13 +106,13 @@ module fll (
         step <= (step == 4'd10) ? 4'd0 : step + 4'd1;
       end
 
-      // record-only dumps
+      // record-only dumps; holdover: the loop acts on a dump only if finger 0 is locked at its strobe
       if (!cfg_fll_enable) begin
         recorded <= 1'b0;
         acting <= 1'b0;
       end else if (dump) begin
-        recorded <= 1'b1;
-        acting <= recorded && !dump_first;
+        recorded <= locked;
+        acting <= locked && recorded && !dump_first;
       end
 
       // prompt history
@@ -134,8 +135,8 @@ module fll (
         cross_product <= 20'(product) - 20'(negative);
       end
 
-      // the carrier word is written from the registered cross product
-      if (!cfg_fll_enable) begin
+      // the carrier word is written from the registered cross product, and cleared while finger 0 is not locked
+      if (!cfg_fll_enable || !locked) begin
         carrier_corr <= '0;
       end else if (acting && step == 4'd8) begin
         if (shifted[35:31] == {5{shifted[35]}}) begin
@@ -163,9 +164,9 @@ module fll (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       latency <= '0;
-    end else if (dump && cfg_fll_enable && recorded && !dump_first) begin
+    end else if (dump && cfg_fll_enable && locked && recorded && !dump_first) begin
       latency <= 4'd1;
-    end else if (update || dsp_clear || !cfg_fll_enable) begin
+    end else if (update || dsp_clear || !cfg_fll_enable || !locked) begin
       latency <= '0;
     end else if (latency != 4'd0) begin
       latency <= latency + 4'd1;

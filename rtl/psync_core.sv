@@ -557,6 +557,7 @@ module psync_core #(
     .cfg_dac_init        (cfg_dac_init),
     .dump                (fng_dump[0]),
     .dump_first          (fng_dump_first[0]),
+    .locked              (fng_locked[0]),
     .dump_value          (fng_dump_value[0]),
     .carrier_corr        (carrier_corr),
     .dac_word            (dac_word),

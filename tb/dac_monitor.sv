@@ -21,6 +21,7 @@ module dac_monitor (
   int          frames = 0;
   int          errors = 0;
   logic [15:0] word_log [$];
+  real         start_log [$];
   real         end_log [$];
 
   real         last_rise_ns = -1.0;
@@ -31,6 +32,7 @@ module dac_monitor (
   int          bit_count = 0;
   logic [15:0] shift = 16'h0000;
   bit          in_frame = 1'b0;
+  real         frame_start_ns = -1.0;
 
   // set by the testbench while it stops core_clk
   bit          paused = 1'b0;
@@ -129,6 +131,7 @@ module dac_monitor (
     in_frame = rst_n;
     bit_count = 0;
     shift = 16'h0000;
+    frame_start_ns = $realtime;
   end
 
   always @(posedge dac_csn) begin
@@ -143,6 +146,7 @@ module dac_monitor (
         $display("dac frame %0d: %04h at %0.1f ns", frames, shift, $realtime);
       end
       word_log.push_back(shift);
+      start_log.push_back(frame_start_ns);
       end_log.push_back($realtime);
       allow_repeat = 1'b0;
     end else if (in_frame && rst_n) begin

@@ -297,6 +297,7 @@ module psync_tb;
   bit          oscillator_enable = 1'b0;
   real         oscillator_offset_hz = 0.0;
   real         oscillator_gain_hz = 0.0;
+  real         pilot_noise = 0.0;
 
   function automatic real code_sign(input bit value);
     return value ? -1.0 : 1.0;
@@ -347,18 +348,36 @@ module psync_tb;
     return 0.0;
   endfunction
 
+  // near-Gaussian noise of unit deviation, from four uniform draws
+  function automatic real noise_sample();
+    real sum;
+    sum = 0.0;
+    for (int k = 0; k < 4; k++) begin
+      sum = sum + real'(next_random() >> 8) / 16777216.0;
+    end
+    return (sum - 2.0) * 1.7320508;
+  endfunction
+
   task automatic pilot_pair(input longint sample, output logic [7:0] value_i, output logic [7:0] value_q);
     real sum_i;
     real sum_q;
     real cosine;
     real sine;
+    real noise_i;
+    real noise_q;
     chip_values(sample, pilot_delay, sum_i, sum_q);
     sum_i = pilot_amplitude * sum_i;
     sum_q = pilot_amplitude * sum_q;
     cosine = $cos(carrier_phase);
     sine = $sin(carrier_phase);
-    value_i = to_sample(sum_i * cosine - sum_q * sine);
-    value_q = to_sample(sum_i * sine + sum_q * cosine);
+    noise_i = 0.0;
+    noise_q = 0.0;
+    if (pilot_noise > 0.0) begin
+      noise_i = pilot_noise * noise_sample();
+      noise_q = pilot_noise * noise_sample();
+    end
+    value_i = to_sample(sum_i * cosine - sum_q * sine + noise_i);
+    value_q = to_sample(sum_i * sine + sum_q * cosine + noise_q);
     carrier_phase = carrier_phase + 2.0 * PI * received_carrier_hz() / SAMPLE_RATE_HZ;
     if (carrier_phase > PI) begin
       carrier_phase = carrier_phase - 2.0 * PI;
@@ -859,7 +878,7 @@ module psync_tb;
   task automatic read_lanes();
     logic [31:0] value;
     reg_read(ID, value);
-    if (value[31:8] !== 24'h5053_00 || !(value[7:0] inside {8'd24, 8'd28, 8'd32})) begin
+    if (value[31:8] !== 24'h5053_01 || !(value[7:0] inside {8'd24, 8'd28, 8'd32})) begin
       fail($sformatf("ID reads %08h", value));
     end else begin
       lanes = value[7:0];
@@ -1177,7 +1196,7 @@ module psync_tb;
 
     // read-only registers ignore writes
     reg_write(ID, 32'h0);
-    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0000, "ID after a write");
+    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0100, "ID after a write");
     reg_write(STATUS, 32'hFFFF_FFFF);
     expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
     reg_write(SNAP_TB, 32'hFFFF_FFFF);
@@ -1271,7 +1290,7 @@ module psync_tb;
       end else if (k == 3) begin
         expected[31:0] = 32'h0000_2468;
       end else if (k == 4) begin
-        expected[31:0] = {24'h5053_00, 8'(lanes)};
+        expected[31:0] = {24'h5053_01, 8'(lanes)};
       end
       if (response !== expected) begin
         fail($sformatf("back-to-back frame %0d returned %014h, expected %014h", k, response, expected));
@@ -1745,6 +1764,522 @@ module psync_tb;
     expect_reg(STATUS, LOCKED, 32'h0, "no finger locked once disabled");
   endtask
 
+  // frequency-loop reference for the holdover tests. It follows the loop from ring reads taken after
+  // each dump of finger 0 and from the bench's own writes, and knows dac_acc as a range that each
+  // DAC_WORD read narrows, since only the upper half can be read.
+  localparam int LOOP_PRINTED = 25;
+
+  int          loop_count = 0;
+  bit          loop_locked = 1'b0;
+  bit          loop_recorded = 1'b0;
+  bit          loop_enable = 1'b0;
+  int          loop_kp = 0;
+  int          loop_ki = 0;
+  int          loop_previous_i = 0;
+  int          loop_previous_q = 0;
+  longint      loop_dac_low = 0;
+  longint      loop_dac_high = 0;
+  logic [31:0] loop_carrier = '0;
+  int          loop_errors = 0;
+  int          loop_dumps [3] = '{0, 0, 0};
+
+  // the last dump that the bench read, and when its update fell
+  logic [31:0] seen_status = '0;
+  logic [31:0] seen_prompt = '0;
+  logic [31:0] seen_corr = '0;
+  logic [15:0] seen_word = '0;
+  bit          seen_acting = 1'b0;
+  bit          seen_record_only = 1'b0;
+  real         seen_after_ns = 0.0;
+
+  function automatic longint saturate_signed(input longint value);
+    return value > 64'sd2147483647 ? 64'sd2147483647 : value < -64'sd2147483648 ? -64'sd2147483648 : value;
+  endfunction
+
+  function automatic longint saturate_unsigned(input longint value);
+    return value > 64'sd4294967295 ? 64'sd4294967295 : value < 0 ? 64'sd0 : value;
+  endfunction
+
+  function automatic void loop_fail(input string message);
+    loop_errors++;
+    if (loop_errors <= LOOP_PRINTED) begin
+      fail(message);
+    end else begin
+      errors++;
+    end
+    if (loop_errors == LOOP_PRINTED) begin
+      $display("further differences from the loop reference are counted, not printed");
+    end
+  endfunction
+
+  // an assignment, a disable or a DSP reset clears finger 0's DLL, its lock and its dump count
+  function automatic void loop_cleared();
+    loop_locked = 1'b0;
+    loop_count = 0;
+    loop_carrier = '0;
+  endfunction
+
+  task automatic loop_set_enable(input bit enable);
+    reg_write(CTRL, enable ? TIMING_ENABLE | FLL_ENABLE : TIMING_ENABLE);
+    loop_enable = enable;
+    if (!enable) begin
+      loop_recorded = 1'b0;
+      loop_carrier = '0;
+    end
+  endtask
+
+  // a write must be taken before the next dump's strobe, at least 45 us after the update just read
+  task automatic slot_check(input string what);
+    if (last_write_sampled_ns > seen_after_ns + 44000.0) begin
+      fail($sformatf("%s taken %0.1f us after the dump's update, too late for the slot before the next dump", what,
+                     (last_write_sampled_ns - seen_after_ns) / 1000.0));
+    end
+  endtask
+
+  // one dump of finger 0 through the rule
+  function automatic void loop_step(input logic [31:0] status);
+    longint cross_product;
+    longint word_low;
+    longint word_high;
+    int prompt_i;
+    int prompt_q;
+    bit first;
+    bit strobe_locked;
+    prompt_i = int'($signed(seen_prompt[15:0]));
+    prompt_q = int'($signed(seen_prompt[31:16]));
+    first = status[15:8] == 8'd1;
+    strobe_locked = loop_locked;
+    seen_acting = 1'b0;
+    seen_record_only = 1'b0;
+    if (!loop_enable) begin
+      loop_recorded = 1'b0;
+      loop_carrier = '0;
+    end else begin
+      seen_acting = strobe_locked && loop_recorded && !first;
+      seen_record_only = strobe_locked && !seen_acting;
+      loop_recorded = strobe_locked;
+      if (!strobe_locked) begin
+        loop_carrier = '0;
+      end
+      if (seen_acting) begin
+        cross_product = longint'(loop_previous_i) * longint'(prompt_q) - longint'(loop_previous_q) * longint'(prompt_i);
+        loop_carrier = 32'(saturate_signed(cross_product <<< loop_kp));
+        loop_dac_low = saturate_unsigned(loop_dac_low + (cross_product <<< loop_ki));
+        loop_dac_high = saturate_unsigned(loop_dac_high + (cross_product <<< loop_ki));
+      end
+      loop_previous_i = prompt_i;
+      loop_previous_q = prompt_q;
+    end
+    if (!status[0]) begin
+      loop_carrier = '0;
+    end
+    loop_locked = status[0];
+    loop_count = int'(status[15:8]);
+    loop_dumps[seen_acting ? 0 : seen_record_only ? 1 : 2]++;
+
+    if (seen_corr !== loop_carrier) begin
+      loop_fail($sformatf("dump %0d of finger 0 (%s, locked at the strobe %0b, after %0b): FE_NCO_CORR reads %08h, the rule gives %08h",
+                          loop_count, seen_acting ? "acting" : seen_record_only ? "record only" : "held", strobe_locked,
+                          status[0], seen_corr, loop_carrier));
+    end
+    word_low = longint'(seen_word) << 16;
+    word_high = word_low + 65535;
+    if (word_high < loop_dac_low || word_low > loop_dac_high) begin
+      loop_fail($sformatf("dump %0d of finger 0 (%s): DAC_WORD reads %04h, the rule gives %04h to %04h", loop_count,
+                          seen_acting ? "acting" : seen_record_only ? "record only" : "held", seen_word,
+                          loop_dac_low >> 16, loop_dac_high >> 16));
+      loop_dac_low = word_low;
+      loop_dac_high = word_high;
+    end else begin
+      loop_dac_low = word_low > loop_dac_low ? word_low : loop_dac_low;
+      loop_dac_high = word_high < loop_dac_high ? word_high : loop_dac_high;
+    end
+    if (u_dac.word !== seen_word) begin
+      fail($sformatf("dump %0d of finger 0: the DAC holds %04h, DAC_WORD reads %04h", loop_count, u_dac.word, seen_word));
+    end
+    if (verbose) begin
+      $display("dump %0d: status %08h prompt %0d %0d FE_NCO_CORR %08h DAC_WORD %04h%s%s", loop_count, status, prompt_i,
+               prompt_q, seen_corr, seen_word, seen_acting ? " acting" : "", seen_record_only ? " record only" : "");
+    end
+  endfunction
+
+  // poll FNG_STATUS until finger 0's dump count moves, then read what the dump left; the reads end
+  // within about 33 us of its update, and dumps come 52 us apart
+  task automatic observe_dump(input bit reference, output bit seen);
+    logic [31:0] status;
+    logic [31:0] confirm;
+    logic [31:0] value;
+    real before_ns;
+    int polls;
+    seen = 1'b0;
+    if (loop_count == 255) begin
+      fail("finger 0's dump count is saturated, so its dumps can no longer be told apart");
+      return;
+    end
+    polls = 0;
+    do begin
+      before_ns = read_sampled_ns;
+      reg_read(FNG_STATUS, status);
+      polls++;
+    end while (int'(status[15:8]) == loop_count && polls < 12);
+    if (int'(status[15:8]) == loop_count) begin
+      fail($sformatf("finger 0 made no dump in %0d reads of FNG_STATUS (%08h)", polls, status));
+      return;
+    end
+    seen_after_ns = before_ns;
+    reg_read(FNG_PROMPT, seen_prompt);
+    reg_read(FE_NCO_CORR, seen_corr);
+    reg_read(DAC_WORD, value);
+    seen_word = value[15:0];
+    reg_read(FNG_STATUS, confirm);
+    if (confirm !== status) begin
+      fail($sformatf("FNG_STATUS moved from %08h to %08h during the reads after one dump", status, confirm));
+    end
+    if (int'(status[15:8]) != loop_count + 1) begin
+      fail($sformatf("the dump count of finger 0 went from %0d to %0d, so a dump was not read", loop_count, status[15:8]));
+    end
+    seen_status = status;
+    if (reference) begin
+      loop_step(status);
+    end else begin
+      loop_locked = status[0];
+      loop_count = int'(status[15:8]);
+    end
+    seen = 1'b1;
+  endtask
+
+  task automatic follow(input int dumps);
+    bit seen;
+    for (int k = 0; k < dumps; k++) begin
+      observe_dump(1'b1, seen);
+    end
+  endtask
+
+  // the pilot goes with the dump just read; the receiver's gain control lifts the noise to the level
+  // that pilot and noise had together
+  task automatic remove_pilot(input string what, output logic [15:0] disciplined, output logic [15:0] at_loss);
+    bit seen;
+    bit lost;
+    disciplined = seen_word;
+    pilot_amplitude = 0.0;
+    pilot_noise = 54.0;
+    lost = 1'b0;
+    for (int k = 0; k < 40 && !lost; k++) begin
+      observe_dump(1'b1, seen);
+      if (seen && !seen_status[0]) begin
+        lost = 1'b1;
+        $display("%s: lock lost at the %0d. dump after the pilot went, DAC_WORD %04h before it and %04h after", what, k + 1,
+                 disciplined, seen_word);
+        if (!seen_acting) begin
+          fail($sformatf("%s: the dump at which finger 0's lock fell did not act", what));
+        end
+      end
+    end
+    at_loss = seen_word;
+    if (!lost) begin
+      fail($sformatf("%s: finger 0 kept its lock for 40 dumps without the pilot", what));
+    end
+    expect_reg(STATUS, 32'h0000_0100, 32'h0, $sformatf("%s: STATUS shows finger 0 unlocked", what));
+    if (sts[2] !== 1'b0) begin
+      fail($sformatf("%s: sts[2] still shows finger 0 locked", what));
+    end
+  endtask
+
+  task automatic restore_pilot();
+    pilot_amplitude = 48.0;
+    pilot_noise = 24.0;
+  endtask
+
+  // finger 0 locks again: the first locked dump only records, the next acts, and until then nothing moves
+  task automatic await_relock(input string what, input logic [15:0] held, input int limit);
+    bit seen;
+    bit relocked;
+    int frames;
+    int held_dumps;
+    frames = u_dac.frames;
+    relocked = 1'b0;
+    held_dumps = 0;
+    for (int k = 0; k < limit && !relocked; k++) begin
+      observe_dump(1'b1, seen);
+      if (seen_record_only) begin
+        relocked = 1'b1;
+      end else begin
+        held_dumps++;
+      end
+      if (seen_word !== held) begin
+        fail($sformatf("%s: DAC_WORD reads %04h before the loop acts again, held %04h", what, seen_word, held));
+      end
+    end
+    if (!relocked) begin
+      fail($sformatf("%s: finger 0 did not lock again within %0d dumps", what, limit));
+      return;
+    end
+    if (u_dac.frames != frames) begin
+      fail($sformatf("%s: %0d DAC frames before the loop acted again", what, u_dac.frames - frames));
+    end
+    $display("%s: %0d dumps held, then dump %0d only recorded with DAC_WORD %04h and FE_NCO_CORR %08h", what, held_dumps,
+             loop_count, seen_word, seen_corr);
+    observe_dump(1'b1, seen);
+    if (!seen_acting) begin
+      fail($sformatf("%s: the dump after the record-only dump did not act", what));
+    end
+  endtask
+
+  // the shortest DSP reset that the ring can make, one frame (5.6 us): two writes of CTRL back to back
+  task automatic dsp_reset_pulse(input logic [15:0] dac_init, output real start_ns, output real end_ns);
+    int tags [2];
+    longint starts [2];
+    bit [55:0] bits [2];
+    bits[0] = frame_bits(1'b1, 7'd0, CTRL, TIMING_ENABLE | FLL_ENABLE | DSP_RESET);
+    bits[1] = frame_bits(1'b1, 7'd0, CTRL, TIMING_ENABLE | FLL_ENABLE);
+    ring_align();
+    push_frame(bits[0], 0, tags[0]);
+    push_frame(bits[1], 0, tags[1]);
+    wait_tag(tags[0], starts[0]);
+    wait_tag(tags[1], starts[1]);
+    wait_cycle(starts[1] + 55);
+    start_ns = cycle_start_ns[slot(starts[0] + 55)] + ring_period_ns;
+    end_ns = cycle_start_ns[slot(starts[1] + 55)] + ring_period_ns;
+    last_write_sampled_ns = end_ns;
+    check_write_later(starts[0], bits[0]);
+    check_write_later(starts[1], bits[1]);
+    loop_cleared();
+    loop_recorded = 1'b0;
+    loop_dac_low = longint'(dac_init) << 16;
+    loop_dac_high = loop_dac_low;
+  endtask
+
+  // a DSP reset during holdover, then a new search, since the reset restarts the time base, and relock
+  task automatic reset_in_holdover(input bit copy, input int window_margin, input int hypothesis_in);
+    string what;
+    logic [15:0] disciplined;
+    logic [15:0] held;
+    logic [15:0] dac_init;
+    logic [15:0] base;
+    logic [31:0] value;
+    real start_ns;
+    real end_ns;
+    int frames;
+    int after;
+    int hypothesis;
+    int passes;
+    bit ok;
+    what = copy ? "DSP reset in holdover, DAC_WORD copied into DAC_INIT" : "DSP reset in holdover, DAC_INIT left at 8000";
+    follow(2);
+    remove_pilot(what, disciplined, held);
+    follow(2);
+    held = seen_word;
+    dac_init = copy ? held : 16'h8000;
+    reg_write(DAC_INIT, {16'h0, dac_init});
+    slot_check($sformatf("%s: DAC_INIT write", what));
+    frames = u_dac.frames;
+    u_dac.allow_repeat = 1'b1;
+    if (dac_init != held) begin
+      // the new word goes out during the reset and again after it
+      fork
+        begin
+          automatic int first = frames;
+          wait (u_dac.frames > first);
+          u_dac.allow_repeat = 1'b1;
+        end
+      join_none
+    end
+    dsp_reset_pulse(dac_init, start_ns, end_ns);
+
+    // finger 0 assigns itself again after the reset, at a code phase that the new time base has moved,
+    // so it stays disabled until the search has found the pilot again
+    reg_write(FNG_CTRL, 32'h0);
+    wait_ns(6000.0);
+    after = 0;
+    for (int k = frames; k < u_dac.frames; k++) begin
+      $display("%s: DAC frame %04h from %0.0f to %0.0f ns (reset %0.0f to %0.0f ns)", what, u_dac.word_log[k],
+               u_dac.start_log[k], u_dac.end_log[k], start_ns, end_ns);
+      if (u_dac.word_log[k] !== dac_init) begin
+        fail($sformatf("%s: DAC frame carried %04h, expected %04h", what, u_dac.word_log[k], dac_init));
+      end
+      if (u_dac.start_log[k] >= end_ns - 500.0) begin
+        after++;
+      end
+    end
+    if (after != 1) begin
+      fail($sformatf("%s: %0d DAC frames started after the reset ended, expected 1", what, after));
+    end
+    if (u_dac.frames - frames != (dac_init != held ? 2 : 1)) begin
+      fail($sformatf("%s: %0d DAC frames from the reset, expected %0d", what, u_dac.frames - frames, dac_init != held ? 2 : 1));
+    end
+    $display("%s: DAC word %04h before the pilot went, %04h held, %04h after the reset (%0d LSB, %0.0f Hz at the oscillator)",
+             what, disciplined, held, u_dac.word, int'(u_dac.word) - int'(held), oscillator_gain_hz * real'(int'(u_dac.word) - int'(held)));
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, {16'h0, dac_init}, $sformatf("%s: DAC_WORD after the reset", what));
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, $sformatf("%s: FE_NCO_CORR after the reset", what));
+
+    // search again with the pilot back, and assign finger 0 to it
+    restore_pilot();
+    frames = u_dac.frames;
+    locate_window(window_margin, base);
+    reg_write(WIN_BASE, {16'h0, base});
+    passes = (72 + lanes - 1) / lanes;
+    pilot_search(32'h0000_9606, passes, $sformatf("%s: search", what), ok);
+    reg_read(TOP, value);
+    hypothesis = top_hypothesis(value);
+    if (!value[15] || hypothesis < hypothesis_in - 3 || hypothesis > hypothesis_in + 3) begin
+      fail($sformatf("%s: the search found the pilot at hypothesis %0d, before the reset at %0d", what, hypothesis, hypothesis_in));
+    end
+    if (u_dac.frames != frames) begin
+      fail($sformatf("%s: %0d DAC frames during the search", what, u_dac.frames - frames));
+    end
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, {16'h0, dac_init}, $sformatf("%s: DAC_WORD after the search", what));
+    reg_write(FNG_HYP, 32'(hypothesis));
+    reg_write(FNG_CTRL, 32'h1);
+    loop_cleared();
+    await_relock(what, dac_init, 14);
+    follow(copy ? 4 : 16);
+    $display("%s: DAC word %04h after relock and %0d dumps that acted", what, seen_word, copy ? 5 : 17);
+  endtask
+
+  // holdover tests from the loop's own settled state
+  task automatic test_holdover(input int hypothesis, input logic [31:0] finger_config);
+    logic [31:0] value;
+    logic [31:0] finger_cfg;
+    logic [15:0] disciplined;
+    logic [15:0] held;
+    logic [15:0] ending;
+    logic [15:0] relocked;
+    real prompt;
+    real gain_per_hz;
+    int frames;
+    int walk;
+    int corr_nonzero;
+    int corr_peak;
+    int frames_held;
+    bit seen;
+
+    // dumps every 64 chips, so the ring reads each dump of finger 0 before the next; the loop scales
+    // with the finger's shift, so FNG_PROMPT is the loop's prompt
+    finger_cfg = finger_config;
+    finger_cfg[8:0] = 9'd64;
+    reg_write(FNG_CFG, finger_cfg);
+    pilot_noise = 24.0;
+    wait_ns(160000.0);
+    reg_read(FNG_PROMPT, value);
+    prompt = $sqrt(real'(signed_value({{16{value[15]}}, value[15:0]})) ** 2 + real'(signed_value({{16{value[31]}}, value[31:16]})) ** 2);
+    gain_per_hz = prompt * prompt * 2.0 * PI * 64.0 / CHIP_RATE_HZ;
+    loop_kp = int'($floor($ln(0.4 * 4294967296.0 / (gain_per_hz * SAMPLE_RATE_HZ)) / $ln(2.0) + 0.5));
+    loop_ki = int'($floor($ln(0.15 * 65536.0 / (oscillator_gain_hz * gain_per_hz)) / $ln(2.0) + 0.5));
+    loop_kp = loop_kp < 0 ? 0 : loop_kp > 15 ? 15 : loop_kp;
+    loop_ki = loop_ki < 0 ? 0 : loop_ki > 15 ? 15 : loop_ki;
+    $display("holdover runs: 64 chips a dump, prompt %0.1f at scale %0d, kp %0d ki %0d, noise %0.0f", prompt,
+             finger_cfg[23:20], loop_kp, loop_ki, pilot_noise);
+    reg_write(FLL_CFG, 32'((loop_ki << 8) | (loop_kp << 4) | finger_cfg[23:20]));
+
+    // the reference starts with fll_enable cleared right after a dump and set after the next, so the
+    // dump after that only records
+    reg_read(FNG_STATUS, value);
+    loop_count = int'(value[15:8]);
+    observe_dump(1'b0, seen);
+    loop_set_enable(1'b0);
+    slot_check("fll_enable cleared");
+    loop_dac_low = longint'(seen_word) << 16;
+    loop_dac_high = loop_dac_low + 65535;
+    follow(1);
+    loop_set_enable(1'b1);
+    slot_check("fll_enable set");
+    observe_dump(1'b1, seen);
+    if (!seen_record_only) begin
+      fail("the first dump after fll_enable rose with finger 0 locked did not only record");
+    end
+    follow(3);
+
+    // finger 0 reassigned while it tracks
+    held = seen_word;
+    frames = u_dac.frames;
+    reg_write(FNG_HYP, 32'(hypothesis));
+    loop_cleared();
+    slot_check("reassignment of finger 0");
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR after finger 0 is reassigned");
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, {16'h0, held}, "DAC_WORD after finger 0 is reassigned");
+    await_relock("finger 0 reassigned", held, 14);
+    follow(2);
+
+    // finger 0 disabled while it tracks, for three dump periods
+    held = seen_word;
+    frames = u_dac.frames;
+    reg_write(FNG_CTRL, 32'h0);
+    loop_cleared();
+    slot_check("disable of finger 0");
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR with finger 0 disabled");
+    expect_reg(FNG_STATUS, 32'hFFFF_FFFF, 32'h0, "FNG_STATUS of disabled finger 0");
+    expect_reg(STATUS, LOCKED, 32'h0, "STATUS with finger 0 disabled");
+    wait_ns(150000.0);
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR with finger 0 disabled for 150 us");
+    expect_reg(DAC_WORD, 32'hFFFF_FFFF, {16'h0, held}, "DAC_WORD with finger 0 disabled for 150 us");
+    if (u_dac.frames != frames || u_dac.word !== held) begin
+      fail($sformatf("%0d DAC frames with finger 0 disabled, the DAC holds %04h, held %04h", u_dac.frames - frames, u_dac.word, held));
+    end
+    reg_write(FNG_CTRL, 32'h1);
+    loop_cleared();
+    await_relock("finger 0 enabled again", held, 14);
+    follow(3);
+
+    // the pilot removed for 60 dumps and restored
+    remove_pilot("pilot removed", disciplined, held);
+    frames = u_dac.frames;
+    walk = 0;
+    corr_nonzero = 0;
+    corr_peak = 0;
+    for (int k = 0; k < 60; k++) begin
+      observe_dump(1'b1, seen);
+      if (int'(seen_word) - int'(held) > walk || int'(held) - int'(seen_word) > walk) begin
+        walk = int'(seen_word) > int'(held) ? int'(seen_word) - int'(held) : int'(held) - int'(seen_word);
+      end
+      if (seen_corr != 0) begin
+        corr_nonzero++;
+        if ($signed(seen_corr) > corr_peak || -$signed(seen_corr) > corr_peak) begin
+          corr_peak = $signed(seen_corr) > 0 ? $signed(seen_corr) : -$signed(seen_corr);
+        end
+      end
+      $display("holdover dump %0d: locked %0b, DAC_WORD %04h (%0d from the word at lock loss), FE_NCO_CORR %0d", k + 1,
+               seen_status[0], seen_word, int'(seen_word) - int'(held), $signed(seen_corr));
+    end
+    ending = seen_word;
+    frames_held = u_dac.frames - frames;
+    restore_pilot();
+    await_relock("pilot restored", ending, 14);
+    follow(9);
+    relocked = seen_word;
+    $display("pilot removed: DAC word %04h before, %04h at lock loss, %04h at the end of 60 dumps of holdover, %04h 10 dumps after relock",
+             disciplined, held, ending, relocked);
+    $display("pilot removed: walk during holdover at most %0d, %0d at its end; %0d DAC frames; FE_NCO_CORR non-zero at %0d of 60 dumps, largest %0d (%0.1f Hz)",
+             walk, int'(ending) - int'(held), frames_held, corr_nonzero, corr_peak, real'(corr_peak) * SAMPLE_RATE_HZ / 4294967296.0);
+    $display("FIGURE holdover_dac_walk %0d", walk);
+    if (walk != 0 || frames_held != 0) begin
+      fail($sformatf("the DAC word walked by up to %0d during holdover, with %0d frames", walk, frames_held));
+    end
+
+    // fll_enable cleared and set during holdover
+    remove_pilot("fll_enable written in holdover", disciplined, held);
+    follow(2);
+    frames = u_dac.frames;
+    loop_set_enable(1'b0);
+    slot_check("fll_enable cleared in holdover");
+    expect_reg(FE_NCO_CORR, 32'hFFFF_FFFF, 32'h0, "FE_NCO_CORR with fll_enable cleared in holdover");
+    follow(2);
+    loop_set_enable(1'b1);
+    slot_check("fll_enable set in holdover");
+    follow(3);
+    if (seen_word !== held || u_dac.frames != frames) begin
+      fail($sformatf("fll_enable written in holdover: DAC word %04h, held %04h, %0d frames", seen_word, held, u_dac.frames - frames));
+    end
+    restore_pilot();
+    await_relock("fll_enable written in holdover", held, 14);
+    follow(2);
+
+    // DSP reset in holdover, with the copy and then without it
+    reset_in_holdover(1'b1, 56, hypothesis);
+    reset_in_holdover(1'b0, 56, hypothesis);
+    $display("holdover tests: %0d dumps that acted, %0d that only recorded and %0d held, checked against the loop reference with %0d differences",
+             loop_dumps[0], loop_dumps[1], loop_dumps[2], loop_errors);
+  endtask
+
   // frequency loop and DAC
   task automatic test_fll();
     logic [15:0] base;
@@ -1768,9 +2303,14 @@ module psync_tb;
     int finals;
     logic [15:0] converged;
 
-    watchdog_ns = 8.0e6;
+    watchdog_ns = 30.0e6;
     power_up(1'b0);
     read_lanes();
+    reg_read(ID, value);
+    $display("ID reads %08h, revision %02h", value, value[15:8]);
+    if (value[15:8] !== 8'h01) begin
+      fail($sformatf("ID reads %08h, revision %02h, expected 01 with the frequency-loop holdover", value, value[15:8]));
+    end
     pilot_chip0 = 777;
     pilot_amplitude = 48.0;
     pilot_delay = 3;
@@ -1859,6 +2399,8 @@ module psync_tb;
     if (final_corr_hz > 0.05 * oscillator_offset_hz) begin
       fail($sformatf("FE_NCO_CORR averages %0.1f Hz at the end, expected near zero", final_corr_hz));
     end
+    loop_enable = 1'b1;
+    test_holdover(h1, finger_cfg);
 
     // register against the pins
     reg_write(CTRL, TIMING_ENABLE);

@@ -580,7 +580,7 @@ module resets_tb;
   // every readable register at its reset value
   task automatic check_reset_values(input string what);
     logic [31:0] value;
-    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0000, {what, ", ID"});
+    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0100, {what, ", ID"});
     expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, {what, ", CTRL"});
     expect_reg(CMD, 32'hFFFF_FFFF, 32'h0, {what, ", CMD"});
     expect_reg(STATUS, ~DAC_BUSY, 32'h0, {what, ", STATUS"});
@@ -624,6 +624,12 @@ module resets_tb;
 
   // traffic with a DAC frame at every finger 0 dump and a window search
   task automatic start_traffic();
+    // Release 1.2: the frequency loop acts only while finger 0 is locked, and this bench's ADC stream is a
+    // counter with no pilot for finger 0 to lock on. The bench holds the loop's lock input at 1, so that the
+    // loop acts at every finger 0 dump as in release 1.1 and DAC frames keep starting at that period. The
+    // finger's own lock flop and FNG_STATUS are not forced. Holdover itself is tested by the top-level bench
+    // (tb/psync_tb.sv, test=fll), not here.
+    force dut.u_core.u_fll.locked = 1'b1;
     reg_write(DAC_INIT, 32'h0000_1234);
     dac_init_word = 16'h1234;
     reg_write(FLL_CFG, 32'h0000_0822);
@@ -704,7 +710,7 @@ module resets_tb;
     // a read cannot return its data in test mode
     if (!tst_mode) begin
       reg_read(ID, value);
-      if (value[31:8] !== 24'h5053_00) begin
+      if (value[31:8] !== 24'h5053_01) begin
         fail($sformatf("ID reads %08h after the power-up reset", value));
       end
     end

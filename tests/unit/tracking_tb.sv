@@ -166,6 +166,7 @@ module tracking_tb;
     .cfg_dac_init        (16'h8000),
     .dump                (dump),
     .dump_first          (dump_first),
+    .locked              (locked),
     .dump_value          (dump_value),
     .carrier_corr        (carrier_corr),
     .dac_word            (dac_word),
