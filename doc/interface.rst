@@ -209,12 +209,13 @@ writes. A write to a read-only register is ignored.
      - SRCH_PROGRESS
      - RO
      - 0
-     - 7:0 passes completed in the current round, 19:16 round
+     - 7:0 passes completed in the current round, 19:16 round, from 0
    * - 0x0010 to 0x0017
      - TOP0 to TOP7
      - RO
      - 0
-     - 11:0 hypothesis, 15 valid, 31:16 energy; TOP0 is the strongest
+     - 11:0 hypothesis, 15 valid, 31:16 energy; TOP0 is the strongest, and an
+       empty entry reads 0
    * - 0x0020
      - FE_NCO_BASE
      - RW
@@ -298,8 +299,9 @@ Frequency loop
 The frequency loop runs while CTRL.fll_enable is 1. Its carrier correction
 reads in FE_NCO_CORR, and the carrier NCO steps by FE_NCO_BASE plus
 FE_NCO_CORR. Its DAC word reads in DAC_WORD, and the DAC port sends the word
-whenever it changes. rst_n and a DSP reset load DAC_WORD from DAC_INIT, and the
-port then sends the word once after the reset. Finger 0's lock reads in
+whenever it changes. rst_n and a DSP reset load DAC_WORD from DAC_INIT, and
+while the DSP reset is held, DAC_WORD follows DAC_INIT. The port then sends the
+word once after the reset. Finger 0's lock reads in
 FNG_STATUS.locked of finger 0 (0x0033) and STATUS bit 8, and on sts[2] in func
 mode. ID[15:8] tells the two releases of the loop apart.
 
@@ -361,7 +363,8 @@ Where requests meet
      - Configuration registers are written only by the ring. Status fields
        are written only by the units and are read-only. The sticky
        STATUS.overload and STATUS.search_done are cleared only by the start of
-       the next search, so there is no write-one-to-clear race.
+       the next search, a DSP reset or rst_n, so there is no write-one-to-clear
+       race.
    * - CMD.search or CMD.passes while a search is busy
      - Ignored. CMD.abort ends the busy search.
    * - CMD.search or CMD.passes during a DSP reset, or while BIST is busy
@@ -372,7 +375,7 @@ Where requests meet
      - The abort wins. A busy search ends and no new search starts.
    * - A configuration write while a search is busy
      - Takes effect at the next search. The sequencer copies SRCH_CFG,
-       SRCH_PASS and WIN_BASE at the command.
+       SRCH_PASS, WIN_BASE and CTRL.snap_raw at the command.
    * - BIST and functional access to a macro
      - BIST owns the six macros while STATUS.bist_busy is 1. Search commands are
        then ignored, and SNAP_MEM and EGY_MEM read 0. CMD.bist_start during a

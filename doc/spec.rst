@@ -185,7 +185,7 @@ Resets
 
 Every flop has an asynchronous reset. rst_n asserts every domain's reset at
 once and is released into each domain through its own ``rst_sync``, so a
-domain leaves reset two of its own clock edges after rst_n rises.
+domain leaves reset two rising edges of its own clock after rst_n rises.
 
 .. list-table::
    :header-rows: 1
@@ -208,9 +208,10 @@ domain leaves reset two of its own clock edges after rst_n rises.
    * - DSP reset
      - CTRL.dsp_reset = 1
      - fe_derot, fe_interp, fe_decim, timebase, snap, srch, egy, the
-       fingers, fll and seq, to their reset state
-     - the registers, ring_if, adc_if, dac_if (a frame in progress ends
-       normally), mbist, memory contents
+       fingers, fll and seq, to their reset state, so STATUS.search_done and
+       overload, TOP0 to TOP7 and SNAP_TB read 0
+     - the registers, FNG_PROMPT, ring_if, adc_if, dac_if (a frame in
+       progress ends normally), mbist, memory contents
      - 2 core_clk cycles
    * - ring reset
      - ring_fi high for 64 consecutive ring_clk cycles
@@ -232,8 +233,7 @@ No port accepts a transfer while the logic behind it is in reset. ADC samples
 are dropped during an ADC reset. A search command (CMD.search or CMD.passes)
 written during a DSP reset is ignored. A ring frame can't start during a ring
 reset, because ring_fi is high. After a DSP reset the DAC port sends the
-current DAC word once, whether or not it changed, before any search can start
-(see `DAC port`_).
+current DAC word once, whether or not it changed (see `DAC port`_).
 
 A ring reset is synchronized into core_clk and aborts any register handshake in
 flight, so no register changes. The abort is asserted asynchronously, so it
@@ -306,9 +306,12 @@ exactly 8 ring_clk cycles later. In each frame whose bits 0 to 7 it receives
 without a discard, it decrements the hop count by one, modulo 128. The count
 leaves before the rest of the frame arrives, so a frame discarded after bit 7
 is forwarded with the decremented count. A frame whose hop count arrives as
-zero is taken by this chip. A taken write writes the register after bit 55 and
-forwards its data unchanged. A taken read replaces the data field with the
-register's value as it was when the address was complete (bit 23).
+zero is taken by this chip. A taken write forwards its data unchanged, and a
+taken read replaces the data field with the register's value. A taken write
+changes its register, and a taken read samples its register, one ring_clk
+period plus three to five core_clk cycles after the rising edge of ring_clk
+that samples bit 55 (write) or bit 23 (read); in test mode, five test-clock
+edges after it.
 
 A frame starts on a cycle in which ring_fi is high and the receiver is idle.
 The receiver is idle after reset, after bit 55 of a frame, and in every cycle
@@ -316,7 +319,8 @@ in which ring_fi was low in the cycle before while no frame was in progress.
 Back-to-back frames, with bit 0 of the next in the cycle after bit 55, are
 allowed. If ring_fi is high on any bit from 1 to 55, the frame in progress is
 discarded without a register access and the receiver waits for ring_fi to fall.
-Its remaining bits are forwarded unchanged. Register reads have no side
+Its remaining bits, from the one on which ring_fi is high, are forwarded
+unchanged. Register reads have no side
 effects, so a read discarded after its data field began leaves only a partly
 replaced data field on ring_do.
 
@@ -392,8 +396,9 @@ next pass sets up.
    the dumps accumulated for this hypothesis in this search from 0,
 4. shifts right by S, which gives at most 65,280 for S of 3 or more, and
 5. adds the result to the stored energy with saturation at 65,535. The first
-   snapshot of a search adds to 0 in place of the stored energy. Saturation
-   sets the sticky STATUS.overload.
+   dump of each hypothesis in a search (k = 0) adds to 0 in place of the
+   stored energy. This saturation, and the one before the add below, set the
+   sticky STATUS.overload; the clamp of step 1 does not.
 
 With S below 3 a single shifted energy can exceed 16 bits. It is then
 saturated to 65,535 before the add and sets STATUS.overload, so the stored
@@ -419,10 +424,12 @@ hypotheses of the passes searched enter.
 
 **Sequence.** CMD.search runs SRCH_CFG.snapshots rounds, each a snapshot
 capture followed by the passes SRCH_PASS.first to SRCH_PASS.first +
-SRCH_PASS.count - 1 (count 0 means to the end of the window). CMD.passes runs
-the passes once over the stored snapshot, as one round. STATUS.search_busy is
-set from the command until the last sorter entry, when STATUS.search_done is
-set and sts[0] rises. CMD.abort stops the search at once; the energies of the
+SRCH_PASS.count - 1 (count 0 means to the end of the window). Passes past the
+window's last are not run. CMD.passes runs the passes once over the stored
+snapshot, as one round. STATUS.search_busy is set from the command until the
+last sorter entry, when STATUS.search_done is set and sts[0] rises. A run that
+ends with the window's masked last pass ends up to eight cycles sooner than one
+whose last pass is full. CMD.abort stops the search at once; the energies of the
 passes run so far are then undefined and search_done stays low.
 
 **Snapshot.** In normal mode the snapshot takes 4,096 consecutive samples of
@@ -442,7 +449,9 @@ Front end
 adc_d carries I launched on the rising edge of adc_clk and Q launched on the
 falling edge, both two's complement. adc_if captures I on the falling edge and
 Q on the next rising edge, and writes the pair into an 8-entry FIFO with Gray
-pointers, whose pointers cross through ``sync_bit``. The core side reads one
+pointers, whose pointers cross through ``sync_bit``. A pair is written at the
+rising edge of adc_clk after the one that captures its Q, and raw_valid
+presents it at the third or fourth core_clk edge after that write. The core side reads one
 pair a sample (9.8304 Msps), so raw_valid pulses are 11 to 13 core cycles
 apart. Pairs that arrive while the ADC domain is in reset are dropped, and
 raw_valid stays low while CTRL.adc_reset clears the read side, including its
@@ -538,7 +547,8 @@ one correlator a cycle, in the order E_I, E_Q, L_I, L_Q, P_I and P_Q.
 
 Enabling a finger (FNG_CTRL.enable from 0 to 1) or writing FNG_HYP while it is
 enabled assigns it to hypothesis FNG_HYP. The correlators and the DLL are
-cleared and no dump is made from the partial interval. At the first interp
+cleared and no dump is made from the partial interval. FNG_STATUS and
+FNG_RATE read 0, and FNG_PROMPT keeps the last dump's values. At the first interp
 sample with decim_phase 0 after the assignment the finger sets its NCO to 0
 and loads its PN generator for half-chip index tb_count + WIN_BASE + FNG_HYP
 (modulo 2^16). Correlation starts at the next half-chip boundary, four samples
@@ -547,7 +557,7 @@ half chip's own time base count plus WIN_BASE + FNG_HYP. So the finger follows
 the code at the same index on the same time base as the search. The load and
 the two steps that fill the prompt and late codes take at most 19 cycles, and
 an RTL assertion checks that they end before that boundary. A finger that is
-disabled clears its DLL, so TIMING_CORR and FNG_RATE read 0, and then its
+disabled clears its DLL, so TIMING_CORR, FNG_RATE and FNG_STATUS read 0, and then its
 clock gate stops it. After a DSP reset an enabled finger assigns itself again
 and loads at the first interp sample, whose decim_phase is 0.
 
@@ -691,7 +701,9 @@ and starts low after reset. A frame is 16 bits, MSB first. dac_csn falls with
 the MSB, and dac_sdo and dac_csn change only in the core cycle in which
 dac_sclk falls, so the DAC samples on the rising edge, half a dac_sclk period
 from each change. An RTL assertion checks this rule. dac_csn rises after the
-16th rising edge and stays high for at least two dac_sclk periods.
+16th rising edge and stays high for at least two dac_sclk periods. A frame
+starts at the first falling edge of dac_sclk after the word changes, once
+dac_csn has been high for two periods.
 
 A frame is sent whenever the DAC word differs from the last word sent, and once
 after rst_n or a DSP reset whatever the word, so that the DAC never holds a word
