@@ -159,9 +159,8 @@ writes. A write to a read-only register is ignored.
    * - 0x0000
      - ID
      - RO
-     - 0x5053_00LL, 0x5053_01LL in release 1.2
-     - 7:0 LANES, 15:8 revision (0x00 in releases 1.0 and 1.1, 0x01 in
-       release 1.2), 31:16 0x5053
+     - 0x5053_02LL
+     - 7:0 LANES, 15:8 revision (0x02), 31:16 0x5053
    * - 0x0001
      - CTRL
      - RW
@@ -225,8 +224,8 @@ writes. A write to a read-only register is ignored.
      - FE_NCO_CORR
      - RO
      - 0
-     - 31:0 frequency loop correction, signed; in release 1.2 0 while
-       finger 0 is not locked
+     - 31:0 frequency loop correction, signed; 0 while finger 0 is not
+       locked
    * - 0x0022
      - TIMING_CORR
      - RO
@@ -241,8 +240,7 @@ writes. A write to a read-only register is ignored.
      - DAC_WORD
      - RO
      - 0x0000_8000
-     - 15:0 current DAC word; in release 1.2 held while finger 0 is not
-       locked
+     - 15:0 current DAC word, held while finger 0 is not locked
    * - 0x002A
      - DAC_INIT
      - RW
@@ -303,15 +301,10 @@ whenever it changes. rst_n and a DSP reset load DAC_WORD from DAC_INIT, and
 while the DSP reset is held, DAC_WORD follows DAC_INIT. The port then sends the
 word once after the reset. Finger 0's lock reads in
 FNG_STATUS.locked of finger 0 (0x0033) and STATUS bit 8, and on sts[2] in func
-mode. ID[15:8] tells the two releases of the loop apart.
+mode.
 
-In releases 1.0 and 1.1 (ID[15:8] = 0x00) the loop updates FE_NCO_CORR and
-DAC_WORD at every dump of finger 0 while fll_enable is 1, whether finger 0 is
-locked or not. The first dump after fll_enable rises and the first after an
-assignment of finger 0 only record.
-
-In release 1.2 (ID[15:8] = 0x01) the loop updates them only while fll_enable
-is 1 and finger 0 is locked, and holds otherwise. It decides at each dump of
+The loop updates FE_NCO_CORR and DAC_WORD only while fll_enable is 1 and
+finger 0 is locked, and holds otherwise. It decides at each dump of
 finger 0 from the lock as it is then, and that decision covers both words of
 the dump.
 
@@ -324,13 +317,10 @@ the dump.
   records and the one after updates FE_NCO_CORR and DAC_WORD again.
 - Clearing FNG_CTRL.enable of finger 0, or writing its FNG_HYP while it is
   enabled, clears its lock at the next core_clk edge after the register
-  changes, so FE_NCO_CORR reads 0 one edge later. In releases 1.0 and 1.1
-  FE_NCO_CORR keeps its last value until the loop next updates it, which a
-  disabled finger 0 never lets it do.
-- Writing CTRL.fll_enable = 0 clears the loop and FE_NCO_CORR, as in release
-  1.1. Writing fll_enable = 1 during holdover has no effect until a dump at
+  changes, so FE_NCO_CORR reads 0 one edge later.
+- Writing CTRL.fll_enable = 0 clears the loop and FE_NCO_CORR. Writing fll_enable = 1 during holdover has no effect until a dump at
   which finger 0 is locked, and that dump only records.
-- A DSP reset loads DAC_WORD from DAC_INIT, as in release 1.1, and so gives up
+- A DSP reset loads DAC_WORD from DAC_INIT, and so gives up
   a held word unless it has been copied into DAC_INIT.
 
 To keep the held word across a DSP reset, software copies it into DAC_INIT
@@ -398,21 +388,20 @@ Where requests meet
    * - A DAC word change during a frame
      - The frame completes; the latest word follows.
    * - Finger 0's lock lost at a dump at which the frequency loop updates
-       (release 1.2)
      - FE_NCO_CORR holds that dump's correction for one core cycle and then
        reads 0. The dump's DAC_WORD update still takes place, and later dumps
        hold until finger 0 locks again.
    * - FNG_CTRL.enable cleared, or FNG_HYP written, for finger 0 while the
-       frequency loop updates (release 1.2)
+       frequency loop updates
      - Finger 0's lock is cleared at the next core_clk edge after the register
        changes, and FE_NCO_CORR reads 0 from the edge after that. A dump
        whose strobe came before still updates DAC_WORD if the loop acts on
        it.
-   * - CTRL.fll_enable written while the frequency loop holds (release 1.2)
-     - 0 clears the loop as in release 1.1. 1 has no effect until a dump at
+   * - CTRL.fll_enable written while the frequency loop holds
+     - 0 clears the loop. 1 has no effect until a dump at
        which finger 0 is locked, and that dump only records.
    * - A DSP reset while the frequency loop holds
-     - DAC_WORD is loaded from DAC_INIT, as in release 1.1. Copying DAC_WORD
+     - DAC_WORD is loaded from DAC_INIT. Copying DAC_WORD
        into DAC_INIT first keeps the held word (see `Frequency loop`_).
    * - A ring frame during a ring reset or rst_n
      - Not accepted. Frames that arrive during rst_n are not forwarded either,

@@ -600,12 +600,11 @@ computes, at each prompt dump k of finger 0 at which it acts,
 
 with satu32 saturating to 0 and 2^32 - 1, and the DAC word is the upper 16
 bits of dac_acc. dac_acc starts at DAC_INIT x 2^16 after rst_n and the DSP
-reset. In releases 1.0 and 1.1 the loop acts at every prompt dump of finger 0
-while CTRL.fll_enable is 1, whether finger 0 is locked or not, except that the
-first dump after an assignment of finger 0, and the first after fll_enable
-rises, only record P(k-1). In release 1.2 the loop acts only while finger 0
-is locked, as given under Holdover below. In every release, while fll_enable
-is 0, carrier_corr is 0 and dac_acc holds. A positive x means that the carrier
+reset. The loop acts at a prompt dump of finger 0 only while CTRL.fll_enable
+is 1 and finger 0 is locked, as given under Holdover below. The first dump
+after an assignment of finger 0, after fll_enable rises and after finger 0
+locks again only records P(k-1). While fll_enable is 0, carrier_corr is 0 and
+dac_acc holds. A positive x means that the carrier
 turns anticlockwise, so a larger carrier word and a larger DAC word both
 reduce it.
 
@@ -615,12 +614,9 @@ which an RTL assertion in each loop checks, and dac_acc two cycles after
 carrier_corr. The code NCOs and the timing NCO take a new corr from the cycle
 after it is written, 9 cycles after the dump strobe.
 
-**Holdover.** In releases 1.0 and 1.1, when finger 0 loses its pilot, the
-cross products are noise and dac_acc integrates them, so the DAC word walks
-away from its disciplined value. Release 1.2 holds the loop instead: it acts
-only while CTRL.fll_enable is 1 and finger 0 is locked. The text below gives
-the rule of release 1.2, and names releases 1.0 and 1.1 where it compares
-them.
+**Holdover.** When finger 0 loses its pilot, the cross products are noise,
+and integrating them would walk the DAC word away from its disciplined value.
+The loop therefore holds while finger 0 is not locked.
 
 Cycles are counted from a dump strobe of finger 0, which is cycle 0 and ends at
 edge E1, so cycle n ends at edge E(n+1). Finger 0's DLL updates its lock flop
@@ -633,9 +629,7 @@ decision registers to
 
   acting = locked AND recorded AND NOT dump_first
 
-with recorded on the right as it was before the strobe. In releases 1.0 and
-1.1 the strobe sets recorded to 1 and acting to recorded AND NOT dump_first.
-The carrier write at E9 and the dac_acc update at E11 of a dump both follow
+with recorded on the right as it was before the strobe. The carrier write at E9 and the dac_acc update at E11 of a dump both follow
 acting, so they follow the same decision. The exception is that carrier_corr
 is cleared from the lock flop itself and not at a dump: carrier_corr is 0 from
 the first edge at which the lock flop reads 0, one edge after the flop falls.
@@ -657,26 +651,20 @@ the first edge at which the lock flop reads 0, one edge after the flop falls.
   the next edge, so carrier_corr is 0 one edge later and the carrier NCO
   returns to FE_NCO_BASE at once, without waiting for a dump (design review
   R19). A dump whose strobe came before the clear keeps its decision, so if
-  it acts, its dac_acc update still happens at E11. In releases 1.0 and 1.1
-  carrier_corr keeps its last value until the loop next acts, which for a
-  disabled finger 0 never happens.
+  it acts, its dac_acc update still happens at E11.
 - CTRL.fll_enable written during holdover. Writing 0 clears recorded, acting
-  and carrier_corr, as in release 1.1. Writing 1 changes nothing until a
+  and carrier_corr. Writing 1 changes nothing until a
   strobe at which finger 0 is locked, and that dump only records.
-- DSP reset during holdover. The reset loads dac_acc from DAC_INIT, as in
-  release 1.1, so the held word is lost unless software copies DAC_WORD into
+- DSP reset during holdover. The reset loads dac_acc from DAC_INIT, so the
+  held word is lost unless software copies DAC_WORD into
   DAC_INIT before the reset (interface specification, section Frequency loop).
   The DAC frame that the reset requests is sent once the reset has ended
   (design review R15). With the copy the word does not change, and that frame,
   which carries the held word, is the only one. Without it the word becomes
-  DAC_INIT at the first edge of the reset and, as in release 1.1, a frame
-  carrying DAC_INIT starts at the next falling edge of dac_sclk, during the
+  DAC_INIT at the first edge of the reset, and a frame carrying DAC_INIT starts at the next falling edge of dac_sclk, during the
   reset (see `DAC port`_).
 
-The nine-cycle loop budget and every other unit are unchanged. ID[15:8], which
-reads 0x00 in releases 1.0 and 1.1, is a revision number and reads 0x01 in
-release 1.2, so that software can tell which of the two rules the loop
-follows.
+ID[15:8] is the revision number and reads 0x02.
 
 **Loop gains.** A pilot of amplitude A on each of I and Q at the ADC gives a
 matched prompt sum of about 32 N A, so its scaled prompt is
@@ -819,7 +807,7 @@ strobes are one core cycle wide. Signal names between units:
    * - locked
      - 1
      - each finger
-     - regs, and in release 1.2 also fll (finger 0's)
+     - regs, and fll (finger 0's)
      - the finger's lock flop, FNG_STATUS.locked
    * - dac_resend
      - 1
@@ -1151,79 +1139,3 @@ Sizes and margins
      - 250 um
      - 105,273 um2 / 0.65 / 784.48 um = 206.5 um, 55 rows of 3.78 um and
        two 20 um halos
-
-Holdover ECO (release 1.2)
---------------------------
-
-Release 1.2 adds the holdover of the frequency loop (see `Tracking`_) to the
-routed database of release 1.1 as a functional ECO. The frozen RTL stays as it
-is, so make still rebuilds release 1.1, and the change is a patch that make
-applies to a copy of the RTL. The patch adds no flip-flop and no clock gate.
-It gates the loop's decision registers (recorded and acting) and the carrier
-clear with finger 0's lock flop, and it adds an OR term to bit 8 of the
-register read data, so that ID[15:8] reads 0x01.
-
-ECO cell count
-~~~~~~~~~~~~~~
-
-The gates below are counted by hand from the patch, and the ECO script must add
-exactly these. locked is the output of finger 0's lock flop and dump its dump
-strobe. Each change is written as the release 1.1 next state of the registers
-concerned, combined with one new term, so that it can be made at the inputs of
-those registers without touching the logic behind them. sg13g2_nand2b_1 gives
-Y = A_N OR NOT B, sg13g2_nand3b_1 gives Y = NOT (NOT A_N AND B AND C), and
-sg13g2_or2_1 gives X = A OR B.
-
-Apart from their clears, recorded and acting change only at a strobe, where
-release 1.2 writes locked into recorded in place of 1 and adds the factor
-locked to acting. Both next states are therefore the release 1.1 next state
-ANDed with T = locked OR NOT dump, which is 1 between strobes and locked at a
-strobe. T is one sg13g2_or2_1 (A = locked, B = NOT dump), and each register
-takes one sg13g2_and2_1 at its next-state input. NOT dump is taken from the
-copy of the strobe's complement that already feeds the decision logic beside
-the registers, since the strobe's own net comes from finger 0 and a new load
-at its far end broke the antenna rule on the first ECO route.
-
-Every carrier_corr bit's next state becomes its release 1.1 next state ANDed
-with locked. The 32 bits share a load term (the write at E9 of a dump that
-acts) and a hold term, so the load term is ANDed with locked (one
-sg13g2_and2_1) and the complement of the hold term is ORed with NOT locked
-(one sg13g2_nand2b_1, with A_N the complement of the hold term and
-B = locked).
-
-Read data bit 8 takes its release 1.1 next state ORed with the read of ID, that
-is the access accepted AND NOT write AND ID selected (address 0x0000). The
-read of ID is formed inverted by one sg13g2_nand3b_1 (A_N = write,
-B = accepted, C = ID selected), and one sg13g2_nand2b_1 (A_N = the release 1.1
-next state, B = the inverted read of ID) gives the OR.
-
-The patch also changes the counter behind the loop-budget assertion, which
-drives no output and is not synthesized, so it adds no cell.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Change
-     - Next state in release 1.2
-     - Gates added
-   * - recorded, acting
-     - release 1.1 next state AND (locked OR NOT dump)
-     - 1 sg13g2_or2_1, 2 sg13g2_and2_1
-   * - carrier_corr[31:0]
-     - release 1.1 next state AND locked
-     - 1 sg13g2_and2_1, 1 sg13g2_nand2b_1
-   * - reg_rdata[8]
-     - release 1.1 next state OR (accepted AND NOT write AND ID selected)
-     - 1 sg13g2_nand3b_1, 1 sg13g2_nand2b_1
-   * - total
-     - 
-     - 7 logic gates, no flip-flop, no clock gate
-
-Filler and decap cells that give way to the new gates are not logic. The ECO
-script removes the fillers on the sites that its gates take and the ECO stage
-fills the gaps that remain with new fillers; the ECO's run record lists both.
-The sign-off command's frozen figures do not count filler cells (on the edited
-database, before routing, it counts 7 added and 0 removed cells with 10 fillers
-removed), so the ECO's sign-off bounds the added logic cells by the hand count
-above plus any repair buffer that the record lists, and moved and removed cells
-at 0, with no filler term.
