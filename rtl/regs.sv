@@ -74,8 +74,8 @@ module regs #(
   input  logic [2:0][9:0]   fng_prompt_q
 );
 
-  // ID[15:8] is the revision: 0x01 with the frequency-loop holdover
-  localparam logic [31:0] ID_VALUE = {16'h5053, 8'h01, 8'(LANES)};
+  // ID[15:8] is the revision
+  localparam logic [31:0] ID_VALUE = {16'h5053, 8'h02, 8'(LANES)};
 
   logic        accept;
   logic        active;

@@ -878,7 +878,7 @@ module psync_tb;
   task automatic read_lanes();
     logic [31:0] value;
     reg_read(ID, value);
-    if (value[31:8] !== 24'h5053_01 || !(value[7:0] inside {8'd24, 8'd28, 8'd32})) begin
+    if (value[31:8] !== 24'h5053_02 || !(value[7:0] inside {8'd24, 8'd28, 8'd32})) begin
       fail($sformatf("ID reads %08h", value));
     end else begin
       lanes = value[7:0];
@@ -1196,7 +1196,7 @@ module psync_tb;
 
     // read-only registers ignore writes
     reg_write(ID, 32'h0);
-    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0100, "ID after a write");
+    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0200, "ID after a write");
     reg_write(STATUS, 32'hFFFF_FFFF);
     expect_reg(STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after a write");
     reg_write(SNAP_TB, 32'hFFFF_FFFF);
@@ -1290,7 +1290,7 @@ module psync_tb;
       end else if (k == 3) begin
         expected[31:0] = 32'h0000_2468;
       end else if (k == 4) begin
-        expected[31:0] = {24'h5053_01, 8'(lanes)};
+        expected[31:0] = {24'h5053_02, 8'(lanes)};
       end
       if (response !== expected) begin
         fail($sformatf("back-to-back frame %0d returned %014h, expected %014h", k, response, expected));
@@ -2308,8 +2308,8 @@ module psync_tb;
     read_lanes();
     reg_read(ID, value);
     $display("ID reads %08h, revision %02h", value, value[15:8]);
-    if (value[15:8] !== 8'h01) begin
-      fail($sformatf("ID reads %08h, revision %02h, expected 01 with the frequency-loop holdover", value, value[15:8]));
+    if (value[15:8] !== 8'h02) begin
+      fail($sformatf("ID reads %08h, revision %02h, expected 02", value, value[15:8]));
     end
     pilot_chip0 = 777;
     pilot_amplitude = 48.0;

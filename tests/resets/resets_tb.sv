@@ -580,7 +580,7 @@ module resets_tb;
   // every readable register at its reset value
   task automatic check_reset_values(input string what);
     logic [31:0] value;
-    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0100, {what, ", ID"});
+    expect_reg(ID, 32'hFFFF_FF00, 32'h5053_0200, {what, ", ID"});
     expect_reg(CTRL, 32'hFFFF_FFFF, 32'h0, {what, ", CTRL"});
     expect_reg(CMD, 32'hFFFF_FFFF, 32'h0, {what, ", CMD"});
     expect_reg(STATUS, ~DAC_BUSY, 32'h0, {what, ", STATUS"});
@@ -710,7 +710,7 @@ module resets_tb;
     // a read cannot return its data in test mode
     if (!tst_mode) begin
       reg_read(ID, value);
-      if (value[31:8] !== 24'h5053_01) begin
+      if (value[31:8] !== 24'h5053_02) begin
         fail($sformatf("ID reads %08h after the power-up reset", value));
       end
     end

@@ -269,7 +269,7 @@ module ring_if_tb;
     // writes and reads, back to back
     write_register(16'h0001, 32'hffff_ff19);
     read_register(16'h0001, 32'h0000_0019);
-    read_register(16'h0000, 32'h5053_0118);
+    read_register(16'h0000, 32'h5053_0218);
     write_register(16'h0004, 32'h0000_a3bf);
     read_register(16'h0004, 32'h0000_a3bc);
     write_register(16'h0004, 32'h0000_0002);

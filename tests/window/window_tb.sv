@@ -195,7 +195,7 @@ module window_tb;
 
     ring_frame(1'b0, ID, 32'h0, value);
     lanes = value[7:0];
-    if (value[31:8] !== 24'h5053_01 || lanes == 0) begin
+    if (value[31:8] !== 24'h5053_02 || lanes == 0) begin
       fail($sformatf("ID reads %08h", value));
       lanes = 24;
     end

@@ -470,7 +470,7 @@ module xcheck_tb;
     if (returned[55:32] !== {1'b0, 7'h7f, 16'h0000}) begin
       report_error($sformatf("ID read forwarded with header %h", returned[55:32]));
     end
-    if (returned[31:8] !== 24'h5053_01) begin
+    if (returned[31:8] !== 24'h5053_02) begin
       report_error($sformatf("ID read returned %h", returned[31:0]));
     end
     $display("%0d core cycles checked, from %0.1f ns into rst_n to %0.1f ns after its release", sample_count, CHECK_START_NS, AFTER_RESET_NS);
