@@ -567,7 +567,10 @@ shift gains. A finger is locked when its prompt energy exceeds the sum of its
 early and late energies for four consecutive dumps, and unlocked after four
 that don't. FNG_STATUS counts the dumps since assignment, saturating at 255.
 The DLL takes the shifts of FNG_CFG at each dump, so a change to them applies
-from the next dump without an assignment.
+from the next dump without an assignment. A dump uses the FNG_CFG and FLL_CFG
+values in force at its strobe, and P(k-1) keeps the scaling of its own dump. N
+is taken at the start of each interval, so a new FNG_CFG.chips applies from
+the next interval.
 
 The frequency loop forms P_I(k-1) P_Q(k) - P_Q(k-1) P_I(k) from finger 0's
 prompt sums, scaled by its own FLL_CFG.scale_shift. Its proportional path
