@@ -196,9 +196,10 @@ mode and are driven or tied on the board.
 With tst_mode high the clock muxes at the roots of the core and ADC trees
 select ring_clk, the clock gates are opened by tst_se, and the SRAM enables are
 held low, so no test-mode clocking reaches a macro. In capture mode adc_if
-takes I on the falling edge of the test clock and Q on the next rising edge,
-so the tester drives adc_d against the test clock as the ADC drives it against
-adc_clk.
+takes I on the falling edge of the test clock and Q on the next rising edge.
+In the test modes the tester changes adc_d only 2 to 12 ns after the rising
+edge of the test clock, so I and Q of a pair are equal. tst_se changes in the
+same window, after the last shift edge and after the capture edge.
 
 Port timing
 -----------
@@ -221,14 +222,18 @@ changes the pad.
      - adc_clk, both edges
      - settle within 20 ns, hold 2 ns (I after the rising, Q after the
        falling edge)
-   * - ring_di, ring_fi, tst_si[3:0], tst_se
+   * - ring_di, ring_fi, tst_si[3:0]
      - every mode
+     - ring_clk, rising
+     - settle within 12 ns, hold 2 ns
+   * - tst_se
+     - shift, capture
      - ring_clk, rising
      - settle within 12 ns, hold 2 ns
    * - adc_d[7:0]
      - shift, capture
-     - ring_clk, rising
-     - settle within 12 ns, hold 2 ns
+     - ring_clk, rising only
+     - settle within 12 ns, hold 2 ns (I and Q of a pair are equal)
    * - ring_do, ring_fo, tst_so[3:0]
      - every mode
      - ring_clk, rising

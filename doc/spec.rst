@@ -173,12 +173,13 @@ directly, and the clock gates are opened by tst_se.
 
 In capture mode the logic works as in func mode, at the rate of the test clock.
 adc_if then takes I on the falling edge of the test clock and Q on the next
-rising edge, so a tester drives adc_d against that clock as the ADC drives it
-against adc_clk, and the core reads up to one pair a cycle. The memory enables
-are held low, so captures, passes and BIST reach no macro and the contents stay
-as they were, while the sequencer runs its rounds and passes as usual. The ring
-takes writes there. A read cannot return its data, because the core side of
-the handshake runs at the ring's own rate and misses the data field.
+rising edge. In the test modes adc_d changes only 2 to 12 ns after the rising
+edge of the test clock, so I and Q of a pair are equal, and the core reads up
+to one pair a cycle. The memory enables are held low, so captures, passes and
+BIST reach no macro and the contents stay as they were, while the sequencer
+runs its rounds and passes as usual. The ring takes writes there. A read
+cannot return its data, because the core side of the handshake runs at the
+ring's own rate and misses the data field.
 
 Resets
 ------

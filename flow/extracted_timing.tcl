@@ -10,6 +10,10 @@ foreach scene {slow typ fast} {
 set report [open $::env(BUILD)/timing_$::env(EXTRACT).rpt w]
 set ::clock_tree_built 1
 foreach mode {func bist shift capture} {
+  # read_sdc adds to what was read before, and capture leaves tst_se free where shift held it at 1
+  if {$mode eq "capture"} {
+    unset_case_analysis [get_ports tst_se]
+  }
   read_sdc $::env(ROOT)/constraints/$mode.sdc
   foreach scene {slow typ fast} {
     puts $report [format "%-7s %-4s setup WNS %7.3f TNS %9.3f   hold WNS %7.3f TNS %9.3f ns" $mode $scene \

@@ -150,6 +150,10 @@ puts "route_eco: [llength $drivers] buffers beside drivers over their capacitanc
 repair_design -cap_margin 15 -slew_margin 10 -verbose
 
 repair_timing -setup -setup_margin 0.02 -verbose
+
+# read_sdc adds to what was read before, so tst_se would keep func's 0 into the capture repair, where
+# capture.sdc leaves it free
+unset_case_analysis [get_ports tst_se]
 foreach mode {capture shift func} {
   read_sdc $::env(ROOT)/constraints/$mode.sdc
   repair_timing -hold -hold_margin 0.05 -verbose

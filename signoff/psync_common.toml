@@ -36,7 +36,9 @@ sdc = ["constraints/shift.sdc"]
 name = "capture"
 sdc = ["constraints/capture.sdc"]
 
-# in test modes the tester drives and strobes the ports against the 25 MHz test clock with the ring's budget
+# In test modes the tester drives and strobes the ports against the rising edge of the 25 MHz test clock
+# with the ring's budget. adc_d changes after that edge alone, so I and Q of a pair are equal. tst_se is
+# held high in shift and free in capture, where its changes are timed at the scan flops and clock gates.
 [[timing.port]]
 name = ["adc_d*", "ring_di", "ring_fi", "tst_si*", "tst_se"]
 modes = ["shift", "capture"]
