@@ -65,8 +65,8 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=regs",
-      "+test=ring",
+      "+test=regs,finger_clear",
+      "+test=ring,finger_chips",
       "+test=resets",
       "+test=search_r1",
       "+test=search_r2",

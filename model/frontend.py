@@ -146,29 +146,32 @@ def finger_sums(interp, first_sample, first_index, chips, dumps):
     """E, P and L sums of the first dumps of a finger whose code NCO does not
     move (finger 0, or any finger before its first DLL update). Half chip m
     starts at interp sample first_sample + 4 m with prompt index
-    first_index + m, and a dump covers 2 chips half chips. Samples beyond the
-    stream are 0."""
+    first_index + m. Dump k covers 2 N half chips, N being chips, or chips[k]
+    where chips lists the FNG_CFG.chips of each interval as it was at the
+    interval's start, since a write of N applies from the next interval.
+    Samples beyond the stream are 0."""
     code_i = pncode.half_chip_signs("I")
     code_q = pncode.half_chip_signs("Q")
-    length = 8 * chips
-    needed = first_sample + length * dumps
+    counts = [int(chips)] * dumps if np.ndim(chips) == 0 else [int(n) for n in chips[:dumps]]
+    bounds = np.concatenate([[0], np.cumsum([8 * n for n in counts])]).astype(np.int64)
+    needed = first_sample + int(bounds[-1])
     padded = list(interp[:needed]) + [(0, 0)] * max(0, needed - len(interp))
     values = np.array(padded[first_sample:needed], dtype=np.int64)
     sample_i = values[:, 0]
     sample_q = values[:, 1]
-    half_chip = np.arange(length * dumps, dtype=np.int64) // 4
+    half_chip = np.arange(bounds[-1], dtype=np.int64) // 4
     results = []
     for offset in (1, 0, -1):
         index = (first_index + half_chip + offset) % pncode.HALF_CHIPS
         term_i = sample_i * code_i[index] + sample_q * code_q[index]
         term_q = sample_q * code_i[index] - sample_i * code_q[index]
-        sums_i = term_i.reshape(dumps, length).sum(axis=1)
-        sums_q = term_q.reshape(dumps, length).sum(axis=1)
+        sums_i = np.add.reduceat(term_i, bounds[:-1])
+        sums_q = np.add.reduceat(term_q, bounds[:-1])
         results.append(np.stack([sums_i, sums_q], axis=1))
     early, prompt, late = results
     limit = 1 << (ACCUMULATOR_BITS - 1)
     assert np.abs(np.concatenate(results)).max() < limit
-    return [(tuple(early[k]), tuple(prompt[k]), tuple(late[k])) for k in range(dumps)]
+    return [(tuple(early[k]), tuple(prompt[k]), tuple(late[k])) for k in range(len(counts))]
 
 
 def prompt_word(prompt):

@@ -519,6 +519,28 @@ def test_interpolator_exact():
     assert sum(counts) in (59, 60) and set(counts) <= {1, 2}
 
 
+def test_finger_interval_taken_at_start():
+    """Each dump interval has the N that FNG_CFG.chips held at its start, so a
+    sequence of N gives intervals of 2 N half chips each, as a direct sum does."""
+    values = (gen_vectors.splitmix(9, 2 * 2600) % np.uint64(201)).astype(np.int64) - 100
+    interp = list(zip(values[:2600].tolist(), values[2600:].tolist()))
+    chips = [256, 16, 16, 32]
+    sums = frontend.finger_sums(interp, 4, 777, chips, 4)
+    start = 4
+    for k, n in enumerate(chips):
+        prompt_i = prompt_q = 0
+        for sample in range(start, start + 8 * n):
+            index = 777 + (sample - 4) // 4
+            code_i = 1 - 2 * pncode.code_half(index, "I")
+            code_q = 1 - 2 * pncode.code_half(index, "Q")
+            value_i, value_q = interp[sample]
+            prompt_i += value_i * code_i + value_q * code_q
+            prompt_q += value_q * code_i - value_i * code_q
+        assert sums[k][1] == (prompt_i, prompt_q), k
+        start += 8 * n
+    assert frontend.finger_sums(interp, 4, 777, [16] * 3, 3) == frontend.finger_sums(interp, 4, 777, 16, 3)
+
+
 def test_decimator():
     decimator = frontend.Decimator()
     outputs = [decimator.push(100, -100) for _ in range(40)]

@@ -63,7 +63,7 @@ module finger (
 
   // correlators
   logic               started;
-  logic [9:0]         half_chips;
+  logic [9:0]         half_chips_left;
   logic [9:0]         last_half_chip;
   logic               restart_flag;
   logic               dump_flag;
@@ -89,10 +89,11 @@ module finger (
   logic [21:0]        current;
   logic signed [21:0] base;
 
-  // a disabled finger keeps its clock for one more edge to clear its loop
+  // a disabled finger keeps its clock for one more edge to clear its loop, and until its dump
+  // transfer ends
   clk_gate u_clk_gate (
     .clk         (clk),
-    .enable      (cfg_enable || running || dsp_clear),
+    .enable      (cfg_enable || running || accumulating || dsp_clear),
     .test_enable (tst_se),
     .gated_clk   (gated_clk)
   );
@@ -145,7 +146,7 @@ module finger (
       prompt_code <= '0;
       late_code <= '0;
       started <= 1'b0;
-      half_chips <= '0;
+      half_chips_left <= '0;
       restart_flag <= 1'b0;
       dump_flag <= 1'b0;
       accumulating <= 1'b0;
@@ -159,7 +160,7 @@ module finger (
       load_strobe <= 1'b0;
       nco <= '0;
       started <= 1'b0;
-      half_chips <= '0;
+      half_chips_left <= '0;
       restart_flag <= 1'b0;
       dump_flag <= 1'b0;
       accumulating <= 1'b0;
@@ -168,7 +169,8 @@ module finger (
       running <= cfg_enable;
       load_strobe <= 1'b0;
 
-      // accumulation slots
+      // accumulation slots, which run out after an assignment or a stop so that a strobed dump
+      // leaves whole (the correlators restart at the first boundary)
       if (accumulating) begin
         slot <= slot + 3'd1;
         if (slot == 3'd5) begin
@@ -186,11 +188,9 @@ module finger (
       if (assign_now) begin
         state <= WAIT;
         started <= 1'b0;
-        accumulating <= 1'b0;
       end else if (stop_now) begin
         state <= IDLE;
         started <= 1'b0;
-        accumulating <= 1'b0;
       end else begin
         case (state)
           // the half chip starting here is counted as tb_count + 1, and the load is two
@@ -235,17 +235,17 @@ module finger (
               dump_flag <= 1'b0;
             end
 
-            // dump interval
+            // dump interval, its length taken at its start
             if (boundary) begin
               if (!started) begin
                 started <= 1'b1;
                 restart_flag <= 1'b1;
-                half_chips <= '0;
-              end else if (half_chips == last_half_chip) begin
+                half_chips_left <= last_half_chip;
+              end else if (half_chips_left == '0) begin
                 dump_flag <= 1'b1;
-                half_chips <= '0;
+                half_chips_left <= last_half_chip;
               end else begin
-                half_chips <= half_chips + 10'd1;
+                half_chips_left <= half_chips_left - 10'd1;
               end
             end
           end

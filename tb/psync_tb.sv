@@ -2433,6 +2433,469 @@ module psync_tb;
     expect_reg(DAC_WORD, 32'hFFFF_FFFF, 32'h0000_8000, "DAC_WORD after rst_n");
   endtask
 
+  // Finger 0's dump strobes and the landing of ring writes, in core_clk edges, from the pins alone. The
+  // lock flop rises at E9 of a dump and sts[2] a cycle later. While CTRL.timing_enable is 0 each ADC pair
+  // gives one interp sample, so every later strobe lies as many core edges after the adc_clk edge of its
+  // pair as the lock dump's. A write's request rises at the ring edge after bit 55 is taken, the register
+  // changes three core edges after the first core edge that follows, and a lock cleared by it shows on
+  // sts[2] two edges after that.
+  real adc_rise_ns = -1.0;
+  real lock_rise_ns = -1.0;
+  real lock_fall_ns = -1.0;
+  real strobe_adc_ns = 0.0;
+  int  strobe_edges = 0;
+
+  always @(posedge adc_clk) begin
+    adc_rise_ns = $realtime;
+  end
+
+  always @(posedge sts[2]) begin
+    lock_rise_ns = $realtime;
+  end
+
+  always @(negedge sts[2]) begin
+    lock_fall_ns = $realtime;
+  end
+
+  function automatic real core_edge_after(input real time_ns);
+    return core_rise_ns + ($floor((time_ns - core_rise_ns) / core_period_ns) + 1.0) * core_period_ns;
+  endfunction
+
+  function automatic real ring_edge(input longint cycle);
+    return cycle_start_ns[slot(ring_cycle)] + real'(cycle - ring_cycle) * ring_period_ns;
+  endfunction
+
+  function automatic void strobe_calibrate(input real strobe_ns);
+    strobe_adc_ns = adc_rise_ns + $floor((strobe_ns - adc_rise_ns) / ADC_PERIOD_NS) * ADC_PERIOD_NS;
+    strobe_edges = int'($floor((strobe_ns - core_edge_after(strobe_adc_ns)) / core_period_ns + 0.5));
+  endfunction
+
+  // the strobe of the dump that ends a number of half chips after the calibrated one
+  function automatic real strobe_after(input longint half_chips);
+    return core_edge_after(strobe_adc_ns + real'(4 * half_chips) * ADC_PERIOD_NS) + real'(strobe_edges) * core_period_ns;
+  endfunction
+
+  function automatic real write_lands(input longint start);
+    return core_edge_after(ring_edge(start + 57)) + 3.0 * core_period_ns;
+  endfunction
+
+  // the edge up to which a read sees the register's updates
+  function automatic real read_takes(input longint start);
+    return core_edge_after(ring_edge(start + 25)) + 2.0 * core_period_ns;
+  endfunction
+
+  function automatic int edges_between(input real from_ns, input real to_ns);
+    return int'($floor((to_ns - from_ns) / core_period_ns + 0.5));
+  endfunction
+
+  // a frame whose bit 0 goes out in ring cycle start, at least two cycles ahead
+  task automatic frame_at(input bit [55:0] bits, input longint start, output int tag);
+    longint sent;
+    wait_cycle(start - 1);
+    push_frame(bits, 0, tag);
+    wait_tag(tag, sent);
+    if (sent != start) begin
+      fail($sformatf("frame planned for ring cycle %0d went out in cycle %0d", start, sent));
+    end
+  endtask
+
+  task automatic write_at(input logic [15:0] address, input logic [31:0] value, input longint start);
+    bit [55:0] bits;
+    int tag;
+    bits = frame_bits(1'b1, 7'd0, address, value);
+    frame_at(bits, start, tag);
+    check_write_later(start, bits);
+    wait_cycle(start + 56);
+  endtask
+
+  // a read that sees every update up to the edge at or after the given time
+  task automatic read_after(input logic [15:0] address, input real time_ns, output logic [31:0] value, output real taken_ns);
+    bit [55:0] bits;
+    bit [55:0] response;
+    longint start;
+    longint sent;
+    int tag;
+    start = ring_cycle + 2;
+    while (read_takes(start) < time_ns) begin
+      start++;
+    end
+    taken_ns = read_takes(start);
+    bits = frame_bits(1'b0, 7'd0, address, 32'h5A3C_C3A5 ^ {address, ~address});
+    frame_at(bits, start, tag);
+    frame_result(tag, sent, response);
+    if (response[55:32] !== forwarded_bits(bits) >> 32) begin
+      fail($sformatf("read frame of %04h forwarded with header %06h, expected %06h", address, response[55:32], forwarded_bits(bits) >> 32));
+    end
+    value = response[31:0];
+  endtask
+
+  // a test that follows another in the same run starts from rst_n
+  task automatic start_fresh();
+    if ($realtime < 1000.0) begin
+      power_up(1'b0);
+    end else begin
+      wait_ns(8000.0);
+      adc_mode = ADC_QUIET;
+      tst_bist = 1'b0;
+      pulse_rst_n(1000.0, 1'b1, 16'h8000);
+      ring_step();
+      ring_step();
+    end
+  endtask
+
+  // finger 0 on a clean pilot, chips a dump in FNG_CFG: five hypotheses of the window are tried, and the
+  // pilot's delay is then set so that the pilot lies on the strongest
+  task automatic finger_sweep(input int margin, output int hypothesis);
+    logic [15:0] base;
+    logic [31:0] value;
+    real level [5];
+    real offset;
+    int best;
+    int shift;
+    int polls;
+    locate_window(margin, base);
+    reg_write(WIN_BASE, {16'h0, base});
+    for (int k = 0; k < 5; k++) begin
+      reg_write(FNG_HYP, 32'(margin - 4 + k));
+      if (k == 0) begin
+        reg_write(FNG_CTRL, 32'h1);
+      end
+      polls = 0;
+      do begin
+        reg_read(FNG_STATUS, value);
+        polls++;
+      end while (value[15:8] == 8'd0 && polls < 80);
+      if (value[15:8] == 8'd0) begin
+        fail($sformatf("finger 0 made no dump at hypothesis %0d", margin - 4 + k));
+      end
+      reg_read(FNG_PROMPT, value);
+      level[k] = $sqrt(real'(signed_value({{16{value[15]}}, value[15:0]})) ** 2 + real'(signed_value({{16{value[31]}}, value[31:16]})) ** 2);
+    end
+    best = 0;
+    for (int k = 1; k < 5; k++) begin
+      if (level[k] > level[best]) begin
+        best = k;
+      end
+    end
+    hypothesis = margin - 4 + best;
+    if (best == 0 || best == 4) begin
+      fail($sformatf("finger 0 found the pilot at the edge of its sweep, hypothesis %0d", hypothesis));
+      return;
+    end
+    offset = (level[best + 1] - level[best - 1]) / (level[best - 1] + level[best + 1]);
+    shift = int'($floor(8.0 * offset + 0.5));
+    pilot_delay = pilot_delay + shift;
+    $display("finger 0 sweep: prompt %0.1f %0.1f %0.1f %0.1f %0.1f, pilot at hypothesis %0d and %0.3f, moved by %0d half samples",
+             level[0], level[1], level[2], level[3], level[4], hypothesis, offset, shift);
+  endtask
+
+  // finger 0 locks after an assignment; the lock gives the strobe of the dump at which it rose
+  task automatic await_lock(input string what, input real assigned_ns, input int chips, output bit ok);
+    real deadline;
+    deadline = $realtime + real'(10 * 8 * chips) * ADC_PERIOD_NS;
+    while (!(lock_rise_ns > assigned_ns) && $realtime < deadline) begin
+      #100.0;
+    end
+    ok = lock_rise_ns > assigned_ns;
+    if (!ok) begin
+      fail($sformatf("%s: finger 0 did not lock", what));
+      return;
+    end
+    strobe_calibrate(lock_rise_ns - 10.0 * core_period_ns);
+  endtask
+
+  // dac_acc as a range, narrowed by the DAC word
+  function automatic void narrow_dac(input logic [15:0] word, inout longint low, inout longint high);
+    longint word_low;
+    word_low = longint'(word) << 16;
+    if (word_low + 65535 < low || word_low > high) begin
+      low = word_low;
+      high = word_low + 65535;
+    end else begin
+      low = word_low > low ? word_low : low;
+      high = word_low + 65535 < high ? word_low + 65535 : high;
+    end
+  endfunction
+
+  function automatic int prompt_part(input logic [31:0] value, input bit quadrature);
+    return quadrature ? int'($signed(value[31:16])) : int'($signed(value[15:0]));
+  endfunction
+
+  // Finger 0 disabled or reassigned at a dump of finger 0 on which the frequency loop acts. The clear
+  // lands in cycle 0 to 4 from the dump's strobe, each for both kinds. A dump strobed before the clear
+  // moves the DAC word by its own update, from P(k-1) and P(k); one whose strobe would fall in or after
+  // the clear's cycle makes no update. FNG_PROMPT gives P after each dump of the loop (the loop and the
+  // finger scale alike), except P(k) of a dump cut by the clear, which the bench extrapolates from the
+  // steady turn of the pilot.
+  task automatic test_finger_clear();
+    localparam int CHIPS = 32;
+    logic [31:0] value;
+    logic [31:0] prompt [$];
+    real strobe [$];
+    real assigned_ns;
+    real cut_ns;
+    real expected_i;
+    real expected_q;
+    real turn_i;
+    real turn_q;
+    real norm;
+    real spread;
+    real predicted;
+    longint dac_low;
+    longint dac_high;
+    longint step_low;
+    longint step_high;
+    longint cross_product;
+    longint start;
+    int hypothesis;
+    int kind;
+    int frames;
+    int cycle;
+    int planned;
+    int cases;
+    int dump;
+    bit ok;
+    bit covered [2][5];
+    string kind_name [2] = '{"disabled", "reassigned"};
+
+    watchdog_ns = $realtime + 8.0e6;
+    start_fresh();
+    pilot_chip0 = 4321;
+    pilot_amplitude = 60.0;
+    pilot_noise = 0.0;
+    pilot_delay = 4;
+    carrier_phase = 0.0;
+    oscillator_enable = 1'b1;
+    oscillator_offset_hz = 470.0;
+    oscillator_gain_hz = 0.0;
+    adc_mode = ADC_PILOT;
+    wait_ns(30000.0);
+    reg_write(FNG_CFG, 32'h0091_5000 | 32'(CHIPS));
+    finger_sweep(56, hypothesis);
+    reg_write(FLL_CFG, 32'h0000_0829);
+    reg_write(CTRL, FLL_ENABLE);
+    dac_low = 64'h8000_0000;
+    dac_high = dac_low;
+    if (u_dac.word !== 16'h8000) begin
+      fail($sformatf("the DAC holds %04h before the loop runs, expected 8000", u_dac.word));
+    end
+    reg_write(FNG_HYP, 32'(hypothesis));
+    assigned_ns = last_write_sampled_ns;
+    kind = 0;
+    cases = 0;
+    foreach (covered[k, c]) begin
+      covered[k][c] = 1'b0;
+    end
+
+    while (kind < 2 && cases < 24) begin
+      frames = u_dac.frames;
+      await_lock($sformatf("finger 0 %s", kind_name[kind]), assigned_ns, CHIPS, ok);
+      if (!ok) begin
+        return;
+      end
+      if (u_dac.frames != frames) begin
+        fail($sformatf("%0d DAC frames while finger 0 was not locked", u_dac.frames - frames));
+      end
+      prompt.delete();
+      strobe.delete();
+
+      // dump 0 is the one at which the lock rose; it and the next only record, and the later ones act
+      dump = 0;
+      planned = -1;
+      while (planned < 0 && dump < 40) begin
+        strobe.push_back(strobe_after(longint'(2 * CHIPS * dump)));
+        while ($realtime < strobe[dump] + 100.0) begin
+          #20.0;
+        end
+        frames = u_dac.frames;
+        reg_read(FNG_PROMPT, value);
+        prompt.push_back(value);
+        if (dump >= 2) begin
+          cross_product = longint'(prompt_part(prompt[dump - 1], 0)) * longint'(prompt_part(prompt[dump], 1))
+                          - longint'(prompt_part(prompt[dump - 1], 1)) * longint'(prompt_part(prompt[dump], 0));
+          dac_low = dac_low + (cross_product <<< 8);
+          dac_high = dac_high + (cross_product <<< 8);
+        end
+        if (u_dac.frames != frames + (dump >= 2 ? 1 : 0)) begin
+          fail($sformatf("dump %0d after the lock: %0d DAC frames, expected %0d", dump, u_dac.frames - frames, dump >= 2 ? 1 : 0));
+        end
+        if (dump >= 2) begin
+          if (longint'(u_dac.word) < (dac_low >> 16) || longint'(u_dac.word) > (dac_high >> 16)) begin
+            fail($sformatf("dump %0d after the lock: the DAC word is %04h, the loop gives %04h to %04h", dump, u_dac.word,
+                           16'(dac_low >> 16), 16'(dac_high >> 16)));
+          end
+          narrow_dac(u_dac.word, dac_low, dac_high);
+        end
+
+        // the next dump acts; the clear goes to it if a frame can land in a cycle still wanted
+        if (dump >= 1) begin
+          cut_ns = strobe_after(longint'(2 * CHIPS * (dump + 1)));
+          start = ring_cycle + 2;
+          while (write_lands(start) < cut_ns - 0.5 * core_period_ns) begin
+            start++;
+          end
+          cycle = edges_between(cut_ns, write_lands(start));
+          if (cycle >= 0 && cycle <= 4 && !covered[kind][cycle]) begin
+            planned = cycle;
+          end
+        end
+        dump++;
+      end
+      if (planned < 0) begin
+        fail($sformatf("no dump in %0d after the lock let a clear land in a cycle still wanted", dump));
+        return;
+      end
+
+      // P(k) from P(k-1) turned as P(k-1) turned from P(k-2)
+      expected_i = real'(prompt_part(prompt[dump - 1], 0));
+      expected_q = real'(prompt_part(prompt[dump - 1], 1));
+      norm = real'(prompt_part(prompt[dump - 2], 0)) ** 2 + real'(prompt_part(prompt[dump - 2], 1)) ** 2;
+      turn_i = (expected_i * real'(prompt_part(prompt[dump - 2], 0)) + expected_q * real'(prompt_part(prompt[dump - 2], 1))) / norm;
+      turn_q = (expected_q * real'(prompt_part(prompt[dump - 2], 0)) - expected_i * real'(prompt_part(prompt[dump - 2], 1))) / norm;
+      predicted = (expected_i * expected_i + expected_q * expected_q) * turn_q;
+      spread = 4.0 * $sqrt(expected_i * expected_i + expected_q * expected_q) + 0.05 * magnitude(predicted);
+      step_low = longint'($floor(predicted - spread)) <<< 8;
+      step_high = longint'($ceil(predicted + spread)) <<< 8;
+
+      frames = u_dac.frames;
+      write_at(kind == 0 ? FNG_CTRL : FNG_HYP, kind == 0 ? 32'h0 : 32'(hypothesis), start);
+      assigned_ns = write_lands(start);
+      while (!(lock_fall_ns > strobe[dump - 1]) && $realtime < cut_ns + 2000.0) begin
+        #20.0;
+      end
+      if (!(lock_fall_ns > strobe[dump - 1])) begin
+        fail($sformatf("finger 0 %s: sts[2] did not fall", kind_name[kind]));
+        return;
+      end
+      cycle = edges_between(cut_ns, lock_fall_ns) - 2;
+      if (cycle != planned) begin
+        fail($sformatf("finger 0 %s: the clear landed in cycle %0d of the dump, the bench planned %0d", kind_name[kind], cycle, planned));
+      end
+      while ($realtime < cut_ns + 4000.0) begin
+        #20.0;
+      end
+      if (cycle >= 1) begin
+        if (u_dac.frames != frames + 1) begin
+          fail($sformatf("finger 0 %s in cycle %0d of an acting dump: %0d DAC frames, expected 1", kind_name[kind], cycle,
+                         u_dac.frames - frames));
+        end
+        if (longint'(u_dac.word) < ((dac_low + step_low) >> 16) || longint'(u_dac.word) > ((dac_high + step_high) >> 16)) begin
+          fail($sformatf("finger 0 %s in cycle %0d of an acting dump: the DAC word went from %04h to %04h, the dump's own update gives %04h to %04h",
+                         kind_name[kind], cycle, 16'(dac_low >> 16), u_dac.word, 16'((dac_low + step_low) >> 16),
+                         16'((dac_high + step_high) >> 16)));
+        end
+        dac_low = dac_low + step_low;
+        dac_high = dac_high + step_high;
+        narrow_dac(u_dac.word, dac_low, dac_high);
+      end else if (u_dac.frames != frames) begin
+        fail($sformatf("finger 0 %s in cycle %0d, before the strobe: %0d DAC frames, expected none", kind_name[kind], cycle,
+                       u_dac.frames - frames));
+      end
+      reg_read(DAC_WORD, value);
+      if (value[15:0] !== u_dac.word) begin
+        fail($sformatf("finger 0 %s: DAC_WORD reads %04h, the DAC holds %04h", kind_name[kind], value[15:0], u_dac.word));
+      end
+      $display("finger 0 %s in cycle %0d of a dump: DAC word %04h, predicted step %0.0f", kind_name[kind], cycle, u_dac.word,
+               predicted / 256.0);
+      if (cycle >= 0 && cycle <= 4) begin
+        covered[kind][cycle] = 1'b1;
+      end
+      cases++;
+
+      if (kind == 0) begin
+        reg_write(FNG_CTRL, 32'h1);
+        assigned_ns = last_write_sampled_ns;
+      end
+      ok = 1'b1;
+      for (int c = 0; c < 5; c++) begin
+        ok = ok && covered[kind][c];
+      end
+      if (ok) begin
+        kind++;
+      end
+    end
+    if (kind < 2) begin
+      fail("the clears did not reach every cycle from 0 to 4 for both kinds");
+    end
+  endtask
+
+  // FNG_STATUS's dump count read at a planned time
+  task automatic expect_dumps(input string what, input real time_ns, input int expected);
+    logic [31:0] value;
+    real taken_ns;
+    read_after(FNG_STATUS, time_ns, value, taken_ns);
+    if (int'(value[15:8]) != expected) begin
+      fail($sformatf("%s: FNG_STATUS of finger 0 reads %0d dumps at %0.0f ns, expected %0d", what, value[15:8], taken_ns, expected));
+    end
+  endtask
+
+  task automatic write_near(input logic [15:0] address, input logic [31:0] value, input real time_ns, output real landed_ns);
+    longint start;
+    start = ring_cycle + 2;
+    while (write_lands(start) < time_ns) begin
+      start++;
+    end
+    landed_ns = write_lands(start);
+    write_at(address, value, start);
+  endtask
+
+  // FNG_CFG.chips written while finger 0 runs: the running interval ends with the N it started with, and
+  // the new N applies from the next. Dumps are told from FNG_STATUS read a few half chips either side of
+  // the strobes that the rule gives.
+  task automatic test_finger_chips();
+    localparam real HALF_CHIP_NS = 4.0 * ADC_PERIOD_NS;
+    logic [31:0] value;
+    real assigned_ns;
+    real written_ns;
+    real strobe_ns;
+    longint origin;
+    int hypothesis;
+    int count;
+    bit ok;
+
+    watchdog_ns = $realtime + 6.0e6;
+    start_fresh();
+    pilot_chip0 = 2468;
+    pilot_amplitude = 30.0;
+    pilot_noise = 0.0;
+    pilot_delay = 4;
+    oscillator_enable = 1'b0;
+    adc_mode = ADC_PILOT;
+    wait_ns(30000.0);
+    reg_write(FNG_CFG, 32'h0091_5010);
+    finger_sweep(56, hypothesis);
+    reg_write(FNG_CFG, 32'h0091_5100);
+    reg_write(FNG_HYP, 32'(hypothesis));
+    assigned_ns = last_write_sampled_ns;
+    await_lock("finger 0 at N 256", assigned_ns, 256, ok);
+    if (!ok) begin
+      return;
+    end
+    reg_read(FNG_STATUS, value);
+    count = int'(value[15:8]);
+    if (count != 4 || !value[0]) begin
+      fail($sformatf("FNG_STATUS of finger 0 reads %08h after the lock, expected 4 dumps and locked", value));
+    end
+
+    // N lowered to 16 two thirds into an interval of 512 half chips, which still ends at 512
+    write_near(FNG_CFG, 32'h0091_5010, strobe_after(341), written_ns);
+    strobe_ns = strobe_after(512);
+    $display("N 16 written %0.1f half chips into an interval of N 256", (written_ns - strobe_after(0)) / HALF_CHIP_NS);
+    expect_dumps("N 256 lowered to 16 in its interval, before the 512th half chip", strobe_ns - 3.0 * HALF_CHIP_NS, count);
+    expect_dumps("N 256 lowered to 16 in its interval, after the 512th half chip", strobe_ns + 2.0 * HALF_CHIP_NS, count + 1);
+    for (int m = 0; m < 6; m++) begin
+      expect_dumps($sformatf("N 16, interval %0d after the change", m + 1), strobe_after(512 + 16 + 32 * m), count + 1 + m);
+    end
+
+    // N raised to 256 halfway into an interval of 32 half chips, which still ends at 32
+    origin = 512 + 32 * 6;
+    write_near(FNG_CFG, 32'h0091_5100, strobe_after(origin + 16), written_ns);
+    $display("N 256 written %0.1f half chips into an interval of N 16", (written_ns - strobe_after(origin)) / HALF_CHIP_NS);
+    expect_dumps("N 16 raised to 256 in its interval, before its 32nd half chip", strobe_after(origin + 32) - 3.0 * HALF_CHIP_NS, count + 7);
+    expect_dumps("N 16 raised to 256 in its interval, after its 32nd half chip", strobe_after(origin + 32) + 2.0 * HALF_CHIP_NS, count + 8);
+    expect_dumps("N 256 from the next interval", strobe_after(origin + 32 + 40), count + 8);
+  endtask
+
   // memory BIST
   task automatic test_bist();
     logic [31:0] value;
@@ -3225,14 +3688,18 @@ module psync_tb;
     end
   endtask
 
-  // run selection, one process a test to keep each coroutine small
+  // run selection, one process a test to keep each coroutine small; a run can name several tests,
+  // separated by commas, each at most once, and each test after the first starts from rst_n
   int selected = -1;
   bit finished = 1'b0;
 
   initial begin : main
     string test_name;
-    string names [12] = '{"regs", "ring", "resets", "search_r1", "search_r2", "search_r3", "track", "fll", "bist", "virus",
-                          "frontend", "test_mode"};
+    string part;
+    string names [14] = '{"regs", "ring", "resets", "search_r1", "search_r2", "search_r3", "track", "fll", "bist", "virus",
+                          "frontend", "test_mode", "finger_clear", "finger_chips"};
+    int chosen;
+    int first;
     rst_n = 1'b0;
     ring_di = 1'b0;
     ring_fi = 1'b0;
@@ -3251,16 +3718,27 @@ module psync_tb;
     verbose = $test$plusargs("verbose");
     build_codes();
     $display("run %s, core period %0.3f ns", test_name, core_period_ns);
-    foreach (names[k]) begin
-      if (names[k] == test_name) begin
-        selected = k;
+    test_name = {test_name, ","};
+    first = 0;
+    for (int position = 0; position < test_name.len(); position++) begin
+      if (test_name[position] == ",") begin
+        part = test_name.substr(first, position - 1);
+        first = position + 1;
+        chosen = -1;
+        foreach (names[k]) begin
+          if (names[k] == part) begin
+            chosen = k;
+          end
+        end
+        if (chosen < 0) begin
+          fail($sformatf("unknown test %s", part));
+          break;
+        end
+        finished = 1'b0;
+        selected = chosen;
+        wait (finished);
       end
     end
-    if (selected < 0) begin
-      fail($sformatf("unknown test %s", test_name));
-      finished = 1'b1;
-    end
-    wait (finished);
     wait_ns(8000.0);
     finish_run();
   end
@@ -3322,6 +3800,18 @@ module psync_tb;
   initial begin
     wait (selected == 11);
     test_test_mode();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 12);
+    test_finger_clear();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (selected == 13);
+    test_finger_chips();
     finished = 1'b1;
   end
 
