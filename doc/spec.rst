@@ -472,11 +472,13 @@ x(-1), x(0), x(1) and x(2), x(2) the newest. Its timing NCO holds the position
 of the next output after x(0) as a 32-bit number in units of 2^-30 sample.
 After each new sample, while the position is below 2^30, it emits an output at
 mu = position[29:20] and adds 2^30 - c to the position, then it takes 2^30
-off. c is TIMING_CORR limited to -2^29 to +2^29 while CTRL.timing_enable is 1,
-and 0 otherwise, both taken in the cycle before. An input therefore gives 0, 1 or 2 outputs, one on average
-with c at 0. A positive correction shortens the output interval and so
-advances the stream against the input, as a positive FNG_RATE advances the
-code of fingers 1 and 2. Each output is the Lagrange cubic in Newton form,
+off. c is TIMING_CORR limited to -2^26 to +2^26 (a sixteenth of a sample)
+while CTRL.timing_enable is 1, and 0 otherwise, both taken in the cycle before.
+TIMING_CORR itself reads the DLL's corr without the limit. An input therefore
+gives 0, 1 or 2 outputs, one on average with c at 0. A positive correction
+shortens the output interval and so advances the stream against the input, as
+a positive FNG_RATE advances the code of fingers 1 and 2. Each output is the
+Lagrange cubic in Newton form,
 
   a = x(1) - x(0), u = x(1) - 2 x(0) + x(-1), d = x(2) - 3 x(1) + 3 x(0) - x(-1)
 
@@ -494,7 +496,11 @@ the first are taken as 0, so with c at 0 every output has mu = 0 and equals
 x(0), the sample two before the newest. One multiplier serves the seven
 products of an output, so outputs are at least 8 cycles apart, and a sample
 that arrives while the interpolator is busy waits in a one-sample buffer. The
-stream feeds the fingers and fe_decim.
+limit on c keeps the buffer from being overrun with inputs 11 cycles apart (see
+`Sizes and margins`_), and an RTL assertion checks that no sample arrives while
+the buffer is full and the interpolator busy. The check is off in test mode,
+where the core can read a pair every cycle. The stream feeds the fingers and
+fe_decim.
 
 fe_decim numbers the interp samples from the DSP reset, and decim_phase is the
 number of the current sample modulo 4. At each sample j with phase 1 it
@@ -517,12 +523,15 @@ Tracking
 Each finger has a 32-bit code NCO, a PN generator and six correlators, and
 correlates the eight-per-chip stream with the code at +1/2, 0 and -1/2 chip
 (E, P and L). At each interp sample the code NCO forms nco + 2^30 + r as a
-signed sum, r being FNG_RATE for fingers 1 and 2, as it was in the cycle before
-the sample, and 0 for finger 0, whose DLL steers fe_interp instead. The sample starts a new half chip when the sum
-reaches 2^32, and the NCO keeps the sum modulo 2^32. For a sample in the half
-chip with prompt index i, P uses the code at half-chip index i, E at i + 1 and
-L at i - 1. With code bits c_I and c_Q as plus or minus 1, each correlator
-adds
+signed sum, r being FNG_RATE for fingers 1 and 2 limited to -2^26 to +2^26 as
+c is in fe_interp, as it was in the cycle before the sample, and 0 for finger
+0, whose DLL steers fe_interp instead. FNG_RATE itself reads the DLL's corr
+without the limit. The sample starts a new half chip when the sum reaches 2^32,
+and the NCO keeps the sum modulo 2^32. The sum exceeds nco by at least
+2^30 - 2^26, so a half chip takes 64/17 to 64/15 samples and a finger keeps
+making dumps whatever its DLL's corr. For a sample in the half chip with prompt
+index i, P uses the code at half-chip index i, E at i + 1 and L at i - 1. With
+code bits c_I and c_Q as plus or minus 1, each correlator adds
 
   y_I = x_I c_I + x_Q c_Q
 
@@ -1139,6 +1148,26 @@ Sizes and margins
      - 250 um
      - 105,273 um2 / 0.65 / 784.48 um = 206.5 um, 55 rows of 3.78 um and
        two 20 um halos
+   * - timing correction c and code NCO rate r
+     - -2^26 to +2^26
+     - the largest power of two at or below 2^30 / 9, the most that inputs
+       11 cycles apart carry (below)
+
+fe_interp spends 2 cycles on an input and 8 on each output, and an input
+carries 2^30 / (2^30 - c) outputs on average. With inputs as close as 11
+cycles apart, the mean cost 2 + 8 / (1 - c / 2^30) must stay at or below 11
+cycles, so c must not exceed 2^30 / 9. At 2^27 the cost is 11.14 cycles and
+the one-sample buffer is overrun, and at 2^26 it is 10.53. An input with two
+outputs takes 18 cycles, so the next sample waits 7 cycles in the buffer. An
+input with one output takes 10 cycles and one with none 2, so with inputs at
+least 11 cycles apart the first shortens the wait by at least 1 cycle and the
+second by at least 9. The
+position after an input with two outputs is at least 2^30 - 2^27 and falls by
+at most 2^26 with each input of one output, so the next input with two outputs
+comes after at least 13 inputs of one output or after an input of none. The
+wait is back to 0 by then, so the buffer is always empty when a sample finds
+the interpolator busy. The code NCOs take the same limit, which keeps a
+finger's half chip between 64/17 and 64/15 samples.
 
 Holdover ECO (release 1.2)
 --------------------------

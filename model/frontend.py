@@ -3,6 +3,7 @@ import math
 import numpy as np
 
 from model import pncode
+from model import loops
 from model.loops import DelayLockedLoop
 
 TABLE_ENTRIES = 256
@@ -10,7 +11,7 @@ TABLE_AMPLITUDE = 511
 ANGLES = 4 * TABLE_ENTRIES
 PHASE_MODULUS = 1 << 32
 POSITION_ONE = 1 << 30
-CORRECTION_LIMIT = 1 << 29
+CORRECTION_LIMIT = loops.CORRECTION_LIMIT
 INTERP_LOW = -512
 INTERP_HIGH = 511
 DECIM_TAPS = (1, 3, 5, 7, 7, 5, 3, 1)
@@ -58,7 +59,7 @@ class Derotator:
 def limit_correction(timing_corr, enable):
     if not enable:
         return 0
-    return max(-CORRECTION_LIMIT, min(CORRECTION_LIMIT, timing_corr))
+    return loops.limit_correction(timing_corr)
 
 
 def cubic(window, mu):

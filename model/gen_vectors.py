@@ -380,8 +380,8 @@ def fll_records():
 
 # The front-end file drives two snapshots in normal mode. The limit run comes
 # first, with the carrier NCO at rest and the timing correction held at its
-# limit of -2^29, so the interpolator alternates mu = 0 and mu = 512 and skips
-# every third input. The reset run follows a DSP reset with a carrier step, no
+# limit of -2^26, so mu steps by 64 and every seventeenth input gives no
+# output. The reset run follows a DSP reset with a carrier step, no
 # timing correction and all three fingers assigned by the reset.
 FRONTEND_HEADER_WORDS = 32
 FRONTEND_END = 0x0FE0_E0D0
@@ -405,7 +405,7 @@ FRONTEND_LIMIT = {
     "zeros": 4,
     "tail": 24,
 }
-POSITIONS = (0, 1 << 29, 1 << 30)
+POSITIONS = tuple(k << 26 for k in range(17))
 
 
 def strong_pairs(seed, count):
@@ -459,7 +459,7 @@ def frontend_limit_blocks(vector_i, vector_q):
     """One block a candidate state of the interpolator (position between
     samples, in the order of POSITIONS) and of the decimator (number of
     interp samples modulo 4) at the first of a few zero samples that lead the
-    vector. The NCO is at rest and TIMING_CORR is far below -2^29, so the
+    vector. The NCO is at rest and TIMING_CORR is far below -2^26, so the
     interpolator takes its limit."""
     settings = FRONTEND_LIMIT
     zeros = np.zeros(settings["zeros"], dtype=np.int64)

@@ -4,6 +4,9 @@ INT32_MAX = (1 << 31) - 1
 UINT32_MAX = (1 << 32) - 1
 LOCK_DUMPS = 4
 DUMP_COUNT_LIMIT = 255
+CORRECTION_LIMIT = 1 << 26
+HALF_CHIP_STEP = 1 << 30
+NCO_MODULUS = 1 << 32
 
 
 def scale(value, shift):
@@ -17,6 +20,19 @@ def sat32(value):
 
 def satu32(value):
     return max(0, min(UINT32_MAX, value))
+
+
+def limit_correction(corr):
+    """A DLL's corr as the timing NCO (c) and the code NCOs (r) apply it. The
+    registers read corr itself."""
+    return max(-CORRECTION_LIMIT, min(CORRECTION_LIMIT, corr))
+
+
+def code_nco(nco, rate):
+    """One interp sample of the code NCO of finger 1 or 2 with FNG_RATE rate:
+    the new NCO and whether the sample starts a new half chip."""
+    total = nco + HALF_CHIP_STEP + limit_correction(rate)
+    return total % NCO_MODULUS, total >= NCO_MODULUS
 
 
 class DelayLockedLoop:

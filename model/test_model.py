@@ -222,6 +222,19 @@ def test_dll_lock():
     assert states == [False] * 7 + [True] * 4 + [False]
 
 
+def test_code_nco():
+    """The code NCO advances at every corr that a DLL can reach, at 15 to 17
+    half chips in 64 samples."""
+    for rate, half_chips in ((loops.INT32_MIN, 15), (-(1 << 26), 15), (0, 16), ((1 << 26) + 1, 17),
+                             (loops.INT32_MAX, 17)):
+        nco = 0
+        starts = 0
+        for _ in range(64):
+            nco, start = loops.code_nco(nco, rate)
+            starts += start
+        assert starts == half_chips and nco == 0, (rate, starts, nco)
+
+
 def test_fll_updates():
     loop = loops.FrequencyLoop(0x8000)
     assert loop.dump((100, 0), True, 8, 10) is None
@@ -512,11 +525,14 @@ def test_interpolator_exact():
     assert [len(out) for out in outputs] == [1] * 50
     assert [out[0][0] for out in outputs[2:]] == values[:48]
     interpolator = frontend.Interpolator()
-    counts = [len(interpolator.push(v, v, -frontend.CORRECTION_LIMIT)) for v in values[:30]]
-    assert counts == [1, 1, 0] * 10
+    counts = [len(interpolator.push(v, v, -frontend.CORRECTION_LIMIT)) for v in values[:34]]
+    assert counts == ([1] * 16 + [0]) * 2
     interpolator = frontend.Interpolator()
-    counts = [len(interpolator.push(v, v, frontend.CORRECTION_LIMIT - 1)) for v in values[:30]]
-    assert sum(counts) in (59, 60) and set(counts) <= {1, 2}
+    counts = [len(interpolator.push(v, v, frontend.CORRECTION_LIMIT)) for v in values[:30]]
+    assert counts == ([2] + [1] * 14) * 2
+    assert frontend.limit_correction(loops.INT32_MAX, True) == frontend.CORRECTION_LIMIT
+    assert frontend.limit_correction(loops.INT32_MIN, True) == -frontend.CORRECTION_LIMIT
+    assert frontend.limit_correction(loops.INT32_MAX, False) == 0
 
 
 def test_decimator():

@@ -1,6 +1,7 @@
 module fe_interp (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        tst_mode,
   input  logic        dsp_clear,
   input  logic        cfg_timing_enable,
   input  logic [31:0] timing_corr,
@@ -12,7 +13,7 @@ module fe_interp (
   output logic [9:0]  interp_q
 );
 
-  localparam logic signed [31:0] LIMIT = 32'sh2000_0000;
+  localparam logic signed [27:0] LIMIT = 28'sh400_0000;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -53,7 +54,7 @@ module fe_interp (
 
   // timing NCO, 2^30 a sample
   logic [31:0]        position;
-  logic signed [31:0] correction;
+  logic signed [27:0] correction;
   logic [31:0]        difference;
   logic [31:0]        advanced;
   logic               emit;
@@ -87,20 +88,21 @@ module fe_interp (
     end
   endfunction
 
-  // correction limited to half a sample, registered here because it comes from finger 0
+  // correction limited to a sixteenth of a sample, so that inputs 11 cycles apart never overrun the
+  // one-sample buffer; registered here because it comes from finger 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       correction <= '0;
     end else if (!cfg_timing_enable) begin
       correction <= '0;
-    end else if (timing_corr[31:29] != 3'b000 && timing_corr[31:29] != 3'b111) begin
+    end else if (timing_corr[31:26] != 6'b000000 && timing_corr[31:26] != 6'b111111) begin
       correction <= timing_corr[31] ? -LIMIT : LIMIT;
     end else begin
-      correction <= $signed(timing_corr);
+      correction <= $signed(timing_corr[27:0]);
     end
   end
 
-  assign difference = position - correction;
+  assign difference = position - {{4{correction[27]}}, correction};
   assign advanced = {difference[31:30] + 2'd1, difference[29:0]};
   assign emit = position[31:30] == 2'd0;
 
@@ -280,5 +282,9 @@ module fe_interp (
       endcase
     end
   end
+
+  // no sample lost, outside test mode, where samples can come one a cycle
+  assert property (@(posedge clk) disable iff (!rst_n || tst_mode)
+    !(derot_valid && pending && state != IDLE && !dsp_clear));
 
 endmodule

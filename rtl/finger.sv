@@ -54,7 +54,9 @@ module finger (
   logic [1:0]  late_code;
 
   // code NCO
+  localparam logic signed [31:0] RATE_LIMIT = 32'sh0400_0000;
   logic [31:0] nco;
+  logic [31:0] limited_rate;
   logic [33:0] nco_partial;
   logic [33:0] nco_total;
   logic [31:0] nco_sum;
@@ -101,8 +103,11 @@ module finger (
   assign stop_now = !cfg_enable && running;
   assign clear = dsp_clear || assign_now || stop_now;
 
+  // rate limited as the timing correction is, so that the NCO always advances
+  assign limited_rate = (rate[31:26] == 6'b000000 || rate[31:26] == 6'b111111) ? rate : (rate[31] ? -RATE_LIMIT : RATE_LIMIT);
+
   // finger 0 applies its rate in the interpolator, not here
-  assign nco_partial = {2'b00, nco} + (steers_interp ? 34'd0 : 34'($signed(rate)));
+  assign nco_partial = {2'b00, nco} + (steers_interp ? 34'd0 : 34'($signed(limited_rate)));
   assign nco_total = {nco_partial[33:30] + 4'd1, nco_partial[29:0]};
 
   // the next NCO value is summed every cycle, which keeps the adder out of the boundary

@@ -291,6 +291,7 @@ module psync_core #(
   fe_interp u_fe_interp (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .tst_mode          (tst_mode),
     .dsp_clear         (dsp_clear),
     .cfg_timing_enable (ctrl_timing_enable),
     .timing_corr       (timing_corr),

@@ -74,7 +74,7 @@ module psync_tb;
   localparam int HISTORY = 8192;
   localparam int VECTOR_WORDS = 8203;
   localparam int ENERGY_BASE = 4107;
-  localparam int FRONTEND_WORDS = 16384;
+  localparam int FRONTEND_WORDS = 24576;
   localparam int TWO_WORDS = 10240;
   localparam logic [31:0] FRONTEND_END = 32'h0FE0_E0D0;
 
@@ -2689,7 +2689,7 @@ module psync_tb;
     ok = 1'b1;
   endtask
 
-  // the timing correction held at -2^29, so mu is 0 and 512 and every third input gives no output
+  // the timing correction held at -2^26, so mu steps by 64 and every seventeenth input gives no output
   task automatic frontend_limit();
     logic [31:0] value;
     logic [15:0] samples [$];
@@ -2744,7 +2744,7 @@ module psync_tb;
     start_program();
     wait_program(longint'(lead + length + 40));
     reg_read(TIMING_CORR, value);
-    if (signed_value(value) > -(1 << 29)) begin
+    if (signed_value(value) > -(1 << 26)) begin
       fail($sformatf("TIMING_CORR left the limit during the capture: %0d", signed_value(value)));
     end
     for (int word = 0; word < 56; word++) begin
@@ -3225,6 +3225,185 @@ module psync_tb;
     end
   endtask
 
+  // limits of the timing correction and the code NCO rate
+  localparam real CORRECTION_LIMIT = 67108864.0;
+  localparam real POSITION_ONE = 1073741824.0;
+  localparam int RATE_PAIRS = 2400;
+
+  // the pilot's code index less TB_NOW, as a mean of reads relative to the first; the interpolator
+  // moves it by the half chips that it adds to the stream
+  task automatic pilot_lead(output real lead);
+    logic [31:0] value;
+    int first;
+    int here;
+    lead = 0.0;
+    for (int k = 0; k < 8; k++) begin
+      reg_read(TB_NOW, value);
+      here = int'((pilot_half_chip(read_adc_count) - longint'(value[15:0]) + 65536) % 65536);
+      if (k == 0) begin
+        first = here;
+      end
+      lead = lead + real'(((here - first + 98304) % 65536) - 32768);
+    end
+    lead = real'(first) + lead / 8.0;
+  endtask
+
+  // finger 0 half a chip to one side of the pilot with large gains, timing_enable 0, until TIMING_CORR
+  // is at its rail; zero input then holds it there, and with timing_enable 1 the interpolator gives
+  // 2^30 / (2^30 - c) samples a pair with c at the limit
+  task automatic interp_at_rail(input bit positive, input int hypothesis);
+    logic [31:0] value;
+    logic [31:0] rail;
+    logic [31:0] first_tb;
+    longint first_adc;
+    longint pairs;
+    real correction;
+    real expected;
+    int advance;
+    bit held;
+    string side;
+    rail = positive ? 32'h7FFF_FFFF : 32'h8000_0000;
+    correction = positive ? CORRECTION_LIMIT : -CORRECTION_LIMIT;
+    side = positive ? "+2^26" : "-2^26";
+    adc_mode = ADC_PILOT;
+    reg_write(CTRL, 32'h0);
+    reg_write(FNG_CFG, 32'h009F_F010);
+    reg_write(FNG_HYP, 32'(hypothesis));
+    reg_write(FNG_CTRL, 32'h1);
+    held = 1'b0;
+    for (int attempt = 0; attempt < 80 && !held; attempt++) begin
+      wait_ns(10000.0);
+      reg_read(TIMING_CORR, value);
+      held = value == rail;
+    end
+    if (!held) begin
+      fail($sformatf("finger 0 at hypothesis %0d: TIMING_CORR reads %08h, not %08h", hypothesis, value, rail));
+      return;
+    end
+
+    // more dumps bring integ to the rail too, so zero input leaves corr there
+    wait_ns(150000.0);
+    adc_mode = ADC_QUIET;
+    wait_ns(40000.0);
+    expect_reg(TIMING_CORR, 32'hFFFF_FFFF, rail, $sformatf("TIMING_CORR held by zero input, %s end", side));
+
+    // time base rate
+    reg_write(CTRL, TIMING_ENABLE);
+    wait_ns(5000.0);
+    reg_read(TB_NOW, first_tb);
+    first_adc = read_adc_count;
+    wait_ns(real'(RATE_PAIRS) * ADC_PERIOD_NS);
+    reg_read(TB_NOW, value);
+    pairs = read_adc_count - first_adc;
+    advance = int'((value[15:0] - first_tb[15:0]) & 16'hFFFF);
+    expected = real'(pairs) / 4.0 * POSITION_ONE / (POSITION_ONE - correction);
+    $display("interpolator at %s: TB_NOW advanced %0d over %0d ADC pairs, %0.1f expected", side, advance, pairs, expected);
+    if (magnitude(real'(advance) - expected) > 2.0) begin
+      fail($sformatf("TB_NOW advanced %0d over %0d ADC pairs with TIMING_CORR at %08h, expected %0.1f from c = %s",
+                     advance, pairs, rail, expected, side));
+    end
+    expect_reg(TIMING_CORR, 32'hFFFF_FFFF, rail, $sformatf("TIMING_CORR after the rate run, %s end", side));
+    reg_write(CTRL, 32'h0);
+  endtask
+
+  // finger 1 half a chip late of the pilot with large gains: FNG_RATE passes -2^30 at the first dump,
+  // and the code NCO still starts a half chip every 64/17 to 64/15 samples, so dumps go on
+  task automatic code_nco_at_rail(input int hypothesis);
+    logic [31:0] value;
+    logic [31:0] status;
+    longint first_adc;
+    longint pairs;
+    int first_count;
+    int dumps;
+    real low;
+    real high;
+    string pilot;
+    reg_write(CTRL, 32'h0);
+    adc_mode = ADC_PILOT;
+    reg_write(FNG_CFG + 16'd8, 32'h005F_F010);
+    reg_write(FNG_HYP + 16'd8, 32'(hypothesis + 1));
+    reg_write(FNG_CTRL + 16'd8, 32'h1);
+
+    // reads come closer than dumps, so the first rate read that is not 0 is that of the first dump
+    value = 32'h0;
+    for (int attempt = 0; attempt < 20 && value == 32'h0; attempt++) begin
+      reg_read(FNG_RATE + 16'd8, value);
+    end
+    reg_read(FNG_STATUS + 16'd8, status);
+    $display("finger 1 at hypothesis %0d: FNG_RATE %08h after its first dump, then FNG_STATUS %08h", hypothesis + 1, value, status);
+    if (signed_value(value) > -(1 << 30)) begin
+      fail($sformatf("finger 1 half a chip late: FNG_RATE %08h after its first dump, expected -2^30 or below", value));
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      adc_mode = phase == 0 ? ADC_PILOT : ADC_QUIET;
+      pilot = phase == 0 ? "on" : "off";
+      reg_read(FNG_STATUS + 16'd8, status);
+      first_count = int'(status[15:8]);
+      first_adc = read_adc_count;
+      wait_ns(600000.0);
+      reg_read(FNG_STATUS + 16'd8, status);
+      reg_read(FNG_RATE + 16'd8, value);
+      dumps = int'(status[15:8]) - first_count;
+      pairs = read_adc_count - first_adc;
+      low = real'(pairs) * 15.0 / 2048.0 - 1.0;
+      high = real'(pairs) * 17.0 / 2048.0 + 1.0;
+      $display("finger 1 with the pilot %s: %0d dumps over %0d ADC pairs (%0.1f to %0.1f), FNG_RATE %08h",
+               pilot, dumps, pairs, low, high, value);
+      if (real'(dumps) < low || real'(dumps) > high) begin
+        fail($sformatf("finger 1 with the pilot %s made %0d dumps over %0d ADC pairs, expected %0.1f to %0.1f",
+                       pilot, dumps, pairs, low, high));
+      end
+    end
+    reg_write(FNG_CTRL + 16'd8, 32'h0);
+  endtask
+
+  // the frontend run goes on with these from a reset, since the bench has no room for another run
+  task automatic correction_limits();
+    logic [15:0] base;
+    logic [31:0] value;
+    real lead_before;
+    real lead_after;
+    int h1;
+    int shift;
+    int passes;
+    bit ok;
+    watchdog_ns = $realtime + 6.0e6;
+    pulse_rst_n(1000.0, 1'b1, 16'h1111);
+    wait_ns(3000.0);
+    read_lanes();
+    pilot_chip0 = 4321;
+    pilot_amplitude = 80.0;
+    pilot_delay = 2;
+    adc_mode = ADC_PILOT;
+    wait_ns(30000.0);
+
+    // pilot search
+    locate_window(56, base);
+    reg_write(WIN_BASE, {16'h0, base});
+    passes = (72 + lanes - 1) / lanes;
+    pilot_search(32'h0000_7909, passes, "pilot search for the limit runs", ok);
+    reg_read(TOP, value);
+    h1 = top_hypothesis(value);
+    $display("pilot at hypothesis %0d, energy %0d", h1, value[31:16]);
+    if (!ok || !value[15] || h1 < 16 || h1 > 57) begin
+      fail($sformatf("pilot found at hypothesis %0d (TOP0 %08h), expected a valid entry at 16 to 57", h1, value));
+      return;
+    end
+
+    // the code NCO of finger 1 past -2^30, then the interpolator at +2^26
+    pilot_lead(lead_before);
+    code_nco_at_rail(h1);
+    interp_at_rail(1'b1, h1 - 1);
+
+    // the positive run moved the stream against the pilot, and WIN_BASE follows it
+    pilot_lead(lead_after);
+    shift = int'($floor(lead_after - lead_before + 0.5));
+    $display("the rate run moved the pilot by %0.2f half chips", lead_after - lead_before);
+    reg_write(WIN_BASE, {16'h0, 16'(int'(base) + shift)});
+    interp_at_rail(1'b0, h1 + 1);
+    reg_write(FNG_CTRL, 32'h0);
+  endtask
+
   // run selection, one process a test to keep each coroutine small
   int selected = -1;
   bit finished = 1'b0;
@@ -3316,6 +3495,7 @@ module psync_tb;
   initial begin
     wait (selected == 10);
     test_frontend();
+    correction_limits();
     finished = 1'b1;
   end
 

@@ -94,6 +94,7 @@ module tracking_tb;
   fe_interp u_interp (
     .clk               (clk),
     .rst_n             (rst_n),
+    .tst_mode          (1'b0),
     .dsp_clear         (dsp_clear),
     .cfg_timing_enable (cfg_timing_enable),
     .timing_corr       (timing_corr),
