@@ -30,6 +30,8 @@ units-broken:
 repairs-broken:
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/finger_dump_cut_by_clear.patch psync_tb:finger_clear
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/finger_chips_live.patch psync_tb:finger_chips
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/interp_clamp_half_sample.patch psync_tb:frontend
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/code_nco_rate_unlimited.patch psync_tb:frontend
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
