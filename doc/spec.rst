@@ -567,8 +567,8 @@ half chip's own time base count plus WIN_BASE + FNG_HYP. So the finger follows
 the code at the same index on the same time base as the search. The load and
 the two steps that fill the prompt and late codes take at most 19 cycles, and
 an RTL assertion checks that they end before that boundary. A finger that is
-disabled clears its DLL, so TIMING_CORR, FNG_RATE and FNG_STATUS read 0, and then its
-clock gate stops it. After a DSP reset an enabled finger assigns itself again
+disabled clears its DLL, so TIMING_CORR, FNG_RATE and FNG_STATUS read 0, and
+its clock gate stops it once a dump already strobed has left on dump_value. After a DSP reset an enabled finger assigns itself again
 and loads at the first interp sample, whose decim_phase is 0.
 
 At each dump the DLL scales the six sums to 10 bits with saturation, forms the
