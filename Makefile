@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/psync.toml -j $(THREADS)
 
-.PHONY: ci model units units-broken bench mutants coverage resets resets-broken resets-planted place early floorplan-check signoff clean
+.PHONY: ci model units units-broken repairs-broken bench mutants coverage resets resets-broken resets-planted place early floorplan-check signoff clean
 
 # what every landing runs
 ci: model units units-broken bench coverage resets resets-broken place early floorplan-check
@@ -25,6 +25,12 @@ units-broken:
 	  UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/$$fault.patch psync_tb:fll fll_tb || exit 1; \
 	done
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/holdover_id_revision_zero.patch psync_tb:fll psync_tb:regs
+
+# each repair's bench run must fail on the repair taken back, applied to a copy of rtl/
+repairs-broken:
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/derot_increment_torn.patch psync_tb:frontend
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/bist_start_with_search.patch psync_tb:bist
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/ring_read_assertion_every_mode.patch psync_tb:test_mode
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
@@ -79,6 +85,7 @@ signoff:
 	run resets_broken bash scripts/resets.sh --broken tests/cases/resets_raw_valid_first_cycle.patch; \
 	run resets_planted $(MAKE) resets-planted; \
 	run units_broken $(MAKE) units-broken THREADS=$(THREADS); \
+	run repairs_broken $(MAKE) repairs-broken THREADS=$(THREADS); \
 	run signoff signoff run signoff/psync.toml -j $(THREADS) --record; \
 	run ir_map python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_map.png; \
 	run ir_maps bash -c 'python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_vdd.png --net VDD && python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_vss.png --net VSS'; \

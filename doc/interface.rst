@@ -370,13 +370,16 @@ Where requests meet
      - CMD.search runs.
    * - CMD.abort with CMD.search or CMD.passes in one write
      - The abort wins. A busy search ends and no new search starts.
+   * - CMD.bist_start with CMD.search or CMD.passes in one write
+     - BIST runs and the search command is ignored.
    * - A configuration write while a search is busy
      - Takes effect at the next search. The sequencer copies SRCH_CFG,
        SRCH_PASS and WIN_BASE at the command.
    * - BIST and functional access to a macro
      - BIST owns the six macros while STATUS.bist_busy is 1. Search commands are
        then ignored, and SNAP_MEM and EGY_MEM read 0. CMD.bist_start during a
-       search is ignored. BIST overwrites the contents of every macro.
+       search is ignored. CMD.bist_start while BIST is busy is ignored. BIST
+       overwrites the contents of every macro.
    * - Snapshot capture and a pass read of the snapshot
      - Never at once: the sequencer runs each round's capture before its
        passes.

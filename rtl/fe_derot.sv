@@ -36,12 +36,12 @@ module fe_derot (
   logic [9:0]         held_i;
 
   // carrier phase, advanced by base and correction as summed at step 1, the cycle after
-  // the sample; the low half is added at step 2 and the high half with its carry at
-  // step 3, well before the next sample takes its angle
+  // the sample, and held for both halves; the low half is added at step 2 and the high
+  // half with its carry at step 3, well before the next sample takes its angle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       increment <= '0;
-    end else begin
+    end else if (step == 3'd1) begin
       increment <= cfg_nco_base + carrier_corr;
     end
   end

@@ -285,7 +285,8 @@ module regs #(
     end
   end
 
-  // command pulses, refused while the units behind them are busy or in reset
+  // command pulses, refused while the units behind them are busy or in reset. bist_busy rises a cycle after the
+  // write, so a search command written with bist_start is refused by that bit.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd_search <= 1'b0;
@@ -293,8 +294,8 @@ module regs #(
       cmd_abort <= 1'b0;
       cmd_bist_start <= 1'b0;
     end else begin
-      cmd_search <= write_strobe && (reg_addr == 16'h0002) && reg_wdata[0] && !ctrl_dsp_reset && !bist_busy && !search_busy;
-      cmd_passes <= write_strobe && (reg_addr == 16'h0002) && reg_wdata[1] && !ctrl_dsp_reset && !bist_busy && !search_busy;
+      cmd_search <= write_strobe && (reg_addr == 16'h0002) && reg_wdata[0] && !reg_wdata[3] && !ctrl_dsp_reset && !bist_busy && !search_busy;
+      cmd_passes <= write_strobe && (reg_addr == 16'h0002) && reg_wdata[1] && !reg_wdata[3] && !ctrl_dsp_reset && !bist_busy && !search_busy;
       cmd_abort <= write_strobe && (reg_addr == 16'h0002) && reg_wdata[2];
       cmd_bist_start <= write_strobe && (reg_addr == 16'h0002) && reg_wdata[3] && !search_busy && !bist_busy;
     end

@@ -62,6 +62,7 @@ module psync_tb;
   localparam int ADC_COUNTER = 3;
   localparam int ADC_PILOT = 4;
   localparam int ADC_PROGRAM = 5;
+  localparam int ADC_CONSTANT = 6;
 
   // segments of an ADC program
   localparam int SEGMENT_ZERO = 0;
@@ -282,6 +283,8 @@ module psync_tb;
   logic [14:0] adc_counter_after_marker = 15'd0;
   longint      adc_count = 0;
   logic [7:0]  adc_q_hold = 8'd0;
+  logic [15:0] adc_constant = 16'h0;
+  real         adc_rise_ns = 0.0;
   bit          adc_test_clock = 1'b0;
   int          segment_kind [$];
   int          segment_length [$];
@@ -489,9 +492,17 @@ module psync_tb;
       ADC_PROGRAM: begin
         program_pair(value_i, value_q);
       end
+      ADC_CONSTANT: begin
+        value_i = adc_constant[7:0];
+        value_q = adc_constant[15:8];
+      end
       default: ;
     endcase
   endtask
+
+  always @(posedge adc_clk) begin
+    adc_rise_ns = $realtime;
+  end
 
   // I after the rising edge, Q after the falling edge
   always @(posedge adc_clk) begin
@@ -2492,6 +2503,38 @@ module psync_tb;
     wait_ns(3000.0);
     expect_reg(STATUS, 32'hFFFF_F7FF, 32'h0, "STATUS after reset in func mode");
 
+    // CMD.bist_start with CMD.search or CMD.passes in one write runs BIST alone, and CMD.bist_start during that
+    // run is ignored, so the run ends 10,252 cycles after the first
+    foreach (joint_commands[k]) begin
+      reg_write(SRCH_PASS, 32'(k + 1) << 16);
+      start_command(joint_commands[k], start_ns);
+      expect_reg(STATUS, SEARCH_BUSY | BIST_BUSY, BIST_BUSY, $sformatf("STATUS after CMD = %0h", joint_commands[k]));
+      reg_write(CMD, CMD_BIST);
+      deadline = start_ns + 10252.0 * core_period_ns + 8000.0;
+      value = 32'h0;
+      while (!value[4] && $realtime < deadline) begin
+        reg_read(STATUS, value);
+      end
+      if (!value[4]) begin
+        fail($sformatf("BIST started by CMD = %0h not done %0.0f ns after the write", joint_commands[k], deadline - start_ns));
+        while (!value[4] && $realtime < deadline + 2.0e5) begin
+          reg_read(STATUS, value);
+        end
+      end
+      if ((value & (SEARCH_BUSY | SEARCH_DONE | OVERLOAD | BIST_BUSY | BIST_DONE | BIST_PASS | BIST_FAIL)) !== (BIST_DONE | BIST_PASS)) begin
+        fail($sformatf("STATUS reads %08h after CMD = %0h, expected BIST done and pass and no search", value, joint_commands[k]));
+      end
+      if (sts[1:0] !== 2'b00 || sts_done_rise_ns > start_ns) begin
+        fail($sformatf("sts reads %04b after CMD = %0h, expected no search", sts, joint_commands[k]));
+      end
+      if (value[0]) begin
+        reg_write(CMD, CMD_ABORT);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      expect_reg(TOP + 16'(k), 32'hFFFF_FFFF, 32'h0, $sformatf("TOP%0d after BIST with a search command", k));
+    end
+
     // BIST command during a search
     reg_write(SRCH_PASS, 32'h0002_0000);
     start_command(CMD_PASSES, start_ns);
@@ -2552,6 +2595,9 @@ module psync_tb;
 
   // energies in both macros and at both parities, all within the first two passes
   int func_energies [4] = '{0, 5, 41, 45};
+
+  // search commands written with bist_start
+  logic [31:0] joint_commands [2] = '{CMD_BIST | CMD_SEARCH, CMD_BIST | CMD_PASSES};
 
   // BIST leaves 0xAAAA at even addresses of a macro and 0x5555 at odd ones, and energy h lies at address h / 8
   function automatic logic [15:0] background_energy(input int hypothesis);
@@ -3013,9 +3059,93 @@ module psync_tb;
     end
   endtask
 
+  // A write whose last bit is sampled at the given phase after a rising edge of adc_clk. The frame starts in the
+  // cycle after the one found, so bit 55 is sampled 57 ring cycles after that cycle starts.
+  task automatic write_at_phase(input logic [15:0] address, input logic [31:0] value, input real phase_ns);
+    real offset;
+    ring_align();
+    for (int cycle = 0; cycle < 70; cycle++) begin
+      offset = cycle_start_ns[slot(ring_cycle)] + 57.0 * ring_period_ns - adc_rise_ns - phase_ns;
+      offset = offset - ADC_PERIOD_NS * $floor(offset / ADC_PERIOD_NS + 0.5);
+      if (magnitude(offset) <= 0.9) begin
+        break;
+      end
+      ring_step();
+    end
+    reg_write(address, value);
+    offset = last_write_sampled_ns - adc_rise_ns - phase_ns;
+    offset = offset - ADC_PERIOD_NS * $floor(offset / ADC_PERIOD_NS + 0.5);
+    if (magnitude(offset) > 0.9) begin
+      fail($sformatf("write of %04h sampled %0.2f ns away from its phase of %0.2f ns", address, offset, phase_ns));
+    end
+  endtask
+
+  // DSP reset with FE_NCO_BASE at 0x003F_FFFF, so theta starts at 0
+  task automatic base_reset();
+    reg_write(FE_NCO_BASE, 32'h003F_FFFF);
+    u_dac.allow_repeat = 1'b1;
+    reg_write(CTRL, DSP_RESET);
+    reg_write(CTRL, 32'h0);
+  endtask
+
+  // FE_NCO_BASE from 0x003F_FFFF to 0x0040_0000 in each of 24 phases of an ADC pair. From theta = 0 either value
+  // gives sample n the angle n - 1, so with a steady input snapshot sample m depends only on SNAP_TB + m, and
+  // matches a snapshot taken without the change. A pair that took the new high half with the old low half turns
+  // every later sample by one step.
+  task automatic frontend_base_write();
+    logic [15:0] reference [64];
+    logic [31:0] value;
+    int reference_tb;
+    int offset;
+    int differences;
+    real start_ns;
+
+    adc_constant = 16'h7878;
+    adc_mode = ADC_CONSTANT;
+    base_reset();
+    start_command(CMD_SEARCH, start_ns);
+    reg_read(SNAP_TB, value);
+    reference_tb = int'(value[15:0]);
+    for (int word = 0; word < 32; word++) begin
+      reg_read(SNAP_MEM + 16'(word), value);
+      reference[2 * word] = value[15:0];
+      reference[2 * word + 1] = value[31:16];
+    end
+
+    for (int phase = 0; phase < 24; phase++) begin
+      base_reset();
+      write_at_phase(FE_NCO_BASE, 32'h0040_0000, ADC_PERIOD_NS * real'(phase) / 24.0);
+      start_command(CMD_SEARCH, start_ns);
+      reg_read(SNAP_TB, value);
+      offset = int'(value[15:0]) - reference_tb;
+      if (offset < 0 || offset > 48) begin
+        fail($sformatf("base write in phase %0d: SNAP_TB %0d is not 0 to 48 after the reference's %0d", phase, value[15:0],
+                       reference_tb));
+        continue;
+      end
+      differences = 0;
+      for (int word = 0; word < 8; word++) begin
+        reg_read(SNAP_MEM + 16'(word), value);
+        if (value !== {reference[offset + 2 * word + 1], reference[offset + 2 * word]}) begin
+          differences++;
+          if (verbose) begin
+            $display("base write in phase %0d: snapshot word %0d reads %08h, reference %04h%04h", phase, word, value,
+                     reference[offset + 2 * word + 1], reference[offset + 2 * word]);
+          end
+        end
+      end
+      if (differences > 0) begin
+        fail($sformatf("FE_NCO_BASE written in phase %0d of 24: %0d of 8 snapshot words differ from the snapshot without the write",
+                       phase, differences));
+      end
+    end
+    reg_write(CMD, CMD_ABORT);
+    adc_mode = ADC_QUIET;
+  endtask
+
   task automatic test_frontend();
     bit ok;
-    watchdog_ns = 3.0e6;
+    watchdog_ns = 5.0e6;
     power_up(1'b0);
     read_lanes();
     load_frontend(ok);
@@ -3024,6 +3154,7 @@ module psync_tb;
     end
     frontend_limit();
     frontend_reset();
+    frontend_base_write();
   endtask
 
   // two raw snapshots with their own SNAP_TB, and a decoy marker while the first one's passes run
@@ -3176,6 +3307,7 @@ module psync_tb;
     logic [15:0] addresses [8] = '{SNAP_MEM, SNAP_MEM + 16'd1, SNAP_MEM + 16'd40, SNAP_MEM + 16'd1024, SNAP_MEM + 16'd2047,
                                    EGY_MEM, EGY_MEM + 16'd4, EGY_MEM + 16'd4095};
     logic [31:0] original [8];
+    logic [31:0] value;
     real start_ns;
     bit ok;
 
@@ -3200,8 +3332,14 @@ module psync_tb;
       fail($sformatf("snapshot words 0, 1 and 40 read %08h %08h %08h before test mode", original[0], original[1], original[2]));
     end
 
-    // raw capture in test mode, its marker one test-clock cycle long
+    // A read in capture mode, with core_clk idle, is forwarded with its header like any frame. The core side of
+    // the handshake runs at the ring's rate there, so the data field is not checked.
     switch_mode(1'b1);
+    core_hold = 1'b1;
+    reg_read(ID, value);
+    core_hold = 1'b0;
+
+    // raw capture in test mode, its marker one test-clock cycle long
     reg_write(CTRL, SNAP_RAW);
     reg_write(SRCH_PASS, 32'h0001_0000);
     start_command(CMD_SEARCH, start_ns);

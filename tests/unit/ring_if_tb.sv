@@ -300,8 +300,9 @@ module ring_if_tb;
     read_register(16'h0039, 32'h0000_0abc);
     write_register(16'h0031, 32'h0000_0123);
 
-    // commands
+    // commands, bist_start alone when written with search
     write_register(16'h0002, 32'h0000_0009);
+    write_register(16'h0002, 32'h0000_0001);
     read_register(16'h0002, 32'h0);
 
     // memory windows, and zero while BIST owns the macros
