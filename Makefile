@@ -32,6 +32,9 @@ repairs-broken:
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/finger_chips_live.patch psync_tb:finger_chips
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/interp_clamp_half_sample.patch psync_tb:frontend
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/code_nco_rate_unlimited.patch psync_tb:frontend
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/derot_increment_torn.patch psync_tb:frontend
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/bist_start_with_search.patch psync_tb:bist
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/ring_read_assertion_every_mode.patch psync_tb:test_mode
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
