@@ -388,6 +388,10 @@ Where requests meet
        hypothesis is correlated from the first half-chip boundary after the
        next start of a half chip, that is one to two half chips after the
        write.
+   * - FNG_CFG or FLL_CFG written while a finger tracks
+     - A dump uses the values in force at its strobe, and the running
+       interval ends with the N that it started with. New shifts apply from
+       the next dump and a new N from the next interval.
    * - A DAC word change during a frame
      - The frame completes; the latest word follows.
    * - Finger 0's lock lost at a dump at which the frequency loop updates

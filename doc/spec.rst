@@ -178,8 +178,8 @@ edge of the test clock, so I and Q of a pair are equal, and the core reads up
 to one pair a cycle. The memory enables are held low, so captures, passes and
 BIST reach no macro and the contents stay as they were, while the sequencer
 runs its rounds and passes as usual. The ring takes writes there. A read
-cannot return its data, because the core side of the handshake runs at the
-ring's own rate and misses the data field.
+returns no usable data, because the core side of the handshake runs at the
+ring's own rate and replaces the data field too late.
 
 Resets
 ------
