@@ -2450,15 +2450,10 @@ module psync_tb;
   // pair as the lock dump's. A write's request rises at the ring edge after bit 55 is taken, the register
   // changes three core edges after the first core edge that follows, and a lock cleared by it shows on
   // sts[2] two edges after that.
-  real adc_rise_ns = -1.0;
   real lock_rise_ns = -1.0;
   real lock_fall_ns = -1.0;
   real strobe_adc_ns = 0.0;
   int  strobe_edges = 0;
-
-  always @(posedge adc_clk) begin
-    adc_rise_ns = $realtime;
-  end
 
   always @(posedge sts[2]) begin
     lock_rise_ns = $realtime;
@@ -3969,6 +3964,8 @@ module psync_tb;
     int passes;
     bit ok;
     watchdog_ns = $realtime + 6.0e6;
+    // the frames of the test before leave the forward path first
+    wait_ns(8000.0);
     pulse_rst_n(1000.0, 1'b1, 16'h1111);
     wait_ns(3000.0);
     read_lanes();
