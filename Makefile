@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 
 SIGNOFF := signoff run signoff/psync.toml -j $(THREADS)
 
-.PHONY: ci model units units-broken bench mutants coverage resets resets-broken resets-planted place early floorplan-check signoff clean
+.PHONY: ci model units units-broken repairs-broken bench mutants coverage resets resets-broken resets-planted place early floorplan-check signoff clean
 
 # what every landing runs
 ci: model units units-broken bench coverage resets resets-broken place early floorplan-check
@@ -25,6 +25,12 @@ units-broken:
 	  UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/$$fault.patch psync_tb:fll fll_tb || exit 1; \
 	done
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/holdover_id_revision_zero.patch psync_tb:fll psync_tb:regs
+
+# each repair's test must fail on its planted fault, the repair taken back in a copy of rtl/
+repairs-broken:
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/fll_shift_read_late.patch psync_tb:fll
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/dll_shift_read_late.patch psync_tb:track
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/dll_prompt_torn.patch psync_tb:track
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench

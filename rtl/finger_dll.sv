@@ -17,7 +17,9 @@ module finger_dll (
 
   // dump_value carries E_I, E_Q, L_I, L_Q, P_I and P_Q from the dump strobe on
   logic [3:0]         step;
+  logic [3:0]         dump_scale_shift;
   logic signed [9:0]  scaled_next;
+  logic               prompt_negative;
   logic [8:0]         magnitude;
   logic [17:0]        square;
   logic [17:0]        product;
@@ -78,8 +80,8 @@ module finger_dll (
     end
   endfunction
 
-  // loop datapath
-  assign scaled_next = scale(dump_value, scale_shift);
+  // loop datapath, with the scale of the strobe for the whole dump
+  assign scaled_next = scale(dump_value, (step == 4'd0) ? scale_shift : dump_scale_shift);
   assign square = square_of(magnitude);
 
   // a - p is formed as ~(~a + p), so the squares enter the adders without a negation
@@ -90,12 +92,14 @@ module finger_dll (
   assign difference_next = ((difference_base ^ {21{difference_subtract}}) + 21'(product)) ^ {21{difference_subtract}};
   assign margin_next = ((margin_base ^ {21{margin_subtract}}) + 21'(product)) ^ {21{margin_subtract}};
 
-  // the gains are held here, so the shifters do not start at the register file
+  // the shifts are taken at the strobe, so a write during the transfer applies from the next dump
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      dump_scale_shift <= '0;
       integral_shift <= '0;
       proportional_shift <= '0;
-    end else begin
+    end else if (dump) begin
+      dump_scale_shift <= scale_shift;
       integral_shift <= ki_shift;
       proportional_shift <= kp_shift;
     end
@@ -141,6 +145,7 @@ module finger_dll (
       update <= 1'b0;
       scaled_prompt_i <= '0;
       scaled_prompt_q <= '0;
+      prompt_negative <= 1'b0;
       locked <= 1'b0;
       streak <= '0;
       dumps <= '0;
@@ -174,11 +179,14 @@ module finger_dll (
         4'd4: begin
           difference <= difference_next;
           margin <= margin_next;
-          scaled_prompt_i <= scaled_next;
+          prompt_negative <= scaled_next[9];
         end
+
+        // I and Q of the prompt change in one cycle, I from its magnitude and sign
         4'd5: begin
           difference <= difference_next;
           margin <= margin_next;
+          scaled_prompt_i <= prompt_negative ? -{1'b0, magnitude} : {1'b0, magnitude};
           scaled_prompt_q <= scaled_next;
         end
         4'd6: begin

@@ -31,6 +31,8 @@ module fll (
   logic signed [18:0] negative;
   logic signed [19:0] cross_product;
   logic [3:0]         shift_amount;
+  logic [3:0]         dump_scale_shift;
+  logic [3:0]         dump_ki_shift;
   logic signed [35:0] shifted;
   logic [16:0]        dac_low;
   logic signed [20:0] dac_high;
@@ -49,24 +51,34 @@ module fll (
     end
   endfunction
 
-  assign scaled = scale(dump_value, cfg_fll_scale_shift);
+  assign scaled = scale(dump_value, dump_scale_shift);
 
   // shared multiplier, P_Q(k-1) P_I(k) first
   assign factor_left = first_product ? current_q : previous_i;
   assign factor_right = first_product ? current_i : current_q;
 
-  // shared shifter, kp_shift for the carrier word, then ki_shift for the DAC sum; the
-  // amount is registered, so the shifter does not start at the register file
+  // shared shifter, kp_shift for the carrier word, then ki_shift for the DAC sum
   assign shifted = 36'(cross_product) <<< shift_amount;
 
-  // dac_acc + (x <<< ki_shift) in 16-bit halves, carry and saturation in the next cycle
+  // the shifts are taken at the strobe, so a write during the transfer applies from the next dump;
+  // kp_shift waits in shift_amount for the carrier word
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       shift_amount <= '0;
+      dump_scale_shift <= '0;
+      dump_ki_shift <= '0;
       dac_low <= '0;
       dac_high <= '0;
     end else begin
-      shift_amount <= (step == 4'd7) ? cfg_fll_kp_shift : cfg_fll_ki_shift;
+      if (dump) begin
+        shift_amount <= cfg_fll_kp_shift;
+        dump_scale_shift <= cfg_fll_scale_shift;
+        dump_ki_shift <= cfg_fll_ki_shift;
+      end else if (step == 4'd8) begin
+        shift_amount <= dump_ki_shift;
+      end
+
+      // dac_acc + (x <<< ki_shift) in 16-bit halves, carry and saturation in the next cycle
       dac_low <= {1'b0, dac_acc[15:0]} + {1'b0, shifted[15:0]};
       dac_high <= $signed({5'd0, dac_acc[31:16]}) + 21'($signed(shifted[35:16]));
     end

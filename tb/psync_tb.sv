@@ -557,6 +557,12 @@ module psync_tb;
     sts_busy_rise_ns = $realtime;
   end
 
+  real adc_rise_ns = -1.0;
+
+  always @(posedge adc_clk) begin
+    adc_rise_ns = $realtime;
+  end
+
   always @(negedge sts[3]) begin
     sts_busy_fall_ns = $realtime;
   end
@@ -1677,7 +1683,7 @@ module psync_tb;
     real offset;
     int shift;
 
-    watchdog_ns = 16.0e6;
+    watchdog_ns = 24.0e6;
     power_up(1'b0);
     read_lanes();
     pilot_chip0 = 12345;
@@ -1762,6 +1768,519 @@ module psync_tb;
       expect_reg(FNG_RATE + 16'(8 * f), 32'hFFFF_FFFF, 32'h0, $sformatf("FNG_RATE of disabled finger %0d", f));
     end
     expect_reg(STATUS, LOCKED, 32'h0, "no finger locked once disabled");
+
+    // FNG_CFG and FNG_PROMPT against the strobe
+    finger_config_strobe(h1);
+  endtask
+
+  // ring frames placed against finger 0's dumps, in units of 100 fs at the clock edges that the bench makes;
+  // a dump's strobe is found from FNG_STATUS reads alone
+  function automatic longint ticks(input real nanoseconds);
+    return longint'($floor(nanoseconds * 10000.0 + 0.5));
+  endfunction
+
+  function automatic longint core_ticks();
+    return 2 * ticks(core_period_ns / 2.0);
+  endfunction
+
+  // first rising edge of core_clk after t
+  function automatic longint core_edge_after(input longint t);
+    longint first;
+    first = ticks(3.3) + ticks(core_period_ns / 2.0);
+    if (t < first) begin
+      return first;
+    end
+    return first + ((t - first) / core_ticks() + 1) * core_ticks();
+  endfunction
+
+  function automatic longint adc_edge(input longint index);
+    return ticks(17.1) + (2 * index + 1) * ticks(ADC_PERIOD_NS / 2.0);
+  endfunction
+
+  function automatic longint ring_edge(input longint cycle);
+    return ticks(41.0) + (2 * cycle + 1) * ticks(ring_period_ns / 2.0);
+  endfunction
+
+  // the pair that the ADC completes at rising edge j moves through the core from this edge on
+  function automatic longint grid(input longint index);
+    return core_edge_after(adc_edge(index));
+  endfunction
+
+  // the last pair whose grid edge is at or before t
+  function automatic longint grid_index(input longint t);
+    longint index;
+    index = (t - adc_edge(0)) / (2 * ticks(ADC_PERIOD_NS / 2.0));
+    while (grid(index + 1) <= t) begin
+      index++;
+    end
+    while (index > 0 && grid(index) > t) begin
+      index--;
+    end
+    return index;
+  endfunction
+
+  // a read frame that starts in ring cycle c raises its request at bit 23, and the core serves it in the
+  // cycle that starts at the third core edge after that, so it reads what that edge left; a write raises
+  // its request at bit 55 and changes the register at the fourth core edge
+  function automatic longint read_edge(input longint start);
+    return core_edge_after(ring_edge(start + 25)) + 2 * core_ticks();
+  endfunction
+
+  function automatic longint write_edge(input longint start);
+    return core_edge_after(ring_edge(start + 57)) + 3 * core_ticks();
+  endfunction
+
+  // the ring cycle whose frame would read or write near edge t
+  function automatic longint ring_cycle_near(input longint t, input int bit_delay);
+    return (t - ring_edge(0)) / ticks(ring_period_ns) - bit_delay;
+  endfunction
+
+  // finger 0 makes a half chip every four pairs while its DLL does not steer the interpolator, so dump d
+  // has its strobe at grid(dump_anchor + d dump_samples) plus dump_offset core cycles
+  longint dump_anchor = 0;
+  longint dump_offset = 0;
+  int     dump_samples = 128;
+  int     dump_base = 0;
+
+  function automatic longint strobe_edge(input longint dump);
+    return grid(dump_anchor + dump * dump_samples) + dump_offset * core_ticks();
+  endfunction
+
+  // frames sent back to back from a given ring cycle
+  bit          plan_write [$];
+  logic [15:0] plan_address [$];
+  logic [31:0] plan_data [$];
+  logic [31:0] plan_value [$];
+
+  task automatic plan(input bit write, input logic [15:0] address, input logic [31:0] data);
+    plan_write.push_back(write);
+    plan_address.push_back(address);
+    plan_data.push_back(data);
+  endtask
+
+  task automatic send_plan(input longint start);
+    bit [55:0] bits [$];
+    bit [55:0] response;
+    int tag;
+    int first_tag;
+    longint begun;
+    int count;
+    count = plan_write.size();
+    plan_value.delete();
+    if (ring_cycle >= start - 1 || transmit_queue.size() != 0 || access_requested != access_completed) begin
+      fail($sformatf("frames for ring cycle %0d asked for in cycle %0d", start, ring_cycle));
+    end
+    wait_cycle(start - 1);
+    for (int k = 0; k < count; k++) begin
+      bits.push_back(frame_bits(plan_write[k], 7'd0, plan_address[k],
+                                plan_write[k] ? plan_data[k] : 32'h5A3C_C3A5 ^ {plan_address[k], ~plan_address[k]}));
+      push_frame(bits[k], 0, tag);
+      if (k == 0) begin
+        first_tag = tag;
+      end
+    end
+    wait_tag(first_tag, begun);
+    if (begun != start) begin
+      fail($sformatf("frames for ring cycle %0d started in cycle %0d", start, begun));
+    end
+    wait_cycle(start + 56 * count + 8);
+    for (int k = 0; k < count; k++) begin
+      if (plan_write[k]) begin
+        check_write_later(start + 56 * k, bits[k]);
+        plan_value.push_back(plan_data[k]);
+      end else begin
+        gather(start + 56 * k, response);
+        if (response[55:32] !== forwarded_bits(bits[k]) >> 32) begin
+          fail($sformatf("read frame of %04h forwarded with header %06h", plan_address[k], response[55:32]));
+        end
+        plan_value.push_back(response[31:0]);
+      end
+    end
+    plan_write.delete();
+    plan_address.delete();
+    plan_data.delete();
+  endtask
+
+  task automatic read_at(input longint start, input logic [15:0] address, output logic [31:0] value);
+    plan(1'b0, address, 32'h0);
+    send_plan(start);
+    value = plan_value[0];
+  endtask
+
+  // FNG_STATUS counts a dump at the ninth edge after its strobe: polling bounds dump_offset for the first
+  // dump that it sees, and each later read, placed by the model, halves the bound
+  task automatic locate_dumps(input int chips, input bit after_reset, input longint reset_anchor, input string what);
+    logic [31:0] status;
+    longint start;
+    longint earlier;
+    longint later;
+    longint low;
+    longint high;
+    longint dump;
+    int first_count;
+    int reads;
+    dump_samples = 8 * chips;
+    if (ticks(core_rise_ns) != core_edge_after(ticks(core_rise_ns) - 1) || ticks(adc_rise_ns) != adc_edge(adc_count - 1)
+        || ticks(cycle_start_ns[slot(ring_cycle)]) != ring_edge(ring_cycle)) begin
+      fail($sformatf("%s: the clocks run off the edges that the bench computes", what));
+    end
+
+    start = ring_cycle + 2;
+    read_at(start, FNG_STATUS, status);
+    first_count = int'(status[15:8]);
+    later = read_edge(start);
+    reads = 1;
+    do begin
+      earlier = later;
+      start = ring_cycle + 2;
+      read_at(start, FNG_STATUS, status);
+      later = read_edge(start);
+      reads++;
+    end while (int'(status[15:8]) == first_count && reads < 12);
+    if (int'(status[15:8]) != first_count + 1 || first_count > 200) begin
+      fail($sformatf("%s: FNG_STATUS of finger 0 went from %0d to %0d dumps", what, first_count, status[15:8]));
+      return;
+    end
+    dump_base = first_count;
+    dump_anchor = after_reset ? reset_anchor : grid_index(earlier);
+    low = (earlier - grid(dump_anchor)) / core_ticks() - 9;
+    high = (later - grid(dump_anchor)) / core_ticks() - 9;
+
+    // a read at edge e counts dump d exactly when dump_offset <= (e - grid of d) / period - 9
+    dump = 1;
+    while (high - low > 1 && dump < 40) begin
+      longint middle;
+      longint best;
+      longint best_bound;
+      longint first;
+      bit found;
+      middle = (low + high) / 2;
+      first = ring_cycle_near(grid(dump_anchor + dump * dump_samples) + (middle + 9) * core_ticks(), 25);
+      found = 1'b0;
+      for (longint cycle = first - 3; cycle <= first + 3; cycle++) begin
+        longint bound;
+        bound = (read_edge(cycle) - grid(dump_anchor + dump * dump_samples)) / core_ticks() - 9;
+        if (cycle >= ring_cycle + 2 && bound > low && bound < high
+            && (!found || (bound - middle) * (bound - middle) < (best_bound - middle) * (best_bound - middle))) begin
+          found = 1'b1;
+          best = cycle;
+          best_bound = bound;
+        end
+      end
+      if (found) begin
+        read_at(best, FNG_STATUS, status);
+        reads++;
+        if (int'(status[15:8]) == dump_base + dump + 1) begin
+          high = best_bound;
+        end else if (int'(status[15:8]) == dump_base + dump) begin
+          low = best_bound;
+        end else begin
+          fail($sformatf("%s: FNG_STATUS of finger 0 reads %0d dumps at dump %0d of the search", what, status[15:8], dump));
+          return;
+        end
+      end
+      dump++;
+    end
+    if (high - low != 1) begin
+      fail($sformatf("%s: the strobe of finger 0 not found within %0d dumps", what, dump));
+      return;
+    end
+    dump_offset = high;
+    $display("%s: finger 0 dumps every %0d pairs, at %0d core cycles from the grid edge of a pair (%0d reads)", what,
+             dump_samples, dump_offset, reads);
+  endtask
+
+  // FNG_PROMPT of finger 0 read in each cycle from the second to the tenth after a strobe, and again once
+  // the dump has settled; every read must hold I and Q of one dump
+  task automatic prompt_pairs(input string what);
+    logic [31:0] older;
+    logic [31:0] aimed;
+    logic [31:0] newer;
+    longint dump;
+    longint start;
+    int seen [11];
+    int reads;
+    int missing;
+    dump = 0;
+    while (strobe_edge(dump) < ring_edge(ring_cycle + 40)) begin
+      dump++;
+    end
+    start = ring_cycle_near(strobe_edge(dump) + 12 * core_ticks(), 25);
+    while (read_edge(start) < strobe_edge(dump) + 12 * core_ticks()) begin
+      start++;
+    end
+    read_at(start, FNG_PROMPT, older);
+    for (int cycle = 0; cycle <= 10; cycle++) begin
+      seen[cycle] = 0;
+    end
+    reads = 0;
+    missing = 9;
+    while (missing > 0 && reads < 80) begin
+      longint first;
+      longint best;
+      longint offset;
+      longint best_offset;
+      bit found;
+      dump++;
+
+      // the read in the cycle least covered from the second to the tenth, then the settled read
+      first = ring_cycle_near(strobe_edge(dump) + 5 * core_ticks(), 25);
+      found = 1'b0;
+      for (longint cycle = first - 4; cycle <= first + 4; cycle++) begin
+        offset = (read_edge(cycle) - strobe_edge(dump)) / core_ticks();
+        if (cycle >= ring_cycle + 2 && offset >= 2 && offset <= 10 && (!found || seen[offset] < seen[best_offset])) begin
+          found = 1'b1;
+          best = cycle;
+          best_offset = offset;
+        end
+      end
+      if (!found) begin
+        start = first;
+        while (start < ring_cycle + 2 || read_edge(start) < strobe_edge(dump) + 12 * core_ticks()) begin
+          start++;
+        end
+        read_at(start, FNG_PROMPT, older);
+        continue;
+      end
+      plan(1'b0, FNG_PROMPT, 32'h0);
+      plan(1'b0, FNG_PROMPT, 32'h0);
+      send_plan(best);
+      aimed = plan_value[0];
+      newer = plan_value[1];
+      if (read_edge(best + 56) >= strobe_edge(dump + 1) + 2 * core_ticks()) begin
+        fail($sformatf("%s: the settled read of dump %0d came after the next strobe", what, dump));
+      end
+      if (aimed !== older && aimed !== newer) begin
+        fail($sformatf("%s: FNG_PROMPT read %0d cycles after a strobe holds %08h, which is neither the dump before (%08h) nor that dump (%08h)",
+                       what, best_offset, aimed, older, newer));
+      end
+      if (older[15:0] !== newer[15:0] && older[31:16] !== newer[31:16]) begin
+        seen[best_offset]++;
+      end
+      if (verbose) begin
+        $display("%s: dump %0d, read %0d cycles after the strobe %08h, before %08h, after %08h", what, dump, best_offset, aimed,
+                 older, newer);
+      end
+      older = newer;
+      reads++;
+      missing = 0;
+      for (int cycle = 2; cycle <= 10; cycle++) begin
+        missing += (seen[cycle] == 0);
+      end
+    end
+    $display("%s: %0d reads aimed at cycles 2 to 10 after a strobe", what, reads);
+    if (missing > 0) begin
+      fail($sformatf("%s: %0d of the cycles 2 to 10 after a strobe had no read between two different prompts", what, missing));
+    end
+  endtask
+
+  // a DSP reset ends at the fourth core edge of its CTRL write; its phase is the number of core cycles from
+  // the grid edge of the last pair before it, or -1 where the grid gap is 13 cycles
+  function automatic int reset_phase(input longint start, output longint index);
+    longint ending;
+    ending = write_edge(start);
+    index = grid_index(ending);
+    if (grid(index + 1) - grid(index) != 12 * core_ticks()) begin
+      return -1;
+    end
+    return int'((ending - grid(index)) / core_ticks());
+  endfunction
+
+  // after a DSP reset the fingers load at the first interp sample, from the first pair that the front end
+  // takes with the reset off: pair index + 1 after a reset of that phase, or pair index itself where the
+  // phase is at most reset_late; their first dump comes 8 N + 4 pairs on
+  int     reset_late = -1;
+  longint first_offset = 0;
+
+  function automatic longint first_strobe(input longint index, input int phase, input int chips);
+    return grid(index + ((phase <= reset_late) ? 0 : 1) + 8 * chips + 4) + first_offset * core_ticks();
+  endfunction
+
+  task automatic reset_with_phase(input int phase, output longint index);
+    longint start;
+    reg_write(CTRL, DSP_RESET);
+    u_dac.allow_repeat = 1'b1;
+    start = ring_cycle + 2;
+    while (reset_phase(start, index) != phase && start < ring_cycle + 200) begin
+      start++;
+    end
+    if (reset_phase(start, index) != phase) begin
+      fail($sformatf("no ring cycle ends a DSP reset at phase %0d", phase));
+    end
+    plan(1'b1, CTRL, 32'h0);
+    send_plan(start);
+  endtask
+
+  // fingers 0, 1 and 2 on one hypothesis with one chip count make equal sums until their first dump after a
+  // DSP reset, since none has a rate yet; one finger's FNG_CFG is written near that strobe while the other
+  // two hold the old and the new value, so its FNG_RATE and FNG_PROMPT must equal those of one of them
+  task automatic finger_config_trials(input int device, input string what);
+    logic [31:0] config_a;
+    logic [31:0] config_b;
+    logic [31:0] rate_a;
+    logic [31:0] rate_b;
+    logic [31:0] prompt_a;
+    logic [31:0] prompt_b;
+    logic [31:0] rate;
+    logic [31:0] prompt;
+    int reference_a;
+    int targets [12];
+    int distinct;
+    bit on_a;
+    config_a = 32'h0091_4020;
+    config_b = 32'h0082_6020;
+    targets = '{-15, 1, -10, 2, -5, 3, -1, 4, 0, 5, 10, 15};
+    reference_a = (device == 0) ? 1 : 0;
+    reg_write(FNG_CFG + 16'(8 * reference_a), config_a);
+    reg_write(FNG_CFG + 16'd16, config_b);
+    reg_write(FNG_CFG + 16'(8 * device), config_a);
+    on_a = 1'b1;
+    distinct = 0;
+    foreach (targets[trial]) begin
+      longint index;
+      longint strobe;
+      longint best_end;
+      longint best_write;
+      longint best_index;
+      int best_offset;
+      int best_phase;
+      bit old_whole;
+      bit new_whole;
+
+      // the reset's end and the write, so that the write lands the wanted number of cycles from the strobe
+      reg_write(CTRL, DSP_RESET);
+      u_dac.allow_repeat = 1'b1;
+      best_offset = 1000;
+      for (longint start = ring_cycle + 2; start < ring_cycle + 102 && best_offset != targets[trial]; start++) begin
+        int phase;
+        longint first;
+        phase = reset_phase(start, index);
+        if (phase >= 0) begin
+          strobe = first_strobe(index, phase, 32);
+          first = ring_cycle_near(strobe + targets[trial] * core_ticks(), 57);
+          for (longint cycle = first - 2; cycle <= first + 2; cycle++) begin
+            int offset;
+            offset = int'((write_edge(cycle) - strobe) / core_ticks());
+            if (cycle > start + 56 && (offset - targets[trial]) * (offset - targets[trial])
+                < (best_offset - targets[trial]) * (best_offset - targets[trial])) begin
+              best_offset = offset;
+              best_end = start;
+              best_write = cycle;
+              best_index = index;
+              best_phase = phase;
+            end
+          end
+        end
+      end
+      plan(1'b1, CTRL, 32'h0);
+      send_plan(best_end);
+      plan(1'b1, FNG_CFG + 16'(8 * device), on_a ? config_b : config_a);
+      plan(1'b0, FNG_RATE + 16'(8 * device), 32'h0);
+      plan(1'b0, FNG_PROMPT + 16'(8 * device), 32'h0);
+      plan(1'b0, FNG_RATE + 16'(8 * reference_a), 32'h0);
+      plan(1'b0, FNG_RATE + 16'd16, 32'h0);
+      plan(1'b0, FNG_PROMPT + 16'd16, 32'h0);
+      if (read_edge(best_write + 5 * 56) >= first_strobe(best_index + 8 * 32, best_phase, 32) + 5 * core_ticks()) begin
+        fail($sformatf("%s: the reads after trial %0d would come after the second dump", what, trial));
+      end
+      send_plan(best_write);
+      rate = plan_value[1];
+      prompt = plan_value[2];
+      rate_a = plan_value[3];
+      rate_b = plan_value[4];
+      prompt_b = plan_value[5];
+
+      // finger 2 scales by 8 and the finger on config_a by 9, so its prompt is finger 2's shifted once more
+      prompt_a = {16'($signed(prompt_b[31:16]) >>> 1), 16'($signed(prompt_b[15:0]) >>> 1)};
+      old_whole = on_a ? (rate === rate_a && prompt === prompt_a) : (rate === rate_b && prompt === prompt_b);
+      new_whole = on_a ? (rate === rate_b && prompt === prompt_b) : (rate === rate_a && prompt === prompt_a);
+      if (int'($signed(rate_a)) % 18 != 0 || int'($signed(rate_b)) % 68 != 0) begin
+        fail($sformatf("%s: trial %0d read FNG_RATE %08h and %08h, not the first dump of both gains", what, trial, rate_a, rate_b));
+      end
+      if (!old_whole && !new_whole) begin
+        fail($sformatf("%s: FNG_CFG %08h written %0d cycles from the strobe gave FNG_RATE %08h and FNG_PROMPT %08h; the old shifts give %08h and %08h, the new %08h and %08h",
+                       what, on_a ? config_b : config_a, best_offset, rate, prompt, on_a ? rate_a : rate_b,
+                       on_a ? prompt_a : prompt_b, on_a ? rate_b : rate_a, on_a ? prompt_b : prompt_a));
+      end else if (best_offset <= -1 && !new_whole) begin
+        fail($sformatf("%s: FNG_CFG written %0d cycles before the strobe did not apply to that dump", what, -best_offset));
+      end else if (best_offset >= 2 && !old_whole) begin
+        fail($sformatf("%s: FNG_CFG written %0d cycles after the strobe applied to that dump", what, best_offset));
+      end
+      if (rate_a !== rate_b && prompt_a !== prompt_b) begin
+        distinct++;
+      end
+      if (verbose) begin
+        $display("%s: trial %0d, reset phase %0d, write %0d cycles from the strobe, FNG_RATE %08h FNG_PROMPT %08h, old %0b new %0b",
+                 what, trial, best_phase, best_offset, rate, prompt, old_whole, new_whole);
+      end
+      if (best_offset != targets[trial]) begin
+        fail($sformatf("%s: trial %0d landed %0d cycles from the strobe, %0d wanted", what, trial, best_offset, targets[trial]));
+      end
+      on_a = !on_a;
+    end
+    $display("%s: %0d FNG_CFG writes from 15 cycles before the strobe to 15 after, %0d with shifts that change the result",
+             what, $size(targets), distinct);
+    if (distinct < $size(targets) / 2) begin
+      fail($sformatf("%s: only %0d trials told the two FNG_CFG values apart", what, distinct));
+    end
+  endtask
+
+  // FNG_CFG and FNG_PROMPT against finger 0's strobe, on a pilot turning about 3e-3 rad a pair
+  task automatic finger_config_strobe(input int hypothesis);
+    longint index;
+    int low;
+    int high;
+    oscillator_enable = 1'b1;
+    oscillator_gain_hz = 0.0;
+    oscillator_offset_hz = 4700.0;
+    for (int f = 0; f < 3; f++) begin
+      reg_write(FNG_CFG + 16'(8 * f), 32'h0091_4010);
+      reg_write(FNG_HYP + 16'(8 * f), 32'(hypothesis));
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h1);
+    end
+
+    // the first dump after a reset of the latest phase
+    reset_with_phase(11, index);
+    locate_dumps(16, 1'b1, index + 1 + 8 * 16 + 4, "first dump after a DSP reset");
+    first_offset = dump_offset;
+    prompt_pairs("FNG_PROMPT near the strobe");
+
+    // the latest phase at which the first dump comes a pair earlier
+    low = -1;
+    high = 11;
+    while (high - low > 1) begin
+      int middle;
+      longint counted_edge;
+      longint start;
+      logic [31:0] status;
+      middle = (low + high) / 2;
+      reset_with_phase(middle, index);
+      counted_edge = grid(index + 1 + 8 * 16 + 4) + (first_offset + 9) * core_ticks();
+      start = ring_cycle_near(counted_edge - 6 * core_ticks(), 25);
+      while (read_edge(start) >= counted_edge) begin
+        start--;
+      end
+      while (read_edge(start) < counted_edge - 12 * core_ticks()) begin
+        start++;
+      end
+      read_at(start, FNG_STATUS, status);
+      if (status[15:8] == 8'd1) begin
+        low = middle;
+      end else if (status[15:8] == 8'd0) begin
+        high = middle;
+      end else begin
+        fail($sformatf("FNG_STATUS of finger 0 reads %08h after a DSP reset of phase %0d", status, middle));
+      end
+    end
+    reset_late = low;
+    $display("a DSP reset ending up to %0d core cycles after a pair's grid edge lets that pair through", reset_late);
+
+    finger_config_trials(0, "FNG_CFG of finger 0 at its strobe");
+    finger_config_trials(1, "FNG_CFG of finger 1 at its strobe");
+    for (int f = 0; f < 3; f++) begin
+      reg_write(FNG_CTRL + 16'(8 * f), 32'h0);
+    end
+    oscillator_enable = 1'b0;
   endtask
 
   // frequency-loop reference for the holdover tests. It follows the loop from ring reads taken after
@@ -2280,6 +2799,201 @@ module psync_tb;
              loop_dumps[0], loop_dumps[1], loop_dumps[2], loop_errors);
   endtask
 
+  // one dump through the loop with one FLL_CFG, from FNG_PROMPT of finger 0 at scale 8: the dump's prompt at
+  // the loop's scale, dac_acc's new bounds, and whether FE_NCO_CORR and the DAC word at the pins agree
+  function automatic bit fll_update(input logic [31:0] config_word, input int prompt_i, input int prompt_q,
+                                    input int previous_i, input int previous_q, input longint low, input longint high,
+                                    input logic [31:0] corr, input logic [15:0] word, output int scaled_i,
+                                    output int scaled_q, output longint new_low, output longint new_high);
+    longint cross_product;
+    longint word_low;
+    scaled_i = prompt_i >>> (config_word[3:0] - 4'd8);
+    scaled_q = prompt_q >>> (config_word[3:0] - 4'd8);
+    cross_product = longint'(previous_i) * longint'(scaled_q) - longint'(previous_q) * longint'(scaled_i);
+    new_low = saturate_unsigned(low + (cross_product <<< config_word[11:8]));
+    new_high = saturate_unsigned(high + (cross_product <<< config_word[11:8]));
+    word_low = longint'(word) << 16;
+    return corr === 32'(saturate_signed(cross_product <<< config_word[7:4])) && word_low <= new_high
+           && word_low + 65535 >= new_low;
+  endfunction
+
+  // FLL_CFG alternated between two values, each write landing 1 to 8 cycles after the strobe of a dump at
+  // which the loop acts; the dump must update with one FLL_CFG whole, and with the one of its strobe where
+  // the write lands two or more cycles after it
+  task automatic fll_config_strobe();
+    logic [31:0] configs [2];
+    logic [31:0] status;
+    logic [31:0] prompt;
+    logic [31:0] corr;
+    logic [31:0] value;
+    longint dump;
+    longint start;
+    longint low;
+    longint high;
+    int current;
+    int previous_i;
+    int previous_q;
+    int landed [9];
+    int writes;
+    bit resync;
+    real offset_hz;
+    real gain_hz;
+    real noise;
+    configs = '{32'h0000_0838, 32'h0000_0929};
+
+    // a clean pilot turning about 3e-4 rad a pair, which the DAC word does not move
+    offset_hz = oscillator_offset_hz;
+    gain_hz = oscillator_gain_hz;
+    noise = pilot_noise;
+    oscillator_offset_hz = 470.0;
+    oscillator_gain_hz = 0.0;
+    pilot_noise = 0.0;
+    reg_write(CTRL, FLL_ENABLE);
+
+    // 32 chips a dump at finger scale 8, written early in an interval, so that FNG_PROMPT gives the loop's
+    // prompt at either FLL scale
+    reg_read(FNG_STATUS, status);
+    value = status;
+    for (int k = 0; k < 12 && value[15:8] == status[15:8]; k++) begin
+      reg_read(FNG_STATUS, value);
+    end
+    reg_write(FNG_CFG, 32'h0081_5020);
+    reg_write(FLL_CFG, configs[0]);
+    current = 0;
+    wait_ns(60000.0);
+    locate_dumps(32, 1'b0, 0, "FLL_CFG at the strobe");
+
+    // the reference starts from a dump read without a write
+    dump = 0;
+    while (strobe_edge(dump) < ring_edge(ring_cycle + 40)) begin
+      dump++;
+    end
+    start = ring_cycle_near(strobe_edge(dump) + 12 * core_ticks(), 25);
+    while (read_edge(start) < strobe_edge(dump) + 12 * core_ticks()) begin
+      start++;
+    end
+    plan(1'b0, FNG_STATUS, 32'h0);
+    plan(1'b0, FNG_PROMPT, 32'h0);
+    plan(1'b0, DAC_WORD, 32'h0);
+    send_plan(start);
+    previous_i = int'($signed(plan_value[1][15:0]));
+    previous_q = int'($signed(plan_value[1][31:16]));
+    low = longint'(plan_value[2][15:0]) << 16;
+    high = low + 65535;
+    for (int k = 0; k <= 8; k++) begin
+      landed[k] = 0;
+    end
+    writes = 0;
+    resync = 1'b0;
+
+    for (int n = 0; n < 36; n++) begin
+      longint first;
+      longint best;
+      int target;
+      int offset;
+      int best_offset;
+      int scaled_i [2];
+      int scaled_q [2];
+      longint new_low [2];
+      longint new_high [2];
+      bit whole [2];
+      bit found;
+      dump++;
+
+      // a write 1 to 8 cycles after the strobe, where a ring cycle gives one, then the reads; after a
+      // mismatch one dump goes without a write, so the reference can start again from it
+      target = 1 + n % 8;
+      first = ring_cycle_near(strobe_edge(dump) + target * core_ticks(), 57);
+      found = 1'b0;
+      for (longint cycle = first - 3; cycle <= first + 3 && !resync; cycle++) begin
+        offset = int'((write_edge(cycle) - strobe_edge(dump)) / core_ticks());
+        if (cycle >= ring_cycle + 2 && offset >= 1 && offset <= 8
+            && (!found || (offset - target) * (offset - target) < (best_offset - target) * (best_offset - target))) begin
+          found = 1'b1;
+          best = cycle;
+          best_offset = offset;
+        end
+      end
+      if (found) begin
+        plan(1'b1, FLL_CFG, configs[1 - current]);
+        start = best;
+      end else begin
+        start = first;
+        while (start < ring_cycle + 2 || read_edge(start) < strobe_edge(dump) + 12 * core_ticks()) begin
+          start++;
+        end
+      end
+      plan(1'b0, FNG_STATUS, 32'h0);
+      plan(1'b0, FNG_PROMPT, 32'h0);
+      plan(1'b0, FE_NCO_CORR, 32'h0);
+      if (read_edge(start + (found ? 56 : 0)) < strobe_edge(dump) + 12 * core_ticks()
+          || read_edge(start + (found ? 168 : 112)) >= strobe_edge(dump + 1) + 2 * core_ticks()) begin
+        fail($sformatf("FLL_CFG at the strobe: the reads of dump %0d fall outside it", dump));
+      end
+      send_plan(start);
+      status = plan_value[found ? 1 : 0];
+      prompt = plan_value[found ? 2 : 1];
+      corr = plan_value[found ? 3 : 2];
+      if (status[15:0] !== {8'(dump_base + dump + 1), 8'h01}) begin
+        fail($sformatf("FLL_CFG at the strobe: FNG_STATUS of finger 0 reads %08h at dump %0d, expected locked after %0d dumps",
+                       status, dump, dump_base + dump + 1));
+      end
+
+      // the dump's update with the FLL_CFG of its strobe, or with the one written after it
+      for (int k = 0; k < 2; k++) begin
+        whole[k] = fll_update(configs[(k == 0 || !found) ? current : 1 - current], int'($signed(prompt[15:0])),
+                              int'($signed(prompt[31:16])), previous_i, previous_q, low, high, corr, u_dac.word,
+                              scaled_i[k], scaled_q[k], new_low[k], new_high[k]);
+      end
+      if (resync) begin
+        whole[0] = 1'b1;
+        new_low[0] = 0;
+        new_high[0] = 64'sd4294967295;
+      end else if (!whole[0] && !whole[1]) begin
+        fail($sformatf("FLL_CFG at the strobe: dump %0d gave FE_NCO_CORR %08h and DAC word %04h, which neither %03h nor %03h gives whole%s",
+                       dump, corr, u_dac.word, configs[current][11:0], configs[1 - current][11:0],
+                       found ? $sformatf(" (%03h written %0d cycles after the strobe)", configs[1 - current][11:0], best_offset) : ""));
+      end else if (found && best_offset >= 2 && !whole[0]) begin
+        fail($sformatf("FLL_CFG at the strobe: dump %0d took FLL_CFG %03h, written %0d cycles after its strobe", dump,
+                       configs[1 - current][11:0], best_offset));
+      end
+      resync = !whole[0] && !whole[1];
+      if (whole[0] || resync) begin
+        previous_i = scaled_i[0];
+        previous_q = scaled_q[0];
+        low = new_low[0];
+        high = new_high[0];
+      end else begin
+        previous_i = scaled_i[1];
+        previous_q = scaled_q[1];
+        low = new_low[1];
+        high = new_high[1];
+      end
+      low = (longint'(u_dac.word) << 16) > low ? longint'(u_dac.word) << 16 : low;
+      high = (longint'(u_dac.word) << 16) + 65535 < high ? (longint'(u_dac.word) << 16) + 65535 : high;
+      if (verbose) begin
+        $display("FLL_CFG at the strobe: dump %0d prompt %08h FE_NCO_CORR %08h DAC %04h%s", dump, prompt, corr, u_dac.word,
+                 found ? $sformatf(", %03h written %0d cycles after the strobe", configs[1 - current][11:0], best_offset) : "");
+      end
+      if (found) begin
+        landed[best_offset]++;
+        writes++;
+        current = 1 - current;
+      end
+    end
+    $display("FLL_CFG at the strobe: %0d writes, landing 1 to 8 cycles after the strobe %0d, %0d, %0d, %0d, %0d, %0d, %0d and %0d times",
+             writes, landed[1], landed[2], landed[3], landed[4], landed[5], landed[6], landed[7], landed[8]);
+    for (int k = 1; k <= 8; k++) begin
+      if (landed[k] == 0) begin
+        fail($sformatf("FLL_CFG at the strobe: no write landed %0d cycles after a strobe", k));
+      end
+    end
+
+    oscillator_offset_hz = offset_hz;
+    oscillator_gain_hz = gain_hz;
+    pilot_noise = noise;
+  endtask
+
   // frequency loop and DAC
   task automatic test_fll();
     logic [15:0] base;
@@ -2401,6 +3115,7 @@ module psync_tb;
     end
     loop_enable = 1'b1;
     test_holdover(h1, finger_cfg);
+    fll_config_strobe();
 
     // register against the pins
     reg_write(CTRL, TIMING_ENABLE);
