@@ -35,6 +35,9 @@ repairs-broken:
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/derot_increment_torn.patch psync_tb:frontend
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/bist_start_with_search.patch psync_tb:bist
 	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/ring_read_assertion_every_mode.patch psync_tb:test_mode
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/fll_shift_read_late.patch psync_tb:fll
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/dll_shift_read_late.patch psync_tb:track
+	UNIT_JOBS=$(THREADS) bash tests/unit/run.sh --broken tests/cases/dll_prompt_torn.patch psync_tb:track
 
 bench:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
