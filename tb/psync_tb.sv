@@ -3172,31 +3172,31 @@ module psync_tb;
     lock_fall_ns = $realtime;
   end
 
-  function automatic real core_edge_after(input real time_ns);
+  function automatic real core_edge_after_ns(input real time_ns);
     return core_rise_ns + ($floor((time_ns - core_rise_ns) / core_period_ns) + 1.0) * core_period_ns;
   endfunction
 
-  function automatic real ring_edge(input longint cycle);
+  function automatic real ring_edge_ns(input longint cycle);
     return cycle_start_ns[slot(ring_cycle)] + real'(cycle - ring_cycle) * ring_period_ns;
   endfunction
 
   function automatic void strobe_calibrate(input real strobe_ns);
     strobe_adc_ns = adc_rise_ns + $floor((strobe_ns - adc_rise_ns) / ADC_PERIOD_NS) * ADC_PERIOD_NS;
-    strobe_edges = int'($floor((strobe_ns - core_edge_after(strobe_adc_ns)) / core_period_ns + 0.5));
+    strobe_edges = int'($floor((strobe_ns - core_edge_after_ns(strobe_adc_ns)) / core_period_ns + 0.5));
   endfunction
 
   // the strobe of the dump that ends a number of half chips after the calibrated one
   function automatic real strobe_after(input longint half_chips);
-    return core_edge_after(strobe_adc_ns + real'(4 * half_chips) * ADC_PERIOD_NS) + real'(strobe_edges) * core_period_ns;
+    return core_edge_after_ns(strobe_adc_ns + real'(4 * half_chips) * ADC_PERIOD_NS) + real'(strobe_edges) * core_period_ns;
   endfunction
 
   function automatic real write_lands(input longint start);
-    return core_edge_after(ring_edge(start + 57)) + 3.0 * core_period_ns;
+    return core_edge_after_ns(ring_edge_ns(start + 57)) + 3.0 * core_period_ns;
   endfunction
 
   // the edge up to which a read sees the register's updates
   function automatic real read_takes(input longint start);
-    return core_edge_after(ring_edge(start + 25)) + 2.0 * core_period_ns;
+    return core_edge_after_ns(ring_edge_ns(start + 25)) + 2.0 * core_period_ns;
   endfunction
 
   function automatic int edges_between(input real from_ns, input real to_ns);
