@@ -13,7 +13,8 @@ module fe_interp (
   output logic [9:0]  interp_q
 );
 
-  localparam logic signed [27:0] LIMIT = 28'sh400_0000;
+  localparam logic [31:0] ONE = 32'h4000_0000;
+  localparam logic [31:0] LIMIT = 32'h0400_0000;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -54,8 +55,10 @@ module fe_interp (
 
   // timing NCO, 2^30 a sample
   logic [31:0]        position;
-  logic signed [27:0] correction;
-  logic [31:0]        difference;
+  logic [31:0]        stride;
+  logic [16:0]        low_sum;
+  logic [15:0]        high_sum;
+  logic [15:0]        high_carried;
   logic [31:0]        advanced;
   logic               emit;
   logic [9:0]         fraction;
@@ -88,22 +91,25 @@ module fe_interp (
     end
   endfunction
 
-  // correction limited to a sixteenth of a sample, so that inputs 11 cycles apart never overrun the
-  // one-sample buffer; registered here because it comes from finger 0
+  // the position's step 2^30 - c, with c limited to a sixteenth of a sample so that inputs 11 cycles apart
+  // never overrun the one-sample buffer; registered here because c comes from finger 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      correction <= '0;
+      stride <= ONE;
     end else if (!cfg_timing_enable) begin
-      correction <= '0;
+      stride <= ONE;
     end else if (timing_corr[31:26] != 6'b000000 && timing_corr[31:26] != 6'b111111) begin
-      correction <= timing_corr[31] ? -LIMIT : LIMIT;
+      stride <= timing_corr[31] ? ONE + LIMIT : ONE - LIMIT;
     end else begin
-      correction <= $signed(timing_corr[27:0]);
+      stride <= ONE - timing_corr;
     end
   end
 
-  assign difference = position - {{4{correction[27]}}, correction};
-  assign advanced = {difference[31:30] + 2'd1, difference[29:0]};
+  // position + stride with the upper half's carry selected, to keep the carry chain short
+  assign low_sum = {1'b0, position[15:0]} + {1'b0, stride[15:0]};
+  assign high_sum = position[31:16] + stride[31:16];
+  assign high_carried = position[31:16] + stride[31:16] + 16'd1;
+  assign advanced = {low_sum[16] ? high_carried : high_sum, low_sum[15:0]};
   assign emit = position[31:30] == 2'd0;
 
   assign take = (state == IDLE) && (pending || derot_valid);

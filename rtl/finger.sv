@@ -54,9 +54,8 @@ module finger (
   logic [1:0]  late_code;
 
   // code NCO
-  localparam logic signed [31:0] RATE_LIMIT = 32'sh0400_0000;
   logic [31:0] nco;
-  logic [31:0] limited_rate;
+  logic [27:0] limited_rate;
   logic [33:0] nco_partial;
   logic [33:0] nco_total;
   logic [31:0] nco_sum;
@@ -103,9 +102,6 @@ module finger (
   assign assign_now = cfg_enable && (!running || cfg_hyp_write);
   assign stop_now = !cfg_enable && running;
   assign clear = dsp_clear || assign_now || stop_now;
-
-  // rate limited as the timing correction is, so that the NCO always advances
-  assign limited_rate = (rate[31:26] == 6'b000000 || rate[31:26] == 6'b111111) ? rate : (rate[31] ? -RATE_LIMIT : RATE_LIMIT);
 
   // finger 0 applies its rate in the interpolator, not here
   assign nco_partial = {2'b00, nco} + (steers_interp ? 34'd0 : 34'($signed(limited_rate)));
@@ -327,6 +323,7 @@ module finger (
     .scaled_prompt_i (prompt_i),
     .scaled_prompt_q (prompt_q),
     .corr            (rate),
+    .corr_limited    (limited_rate),
     .update          (),
     .locked          (locked),
     .dumps           (dumps_since)

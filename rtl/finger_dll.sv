@@ -10,10 +10,13 @@ module finger_dll (
   output logic [9:0]  scaled_prompt_i,
   output logic [9:0]  scaled_prompt_q,
   output logic [31:0] corr,
+  output logic [27:0] corr_limited,
   output logic        update,
   output logic        locked,
   output logic [7:0]  dumps
 );
+
+  localparam logic signed [27:0] LIMIT = 28'sh400_0000;
 
   // dump_value carries E_I, E_Q, L_I, L_Q, P_I and P_Q from the dump strobe on
   logic [3:0]         step;
@@ -142,6 +145,7 @@ module finger_dll (
       margin <= '0;
       integ <= '0;
       corr <= '0;
+      corr_limited <= '0;
       update <= 1'b0;
       scaled_prompt_i <= '0;
       scaled_prompt_q <= '0;
@@ -153,6 +157,7 @@ module finger_dll (
       step <= '0;
       integ <= '0;
       corr <= '0;
+      corr_limited <= '0;
       update <= 1'b0;
       locked <= 1'b0;
       streak <= '0;
@@ -195,6 +200,13 @@ module finger_dll (
         4'd7: begin
           integ <= integ_next;
           corr <= corr_next;
+
+          // the code NCO's rate, limited to a sixteenth of a sample so that the NCO always advances
+          if (corr_next[31:26] == 6'b000000 || corr_next[31:26] == 6'b111111) begin
+            corr_limited <= corr_next[27:0];
+          end else begin
+            corr_limited <= corr_next[31] ? -LIMIT : LIMIT;
+          end
           update <= 1'b1;
           margin <= margin_next;
         end

@@ -33,6 +33,7 @@ module finger_dll_tb;
     .scaled_prompt_i (scaled_prompt_i),
     .scaled_prompt_q (scaled_prompt_q),
     .corr            (corr),
+    .corr_limited    (),
     .update          (update),
     .locked          (locked),
     .dumps           (dumps)
