@@ -2129,6 +2129,7 @@ module psync_tb;
     logic [31:0] rate;
     logic [31:0] prompt;
     int reference_a;
+    int reference_b;
     int targets [12];
     int distinct;
     bit on_a;
@@ -2136,8 +2137,9 @@ module psync_tb;
     config_b = 32'h0082_6020;
     targets = '{-15, 1, -10, 2, -5, 3, -1, 4, 0, 5, 10, 15};
     reference_a = (device == 0) ? 1 : 0;
+    reference_b = (device == 2) ? 1 : 2;
     reg_write(FNG_CFG + 16'(8 * reference_a), config_a);
-    reg_write(FNG_CFG + 16'd16, config_b);
+    reg_write(FNG_CFG + 16'(8 * reference_b), config_b);
     reg_write(FNG_CFG + 16'(8 * device), config_a);
     on_a = 1'b1;
     distinct = 0;
@@ -2183,8 +2185,8 @@ module psync_tb;
       plan(1'b0, FNG_RATE + 16'(8 * device), 32'h0);
       plan(1'b0, FNG_PROMPT + 16'(8 * device), 32'h0);
       plan(1'b0, FNG_RATE + 16'(8 * reference_a), 32'h0);
-      plan(1'b0, FNG_RATE + 16'd16, 32'h0);
-      plan(1'b0, FNG_PROMPT + 16'd16, 32'h0);
+      plan(1'b0, FNG_RATE + 16'(8 * reference_b), 32'h0);
+      plan(1'b0, FNG_PROMPT + 16'(8 * reference_b), 32'h0);
       if (read_edge(best_write + 5 * 56) >= first_strobe(best_index + 8 * 32, best_phase, 32) + 5 * core_ticks()) begin
         fail($sformatf("%s: the reads after trial %0d would come after the second dump", what, trial));
       end
@@ -2195,7 +2197,8 @@ module psync_tb;
       rate_b = plan_value[4];
       prompt_b = plan_value[5];
 
-      // finger 2 scales by 8 and the finger on config_a by 9, so its prompt is finger 2's shifted once more
+      // the finger on config_b scales by 8 and the one on config_a by 9, so the second's prompt is the first's
+      // shifted once more
       prompt_a = {16'($signed(prompt_b[31:16]) >>> 1), 16'($signed(prompt_b[15:0]) >>> 1)};
       old_whole = on_a ? (rate === rate_a && prompt === prompt_a) : (rate === rate_b && prompt === prompt_b);
       new_whole = on_a ? (rate === rate_b && prompt === prompt_b) : (rate === rate_a && prompt === prompt_a);
@@ -2282,6 +2285,7 @@ module psync_tb;
 
     finger_config_trials(0, "FNG_CFG of finger 0 at its strobe");
     finger_config_trials(1, "FNG_CFG of finger 1 at its strobe");
+    finger_config_trials(2, "FNG_CFG of finger 2 at its strobe");
     for (int f = 0; f < 3; f++) begin
       reg_write(FNG_CTRL + 16'(8 * f), 32'h0);
     end
