@@ -1,5 +1,5 @@
 source $::env(ROOT)/flow/kit.tcl
-read_db $::env(BUILD)/route_eco.odb
+read_db $::env(BUILD)/final_eco.odb
 source $::env(ROOT)/flow/supplies.tcl
 set block [ord::get_db_block]
 

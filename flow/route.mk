@@ -5,11 +5,12 @@ export ROUTE_START DROUTE_END_ITER
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-.PHONY: global_route route route_eco final gds pictures keepout-broken
+.PHONY: global_route route route_eco final_eco final gds pictures keepout-broken
 
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
 route: $(BUILD)/route.odb
 route_eco: $(BUILD)/route_eco.odb
+final_eco: $(BUILD)/final_eco.odb
 final: $(BUILD)/final.odb $(BUILD)/timing_final.rpt
 gds: $(BUILD)/final.gds
 pictures: $(BUILD)/congestion.png $(BUILD)/routed.png $(BUILD)/placed.png
@@ -26,7 +27,10 @@ $(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
 $(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
 	@$(STAMP) $@ $< extract.tcl route_eco.tcl buffer_chains.tcl sram_load.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
-$(BUILD)/final.stamp: $(BUILD)/route_eco.odb FORCE
+$(BUILD)/final_eco.stamp: $(BUILD)/route_eco.odb FORCE
+	@$(STAMP) $@ $< extract.tcl final_eco.tcl arrivals.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+
+$(BUILD)/final.stamp: $(BUILD)/final_eco.odb FORCE
 	@$(STAMP) $@ $< final.tcl supplies.tcl kit.tcl
 
 $(BUILD)/timing_final.stamp: $(BUILD)/final.odb FORCE
@@ -62,6 +66,15 @@ $(BUILD)/route_eco.odb: $(BUILD)/route_eco.stamp
 	@grep "^route_eco:" $(BUILD)/route_eco.log
 	@awk '/DRT-0199/ {count = $$NF + 0} END {print "route_eco: " count " violations after detailed route"}' $(BUILD)/route_eco.log
 	@grep "ANT-000" $(BUILD)/route_eco.log | tail -n 2
+
+# the SRAM clock leads and the last setup misses, repaired on the extracted database of the routed repair
+$(BUILD)/final_eco.odb: $(BUILD)/final_eco.stamp
+	EXTRACT=route_eco $(OPENROAD) extract.tcl $(call log,extract_route_eco)
+	$(OPENROAD) final_eco.tcl $(call log,final_eco)
+	@grep "^final_eco:" $(BUILD)/final_eco.log
+	@cat $(BUILD)/final_eco_lead.rpt
+	@awk '/DRT-0199/ {count = $$NF + 0} END {print "final_eco: " count " violations after detailed route"}' $(BUILD)/final_eco.log
+	@grep "ANT-000" $(BUILD)/final_eco.log | tail -n 2
 
 $(BUILD)/final.odb: $(BUILD)/final.stamp
 	$(OPENROAD) final.tcl $(call log,final)
