@@ -16,8 +16,8 @@ foreach inst [$block getInsts] {
 }
 set energy_macros [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $energy_macros]
 lassign $energy_macros lower upper
-# the legalizer moved cells up to 7 um across the channel's open west end, so the fence starts 10 um in
-set fence_left [expr {[[$lower getBBox] xMin] + 10 * [$block getDbUnitsPerMicron]}]
+# the legalizer moved cells up to 14 um across the channel's open west end, so the fence starts 20 um in
+set fence_left [expr {[[$lower getBBox] xMin] + 20 * [$block getDbUnitsPerMicron]}]
 set fence_right [[$block getCoreArea] xMax]
 set fence_bottom [[$upper getBBox] yMin]
 set fence_top [[$lower getBBox] yMax]
