@@ -265,22 +265,30 @@ of it. A frame is sent whenever the word changes, and once after rst_n or a
 DSP reset. The board must wire the DAC and the oscillator so that a word above
 0x8000 lowers the received carrier frequency.
 
-Frequency-loop holdover (release 1.2)
--------------------------------------
+Revisions
+---------
 
-Release 1.2 is release 1.1 with one functional change, made as an ECO on
-release 1.1's routed layout: with CTRL.fll_enable set, the frequency loop
-updates FE_NCO_CORR and the DAC word only while finger 0 is locked, and holds
-the DAC word while finger 0 has lost its pilot. Pins, pads, modes, clocks,
-scan chains and the floorplan are those of release 1.1. Software tells the
-two apart by ID[15:8], 0x00 in releases 1.0 and 1.1 and 0x01 in release 1.2.
+ID[15:8] reads the revision. Revision 0x02 is a new layout of the RTL with
+the frequency-loop holdover and the repairs below. Pins, pads,
+modes and clocks are those of releases 1.0 to 1.2.
 
-For the board, the DAC port sends no frame while the loop holds, so the
-reference oscillator keeps its disciplined word through a loss of pilot. A DSP
-reset still loads the DAC word from DAC_INIT; to keep the held word across
-it, software copies DAC_WORD into DAC_INIT first, as the PSYNC interface
-states in its section Frequency loop. Without the copy the DAC port sends
-DAC_INIT during the reset.
+- The frequency loop updates FE_NCO_CORR and the DAC word only while finger 0
+  is locked, so the DAC port sends no frame while finger 0 has lost its pilot
+  and the reference oscillator keeps its disciplined word. A DSP reset still
+  loads the DAC word from DAC_INIT; to keep the held word across it, software
+  copies DAC_WORD into DAC_INIT first, as the PSYNC interface states in its
+  section Frequency loop. Release 1.2 (revision 0x01) added this as an ECO on
+  release 1.1's layout; releases 1.0 and 1.1 are revision 0x00.
+- TIMING_CORR steers the interpolator, and FNG_RATE the code NCO of fingers 1
+  and 2, within -2^26 to +2^26 (one sixteenth of a sample); the registers read
+  the unlimited correction. Earlier revisions allowed 2^29 to the interpolator,
+  which lost samples near that limit, and no limit to the code NCO, which
+  stopped a finger whose rate reached -2^30.
+- A dump uses FNG_CFG and FLL_CFG as they are at its strobe, a new N applies
+  from the next interval, FNG_PROMPT changes in one cycle, and disabling or
+  reassigning finger 0 after a dump's strobe no longer spoils that dump's
+  update.
+- CMD.bist_start written with CMD.search or CMD.passes runs BIST alone.
 
 Output loads and drive
 ----------------------
@@ -470,5 +478,5 @@ checkout signed off both releases in one run, and release 1.2's sign-off
 gives setup and hold of +0.502 and +0.068 ns in every mode and corner, IR
 drop of 0.51% on VDD and 0.57% on VSS at the virus's power of 66.32 mW, DRC
 and LVS clean, with pins, pin order, outline, clock tree and placement kept
-from release 1.1. Figures in these notes that come from the kit's Liberty are
+from release 1.1. Revision 0x02 is not yet signed off. Figures in these notes that come from the kit's Liberty are
 not measured on the chip.

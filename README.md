@@ -10,61 +10,35 @@ through a serial DAC. The core runs at 117.96 MHz with six SRAM macros in a
 ![routed chip](runs/routed.png)
 
 The routed chip of release 1.1 on the 1,690 um core and 2,390 um die, from
-`make signoff` on commit 6caba86 (fill not drawn): snapshot macros in the
-northwest corner, energy macros in the southeast with egy and the energy
-collars in the 250 um channel between them, the process-monitor keep-out in
-the northeast corner, and the lane bank between them.
+`make signoff` on commit 6caba86 (fill not drawn), the floorplan that
+revision 0x02 keeps: snapshot macros in the northwest corner, energy macros in
+the southeast with egy and the energy collars in the 250 um channel between
+them, the process-monitor keep-out in the northeast corner, and the lane bank
+between them.
 
 ## Targets
 
-`make signoff THREADS=12` in a clean checkout of 6caba86 ended in SIGNOFF PASS
-(28 checks passed; lock, frozen, rebuilt, levels, faults and record not
-applicable, the lock because a clean checkout has no locked limits beside it),
-and every script of the project passed, each also failing on its planted
-fault. The run wrote its record to runs/signoff.csv. Figures are from that run
-unless another is named.
+Revision 0x02 of the RTL holds the frequency-loop holdover and the repairs
+that runs/repairs.rst records, and is laid out anew. It is not signed off at
+this commit: its `make signoff THREADS=12` on d95c3ff had not ended when this
+README was written, and the last complete sign-off is release 1.2's
+(0fd820b, section Release 1.2 below). Figures measured so far on revision
+0x02:
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup in every mode, slow_1p08V_125C, extracted, 5% OCV | 0 | met, worst +0.503 ns (func and bist, egy's word_line[0] to the sorter) | make signoff, 6caba86 |
-| hold in every mode, every corner, extracted | 0 | met, worst +0.068 ns at fast | make signoff, 6caba86 |
-| setup at slow on the PDK's own Liberty views (hand-off read-back) | 0 | +0.254 ns in func and bist | make handoff in make signoff, 6caba86 |
-| port budgets against the clock pins | the specification's | met in all four modes (`sdc` 40 of 40) | make signoff, 6caba86 |
-| port register skew, every mode | 1.2 ns in shift and capture | met; shift and capture 0.811 ns (func adc_clk 0.880 ns against its 3.05 ns) | make signoff, 6caba86 |
-| slew, capacitance, fanout | Liberty and SDC | met in every mode and corner (`electrical` 37 of 37); worst SRAM data output load 54.50 fF against 64 fF | make signoff, 6caba86; flow/sram_load.tcl |
-| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.723 to 0.824 ns | scripts/clock_lead.py in make signoff, 6caba86 |
-| clock-pin slew at typ | 150 ps | 100.0 ps | make signoff, 6caba86 |
-| pass length | at most 4,200 core cycles | 4,145 | bench test=virus, make signoff, 6caba86 |
-| passes a window | at most 171 | 171 | scripts/window.sh in make signoff, 6caba86 |
-| virus window | 40,000 core cycles | 40,000 | bench test=virus, make signoff, 6caba86 |
-| logic cells | about 33,000 (bar 66,000) | 44,487 (`size` passes) | make signoff, 6caba86 |
-| die area | at most 5,712,100 um2 | 5,712,100 um2 (2,390 um square), core 1,690 um | make signoff, 6caba86 |
-| energy logic between the energy macros | egy and the energy collars in the channel | all 910 registers and 6,142 of 6,147 cells, at 66.0% local density | scripts/energy_corner.py on the final layout, 6caba86 |
-| power at the virus load | none | 66.28 mW (typ) | make signoff, 6caba86 |
-| static IR drop, 1.25 times the virus's power | 2% (24 mV) a rail | VDD 7.65 mV, VSS 8.59 mV (sign-off 0.51% and 0.57% at the virus's power, limit 1.6%) | make signoff, 6caba86; scripts/ir_report.py |
-| IR drop parts at the virus's power | pads and ring 4 mV, mesh 7 mV, via stacks and Metal1 8 mV | VDD 2.12, 2.82 and 1.90 mV; VSS 2.66, 3.16 and 2.66 mV; no 50 um tile over a share | scripts/ir_report.py in make signoff, 6caba86 |
-| memory BIST, final netlist | every macro passes | passes, a word of each of the six macros read back after BIST in bist and func mode (`gatesim` 24 of 24) | make signoff, 6caba86 |
-| bench runs, RTL and both netlists | all pass | all pass (`bench` 17 of 17) | make signoff, 6caba86 |
-| mutants | 85% all, 70% control | 30 of 30 and 19 of 20 | make signoff, 6caba86 |
-| line and branch coverage | 90% | 98.1% and 96.6% | make signoff, 6caba86 |
-| scan chains, final netlist | four, balanced | 1,755 to 1,756 flops, each flushed | scripts/scan_shift.py in make signoff, 6caba86 |
-| resets at their minimum length, random start, across each crossing, during BIST and capture, in test mode | all pass | 38 of 38 | scripts/resets.sh in make signoff, 6caba86 |
-| global route overflow | 0 | 0 gcells over capacity | flow `global_route`, 6caba86 |
-| detailed route, antennas | no violation | 0 and 0 | flow `route` and `route_eco`, 6caba86 |
-| no control output unknown after reset | none | none | scripts/xcheck.sh in make signoff, 6caba86 |
-| keep-out in the filled GDS | no shape below TopMetal1 | none | scripts/keepout_gds.py in make signoff, 6caba86 |
-| LVS | clean | clean | make signoff, 6caba86 |
-| DRC, density and fill included | no marker | none counted. The sign-off command notes 604 markers of Pad.fR, the kit's recommended rule that metal leaving a pad opening runs on for at least 7 um, and does not count them. All lie inside the I/O cells, 3 to 7 um from the bond pad, at each of the 48 pads, and none elsewhere (positions read on f0ebd65, the same counts on each layer on 6caba86) | make signoff, 6caba86 |
+| bench runs, RTL | all pass | 17 of 17 (the runs took 48 s together) | `make ci` (CI, `.ci/run`), 84a8518 |
+| mutants | 85% all, 70% control | 30 of 30 and 18 of 20 (survivors 92 and 100, under Open) | `make ci`, 84a8518 |
+| line and branch coverage | 90% | 98.1% and 97.0% | `make ci`, 84a8518 |
+| resets at their minimum length | all pass | 38 of 38 | `make ci`, 84a8518 |
+| setup and hold, every mode, the flow's extraction on the PDK's own views | 0 | setup +0.187 ns at slow, hold +0.034 ns at fast | flow `final` in make signoff, 84a8518 |
+| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.698 to 0.898 ns | scripts/clock_lead.py in make signoff, 84a8518 |
+| detailed route, antennas | no violation | 0 and 0 | flow `final_eco`, 84a8518 |
+| energy logic between the energy macros | every cell of egy and the energy collars | 909 of 910 on 84a8518's placement, which d95c3ff's fence corrects; not yet measured there | `make ci` floorplan check, 84a8518 |
 
-![static IR drop](runs/ir_map.png)
-
-Static IR drop at the virus's power, worst of VDD and VSS in 20 um tiles, in
-six steps from the least (light blue) to the worst, 6.87 mV (purple), drawn by
-scripts/ir_map.py from the sign-off run above. Each rail alone is in
-runs/ir_vdd.png and runs/ir_vss.png, the congestion map of the global route in
-runs/congestion.png, the energy corner placed and routed in
-runs/placed_energy.png and runs/routed_energy.png, and the run records in
-runs/.
+Sign-off of the new layout (`signoff run signoff/psync.toml`), its hand-off
+views, gate-level simulation, DRC, LVS, power and IR drop have not been run
+on revision 0x02.
 
 ## Releases
 
@@ -88,6 +62,13 @@ in SIGNOFF PASS with nothing on the pending list (Releases). Release 1.1
 is the same RTL and synthesized netlist as 1.0 with a new layout of the energy
 corner; runs/energy_corner.rst compares the two.
 
+The scripts and the patch of release 1.2's ECO (eco/holdover.patch,
+eco/eco.mk, flow/eco.mk, flow/eco_holdover.py, flow/eco_route.tcl,
+flow/eco_nets.py, flow/eco_picture.py, scripts/eco_tree.py and
+signoff/psync_holdover.toml) stay in the tree. Revision 0x02 does not need
+them, since its RTL holds the holdover, and make signoff and make ci no
+longer run them; they run at 0fd820b.
+
 The hand-off views of release 1.1, built by `make handoff` from the final
 database and each read back by the tool that consumes it (details under Use):
 
@@ -109,11 +90,12 @@ database and each read back by the tool that consumes it (details under Use):
 each copied view came from, and build/handoff/readback.txt the read-back of
 each with the slack of every timing session.
 
-## Release 1.2: frequency-loop holdover (ECO)
+## Release 1.2: frequency-loop holdover (ECO, at 0fd820b)
 
 Release 1.2 makes the frequency loop hold the DAC word while finger 0 has lost
-its pilot, and sets ID[15:8] to 0x01 (the specification's sections Tracking
-and "Holdover ECO (release 1.2)", the interface's section Frequency loop). It
+its pilot, and sets ID[15:8] to 0x01 (at 0fd820b, the specification's
+sections Tracking and "Holdover ECO (release 1.2)", the interface's section
+Frequency loop). It
 is a functional ECO on release 1.1's final database: the RTL, benches and
 model of release 1.1 stay as committed, and eco/holdover.patch changes a copy
 of them in build/eco/tree (scripts/eco_tree.py). flow/eco_holdover.py adds the
@@ -168,57 +150,62 @@ Closed: the specification, the reference model, the RTL of every unit at full
 size with LANES = 24, the top-level testbench and the unit benches, the reset
 sweep, the constraints of all four modes, the clock-domain crossings, and the
 flow from synthesis to a GDS with seal ring and fill, with a routed repair
-stage on its own extraction. `make signoff` rebuilds all of it from a clean
-checkout and signs the chip off; on 6caba86 it took 2 h 14 min with twelve
-threads, and on 0fd820b, with the ECO of release 1.2 after release 1.1, 4 h
-54 min.
+stage and a last ECO stage on their own extractions. `make signoff` rebuilds
+all of it from a clean checkout and signs the chip off; on 6caba86 it took
+2 h 14 min with twelve threads.
 
-Release 1.1 moved egy and the energy collars into a 250 um channel between
-the energy macros (runs/energy_corner.rst). Against release 1.0, the
-read-data nets of the energy macros are 24,067 um routed in all instead of
-38,745 um, and the longest 642 um instead of 1,606 um; 38 of the 128 outputs
-keep a buffer instead of all of them. No write-data pin of the energy macros
-has its worst path from the read registers any more: sign-off's worst there is
-+0.666 ns from word_line[0], against +0.296 ns for the accumulate in release
-1.0, and the worst setup path of the chip is +0.503 ns.
-
-Release 1.2 adds the frequency-loop holdover as an ECO of seven gates on
-release 1.1's final database, signed off at 0fd820b (above, and
-runs/eco_holdover.rst).
+Revision 0x02 holds the frequency-loop holdover, which release
+1.2 added to release 1.1's layout as an ECO, and ten repairs of behaviour at
+the ports, each with its check in the top-level bench and a planted fault that
+takes it back (`make repairs-broken`): a dump cut by a clear of its finger,
+the interpolator losing samples near its correction limit, a finger stopped by
+its rate, loop configuration read after the strobe, torn FNG_PROMPT and
+carrier increment, BIST and a search started by one write, an interval run on
+past a lowered N, and a ring-read assertion firing in capture mode. tst_se is
+now timed in capture mode, and adc_d in the test modes changes only after the
+rising edge of the test clock, as the documents now state. runs/repairs.rst is
+the run record, with the layout's own fixes (the interpolator's position path
+and the SRAM clock feeds of the energy macros).
 
 The power virus runs a window of exactly 40,000 core cycles since aeef3ec
-(runs/virus.rst), and its power at 6caba86 is 66.28 mW. The two Liberty sets
-behind sign-off (the flow platform's copy of the standard cells) and the flow
-and hand-off (the PDK's own) are traced in runs/closure.rst.
+(runs/virus.rst). The two Liberty sets behind sign-off (the flow platform's
+copy of the standard cells) and the flow and hand-off (the PDK's own) are
+traced in runs/closure.rst.
 
 Open:
 
-- Control mutant 92 (finger 2 accumulating outside its TRACK state) survives
-  the control draw. It changes only finger 2's dump_value, which reaches no
-  port: finger 2's FNG_STATUS, FNG_RATE and FNG_PROMPT are now checked against
-  the model in the chip bench, and a 24-seed, 3-million-cycle comparison of the
-  unit with and without the mutant saw no other output differ. The unit bench
-  tests/unit/finger_tb.sv fails on it (tests/cases/finger_accumulate_outside_track.patch).
+- Control mutants that survive the control draw: 92 (finger 2 accumulating
+  outside its TRACK state), which changes only finger 2's dump_value and
+  reaches no port (a 24-seed, 3-million-cycle comparison of the unit with and
+  without it saw no output differ; tests/unit/finger_tb.sv fails on it,
+  tests/cases/finger_accumulate_outside_track.patch), and 100 (finger 1's
+  clock gate enable with its dump-transfer term stuck at 1), which keeps a
+  disabled finger's clock running and changes no port.
 - In test mode CTRL.adc_reset clears only the read side of the sample FIFO,
   so the raw stream is undefined until the next rst_n. The specification's
   Resets section states this, and the RTL is unchanged.
 - Sign-off times the standard cells on the flow platform's copy of the
   kit's Liberty views, whose data differ from the PDK's own; on the PDK's
-  views the worst setup slack at slow is 0.25 ns smaller (+0.254 ns against
-  +0.503 ns). Which of the two revisions matches silicon is not known here.
-- Sign-off reports each endpoint's worst path only, so the accumulate's own
-  slack at sign-off in release 1.1 is known only to be above +0.666 ns; the
-  flow's final extraction on the PDK's views gives +0.948 ns
-  (runs/energy_corner.rst).
-- The logic is 35% over the planned 33,000 cells (see runs/first_synthesis.rst).
-- Release 1.2's tests, as its run record lists them: the DSP reset during
-  holdover in the top-level bench is the shortest one that a ring write makes
-  (one frame, 5.6 us), not the two-cycle minimum; the top-level bench checks
-  its holdover tests against its own SystemVerilog reference of the loop, and
-  only the unit bench fll_tb compares the RTL's holdover with the reference
-  model's vectors; and on the patched copy the reset sweep forces the loop's
-  lock input to 1 in its traffic, since its ADC stream has no pilot, so it
-  runs release 1.1's loop behaviour and tests no holdover.
+  views the worst setup slack at slow was 0.25 ns smaller on release 1.1
+  (+0.254 ns against +0.503 ns). Which of the two revisions
+  matches silicon is not known here.
+- The logic is over the planned 33,000 cells (44,567 on the RTL of release
+  1.2; see runs/first_synthesis.rst).
+- The holdover's tests: the DSP reset during holdover in the top-level bench is
+  the shortest one that a ring write makes (one frame, 5.6 us), not the
+  two-cycle minimum; the top-level bench checks its holdover tests against its
+  own SystemVerilog reference of the loop, and only the unit bench fll_tb
+  compares the RTL's holdover with the reference model's vectors; and the
+  reset sweep forces the loop's lock input to 1 in its traffic, since its ADC
+  stream has no pilot, so it tests no holdover.
+- The repairs' tests, as their run record lists them: no chip run feeds inputs
+  11 cycles apart, so the interpolator's no-loss bound there rests on the
+  derivation in the specification; some checks accept either configuration for
+  a write one cycle after a strobe; a ring read in capture mode is checked for
+  no assertion and its header, not its data field; and the reset sweep still
+  drives adc_d after the falling edge in test mode.
+- The bench runs take about 48 s together, over sign-off's guide of 40 s,
+  which lengthens gate-level simulation and mutants.
 
 The sign-off's lock check reads the locked limits beside the checkout, so in
 a clean checkout elsewhere it reports nothing to compare (N/A); in the working
@@ -226,10 +213,10 @@ checkout it passes.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 774efd0, and it has not changed since. The
-outline is derived from it in the specification's Floorplan section (core
-1,690 um, die 2,390 um, 53.0% at placement), and the chip is built on it.
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL of revision 0x02 is frozen as of commit b072d7a. The outline is derived
+from the RTL in the specification's Floorplan section (core 1,690 um, die
+2,390 um), and the chip is built on it. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Use
 
@@ -247,35 +234,22 @@ lock,design,bench,mutants` and `--only coverage`, the reset sweep, the flow
 through detailed placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, `signoff run
 --early` on the placed database, and the floorplan check, each with its
-planted-fault run. For the ECO of release 1.2 (`make eco-ci`) it applies
-eco/holdover.patch to a clean copy and runs the patched model's self-test, the
-unit benches that the patch changes (fll_tb, tracking_tb, ring_if_tb) and
-`signoff run signoff/psync_holdover.toml --only lock,design,bench`. CI on
-commit 0fd820b took 18 minutes. CI leaves to `make signoff`: the
-flow past placement, the ECO stage, every layout, timing, power, IR and
-equivalence check, mutants and coverage of the patched RTL, the other unit
-benches and project scripts on the patched copy, the ECO's planted faults, the
-walk on release 1.1's RTL, and the hand-off views.
+planted-fault run. CI on 84a8518 ran for 31 minutes and failed its
+floorplan check (runs/repairs.rst). CI leaves to `make signoff` the flow past placement, every layout, timing, power, IR and
+equivalence check, the repairs' planted faults and the hand-off views.
 
     make signoff THREADS=12
 
-builds the chip to GDS from the checkout, then the ECO of release 1.2 on its
-final database, and signs off both. For release 1.1 it runs `signoff run
+builds the chip to GDS from the checkout and signs it off: `signoff run
 signoff/psync.toml --record`, the SRAM clock lead and the scan flush on the
 final layout and netlist, the four-state reset check, the whole-window run,
 the reset sweep, the keep-out check and the IR report, each with its planted
-fault, draws the IR maps, and builds and reads back the hand-off views, and
-`make virus-cycles-broken` must see scripts/virus_activity.py's own count of
-the window fail. For the ECO it then builds the patched copy and its
-synthesis, the ECO's layout and GDS (`make eco`), runs the ECO's final-layout
-checks, `signoff run signoff/psync_holdover.toml --record` into
-build/eco/signoff/psync, the IR maps and report, the patched copy's model,
-unit benches, walk on release 1.1's RTL (`make eco-walk`), planted holdover
-faults (`make eco-units-broken`), four-state, whole-window and reset runs with
-their planted faults, and the ECO's hand-off views in build/eco/handoff.
-`make eco-signoff` runs the ECO's steps alone on a build folder that holds
-release 1.1's flow and sign-off run. The verdicts are listed in
-build/signoff.txt. Only SIGNOFF PASS signs the chip off.
+fault, the repairs' planted faults (`make repairs-broken`, each of which takes
+one repair of revision 0x02 back in a copy of rtl/ and must make its bench run
+fail), the IR maps, and the hand-off views with their read-back, and `make
+virus-cycles-broken` must see scripts/virus_activity.py's own count of the
+window fail. The verdicts are listed in build/signoff.txt. Only SIGNOFF PASS
+signs the chip off.
 
     make handoff THREADS=12
 
