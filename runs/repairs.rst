@@ -171,27 +171,49 @@ west end for the 7 um moves seen before; it now starts 20 um in (d95c3ff).
    * - Stage
      - 2cfd8b5
      - b072d7a, without the last stage
-     - 84a8518, on a copy of the routed repair
+     - 84a8518, on a copy of b072d7a's routed repair
+     - d95c3ff, make signoff
    * - clock tree, setup at slow after repair
      - -0.143 ns (-1.194 before)
      - +0.107 ns (-0.401 before)
      - as b072d7a
-   * - global route
+     - +0.102 ns (-0.161 before)
+   * - global route, setup at slow after repair
      - GRT-0116 after 433 repair buffers
-     - -0.030 ns after repair, no overflow
+     - -0.030 ns, no overflow
      - as b072d7a
+     - -0.112 ns, no overflow
    * - final, setup at slow on the kit's views
      - not routed
      - -0.907 ns (ring address to reg_rdata)
      - +0.187 ns
-   * - final, hold at fast
+     - +0.064 ns
+   * - final, hold at fast on the kit's views
      - not routed
      - +0.048 ns
      - +0.033 ns
+     - +0.037 ns
    * - SRAM clock leads at slow
      - not routed
      - 0.539 to 0.888 ns (two under 0.6)
      - 0.698 to 0.898 ns
+     - 0.686 to 0.979 ns
+   * - energy cells in the channel at placement
+     - not read
+     - 909 of 910
+     - 909 of 910
+     - 910 of 910 (twelve threads; make ci's four-thread placement also 910)
+
+In the make signoff run the last stage moved the feed of the first energy
+macro (lead 0.586 ns as routed, 0.767 ns estimated), which then read 0.979 ns
+on the final extraction: the estimate is 0.2 ns short of what the routed feed
+gives, and the lead lies 0.021 ns inside its upper limit.
+
+The sign-off step of make signoff on d95c3ff then failed two checks of this
+layout: electrical (u_egy_ram0's A_WEN at 0.6166 ns of slew at slow against
+0.5952 ns, in every mode) and clocks (156.92 ps at typ against 150 ps at
+u_seq.search_start and one other register clock pin). Every other check that
+had reported when this record was written passed, LVS included.
 
 Weaknesses
 ----------

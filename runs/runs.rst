@@ -189,6 +189,36 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0 (604 Pad.fR markers, a recommended rule, inside the I/O cells, not counted)
      - 895,232 (sign-off)
      - 54.8% (core 1,690 um)
+   * - revision 0x02, first layout
+     - 2cfd8b5
+     - global route: stopped on congestion (GRT-0116) after 433 repair buffers
+     - -0.143 after the tree's repair (fe_interp position)
+     - -12.3
+     - +0.050 at fast
+     - GRT-0116
+     - not routed
+     - not read
+     - not read
+   * - revision 0x02, position path and code NCO rate shortened
+     - b072d7a
+     - GDS; setup missed on the kit's views (-0.907 ring address to reg_rdata), energy SRAM clock leads 0.539 and 0.558 ns
+     - -0.907 (flow's extraction, kit's views)
+     - -2.699
+     - +0.048 at fast
+     - 0
+     - 0 after route_eco
+     - not read
+     - not read
+   * - revision 0x02, last ECO stage
+     - 84a8518
+     - GDS, final checks passed; floorplan check at placement 909 of 910 energy cells in the channel
+     - +0.187 (flow's extraction, kit's views)
+     - 0.00
+     - +0.034 at fast
+     - 0
+     - 0 after final_eco
+     - not read
+     - not read
 
 Records
 -------
@@ -203,3 +233,4 @@ Records
 - `Releases <release.rst>`_
 - `Release 1.1: the energy corner <energy_corner.rst>`_
 - `Release 1.2: frequency-loop holdover ECO <eco_holdover.rst>`_
+- `Revision 0x02: repairs and their layout <repairs.rst>`_

@@ -19,26 +19,34 @@ between them.
 ## Targets
 
 Revision 0x02 of the RTL holds the frequency-loop holdover and the repairs
-that runs/repairs.rst records, and is laid out anew. It is not signed off at
-this commit: its `make signoff THREADS=12` on d95c3ff had not ended when this
-README was written, and the last complete sign-off is release 1.2's
-(0fd820b, section Release 1.2 below). Figures measured so far on revision
-0x02:
+that runs/repairs.rst records, and is laid out anew. It is not signed off:
+`make signoff THREADS=12` on d95c3ff built it to GDS and passed every project
+check, but its sign-off step ended in SIGNOFF FAIL on two checks, a slew at
+one SRAM input and a clock-pin slew at two registers (below). The run started
+at 23:40 in the working checkout; it was stopped after its reset runs to fit
+the session, and its remaining steps ran from the recipe's own commands in two
+parallel lanes. The last complete sign-off is release 1.2's (0fd820b, section
+Release 1.2 below). Figures of revision 0x02:
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| bench runs, RTL | all pass | 17 of 17 (the runs took 48 s together) | `make ci` (CI, `.ci/run`), 84a8518 |
-| mutants | 85% all, 70% control | 30 of 30 and 18 of 20 (survivors 92 and 100, under Open) | `make ci`, 84a8518 |
-| line and branch coverage | 90% | 98.1% and 97.0% | `make ci`, 84a8518 |
-| resets at their minimum length | all pass | 38 of 38 | `make ci`, 84a8518 |
-| setup and hold, every mode, the flow's extraction on the PDK's own views | 0 | setup +0.187 ns at slow, hold +0.034 ns at fast | flow `final` in make signoff, 84a8518 |
-| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.698 to 0.898 ns | scripts/clock_lead.py in make signoff, 84a8518 |
-| detailed route, antennas | no violation | 0 and 0 | flow `final_eco`, 84a8518 |
-| energy logic between the energy macros | every cell of egy and the energy collars | 909 of 910 on 84a8518's placement, which d95c3ff's fence corrects; not yet measured there | `make ci` floorplan check, 84a8518 |
+| setup and hold, every mode and corner, sign-off | 0 | met (`slack` 78 of 78) | make signoff, d95c3ff |
+| setup and hold, the flow's extraction on the PDK's own views | 0 | setup +0.064 ns at slow, hold +0.037 ns at fast | flow `final` in make signoff, d95c3ff |
+| slew, capacitance, fanout | Liberty and SDC | missed: u_egy_ram0's A_WEN 0.6166 ns at slow, against 0.5952 ns, in every mode (`electrical` 33 of 37) | make signoff, d95c3ff |
+| clock-pin slew at typ | 150 ps | missed: 156.92 ps at u_seq.search_start, 2 of 7,105 pins over (`clocks` 28 of 32) | make signoff, d95c3ff |
+| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.686 to 0.979 ns | scripts/clock_lead.py in make signoff, d95c3ff |
+| energy logic between the energy macros | every cell of egy and the energy collars | 910 of 910 at placement | scripts/check_floorplan.py, d95c3ff |
+| bench runs, RTL and both netlists | all pass | 17 of 17; `gatesim` 24 of 24 | make signoff, d95c3ff |
+| mutants | 85% all, 70% control | 30 of 30 and 18 of 20 (survivors 92 and 100, under Open) | make signoff, d95c3ff |
+| line and branch coverage | 90% | passed (`coverage` 3 of 3); 98.1% and 97.0% in CI | make signoff, d95c3ff; make ci, 84a8518 |
+| resets at their minimum length | all pass | 38 of 38, each group also failing on its planted fault | make signoff, d95c3ff |
+| repairs' planted faults | each bench run fails | 10 of 10 found | make repairs-broken in make signoff, d95c3ff |
+| equivalence, crossings, routing, antennas, power grid, IR drop, LVS | pass | `equiv` 6 of 6, `crossings` 13 of 13, `routing` 6 of 6, `antenna` 1 of 1, `grid` 11 of 11, `ir` 2 of 2, `lvs` 26 of 26 | make signoff, d95c3ff |
+| DRC | no marker | still running when this README was written | make signoff, d95c3ff |
 
-Sign-off of the new layout (`signoff run signoff/psync.toml`), its hand-off
-views, gate-level simulation, DRC, LVS, power and IR drop have not been run
-on revision 0x02.
+The IR maps, the IR report with its planted fault and the hand-off views of
+revision 0x02 follow the sign-off step, and had not run when this README was
+written.
 
 ## Releases
 
@@ -174,6 +182,13 @@ traced in runs/closure.rst.
 
 Open:
 
+- Revision 0x02's layout misses two sign-off checks (Targets): the routed
+  A_WEN net of u_egy_ram0 reaches 0.6166 ns of slew at slow, and two register
+  clock pins reach 156.92 ps at typ. The last ECO stage (flow/final_eco.tcl)
+  is to buffer macro inputs whose routed slew nears the limit, as the routed
+  repair does, and to drive a moved SRAM clock feed through a buffer of its
+  own at the tree node, so that the upper tree net gains one small load; then
+  make signoff runs again. Release 1.3 is not made until it passes.
 - Control mutants that survive the control draw: 92 (finger 2 accumulating
   outside its TRACK state), which changes only finger 2's dump_value and
   reaches no port (a 24-seed, 3-million-cycle comparison of the unit with and
@@ -235,7 +250,8 @@ through detailed placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, `signoff run
 --early` on the placed database, and the floorplan check, each with its
 planted-fault run. CI on 84a8518 ran for 31 minutes and failed its
-floorplan check (runs/repairs.rst). CI leaves to `make signoff` the flow past placement, every layout, timing, power, IR and
+floorplan check (runs/repairs.rst); on bac119a it passed in 34 minutes. CI
+leaves to `make signoff` the flow past placement, every layout, timing, power, IR and
 equivalence check, the repairs' planted faults and the hand-off views.
 
     make signoff THREADS=12
