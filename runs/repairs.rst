@@ -212,8 +212,10 @@ gives, and the lead lies 0.021 ns inside its upper limit.
 The sign-off step of make signoff on d95c3ff then failed two checks of this
 layout: electrical (u_egy_ram0's A_WEN at 0.6166 ns of slew at slow against
 0.5952 ns, in every mode) and clocks (156.92 ps at typ against 150 ps at
-u_seq.search_start and one other register clock pin). Every other check that
-had reported when this record was written passed, LVS included.
+u_seq.search_start and one other register clock pin), with 27 checks passed:
+setup +0.281 ns at slow and hold +0.054 ns at fast in every mode, gatesim 24
+of 24, equivalence, crossings, routing, IR drop 0.80% at the virus's 70.08
+mW, DRC and LVS.
 
 Weaknesses
 ----------

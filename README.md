@@ -22,7 +22,9 @@ Revision 0x02 of the RTL holds the frequency-loop holdover and the repairs
 that runs/repairs.rst records, and is laid out anew. It is not signed off:
 `make signoff THREADS=12` on d95c3ff built it to GDS and passed every project
 check, but its sign-off step ended in SIGNOFF FAIL on two checks, a slew at
-one SRAM input and a clock-pin slew at two registers (below). The run started
+one SRAM input and a clock-pin slew at two registers (below); 27 checks
+passed. Its record (runs/signoff.csv) is not committed, so the committed one
+stays release 1.2's. The run started
 at 23:40 in the working checkout; it was stopped after its reset runs to fit
 the session, and its remaining steps ran from the recipe's own commands in two
 parallel lanes. The last complete sign-off is release 1.2's (0fd820b, section
@@ -30,7 +32,10 @@ Release 1.2 below). Figures of revision 0x02:
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup and hold, every mode and corner, sign-off | 0 | met (`slack` 78 of 78) | make signoff, d95c3ff |
+| setup and hold, every mode and corner, sign-off | 0 | met, worst +0.281 ns setup at slow and +0.054 ns hold at fast (`slack` 78 of 78) | make signoff, d95c3ff |
+| power at the virus load | none | 70.08 mW (typ) | make signoff, d95c3ff |
+| static IR drop at the virus's power, sign-off | 1.6% a rail | 0.80% (9.58 mV), worst rail | make signoff, d95c3ff |
+| logic cells | about 33,000 (bar 66,000) | 44,971 (`size` passes) | make signoff, d95c3ff |
 | setup and hold, the flow's extraction on the PDK's own views | 0 | setup +0.064 ns at slow, hold +0.037 ns at fast | flow `final` in make signoff, d95c3ff |
 | slew, capacitance, fanout | Liberty and SDC | missed: u_egy_ram0's A_WEN 0.6166 ns at slow, against 0.5952 ns, in every mode (`electrical` 33 of 37) | make signoff, d95c3ff |
 | clock-pin slew at typ | 150 ps | missed: 156.92 ps at u_seq.search_start, 2 of 7,105 pins over (`clocks` 28 of 32) | make signoff, d95c3ff |
@@ -42,7 +47,7 @@ Release 1.2 below). Figures of revision 0x02:
 | resets at their minimum length | all pass | 38 of 38, each group also failing on its planted fault | make signoff, d95c3ff |
 | repairs' planted faults | each bench run fails | 10 of 10 found | make repairs-broken in make signoff, d95c3ff |
 | equivalence, crossings, routing, antennas, power grid, IR drop, LVS | pass | `equiv` 6 of 6, `crossings` 13 of 13, `routing` 6 of 6, `antenna` 1 of 1, `grid` 11 of 11, `ir` 2 of 2, `lvs` 26 of 26 | make signoff, d95c3ff |
-| DRC | no marker | still running when this README was written | make signoff, d95c3ff |
+| DRC | no marker | none counted (`drc` 3 of 3) | make signoff, d95c3ff |
 
 The IR maps, the IR report with its planted fault and the hand-off views of
 revision 0x02 follow the sign-off step, and had not run when this README was
@@ -204,8 +209,8 @@ Open:
   views the worst setup slack at slow was 0.25 ns smaller on release 1.1
   (+0.254 ns against +0.503 ns). Which of the two revisions
   matches silicon is not known here.
-- The logic is over the planned 33,000 cells (44,567 on the RTL of release
-  1.2; see runs/first_synthesis.rst).
+- The logic is over the planned 33,000 cells (44,971 on revision 0x02; see
+  runs/first_synthesis.rst).
 - The holdover's tests: the DSP reset during holdover in the top-level bench is
   the shortest one that a ring write makes (one frame, 5.6 us), not the
   two-cycle minimum; the top-level bench checks its holdover tests against its
