@@ -49,9 +49,11 @@ Release 1.2 below). Figures of revision 0x02:
 | equivalence, crossings, routing, antennas, power grid, IR drop, LVS | pass | `equiv` 6 of 6, `crossings` 13 of 13, `routing` 6 of 6, `antenna` 1 of 1, `grid` 11 of 11, `ir` 2 of 2, `lvs` 26 of 26 | make signoff, d95c3ff |
 | DRC | no marker | none counted (`drc` 3 of 3) | make signoff, d95c3ff |
 
-The IR maps, the IR report with its planted fault and the hand-off views of
-revision 0x02 follow the sign-off step, and had not run when this README was
-written.
+The steps after the sign-off step passed too: the IR maps, the IR report and
+its planted fault, the hand-off views with their read-back and planted faults,
+and the virus activity's planted faults. build/signoff.txt lists every step
+PASS except the sign-off step. The committed pictures are still release
+1.1's.
 
 ## Releases
 
