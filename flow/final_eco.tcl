@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/kit.tcl
 source $::env(ROOT)/flow/corners.tcl
 source $::env(ROOT)/flow/arrivals.tcl
+source $::env(ROOT)/flow/macro_pins.tcl
 read_db $::env(BUILD)/route_eco.odb
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
@@ -33,6 +34,59 @@ global_route -start_incremental
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
 set_propagated_clock [all_clocks]
+set micron [$block getDbUnitsPerMicron]
+
+# Sign-off allows 150 ps of slew at a register's clock pin at the typical corner. The tree stage builds
+# on estimated wires, and a routed tree net can reach its far registers slower. The driver of each net
+# with a register clock pin over 140 ps at typ as routed is sized up to sg13g2_buf_16.
+proc typ_slew {pin_name} {
+  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set slew [sta::Vertex_slew_scenes_string $vertex $edge [list [sta::find_scene typ]] max 0 4]
+    if {![string is double -strict $slew]} {
+      error "final_eco: slew of $pin_name at typ unread: $slew"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
+}
+set slow_clock_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isClocked] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set slew [typ_slew $pin_name]
+    if {$slew > 0.140} {
+      dict lappend slow_clock_nets [$net getName] [format "%s %.1f ps" $pin_name [expr {$slew * 1e3}]]
+    }
+  }
+}
+set upsized 0
+dict for {name pins} $slow_clock_nets {
+  set driver NULL
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    error "final_eco: clock net $name ($pins) has no buffer driving it"
+  }
+  if {[[$driver getMaster] getName] eq "sg13g2_buf_16"} {
+    error "final_eco: clock net $name ($pins) is driven by the largest buffer already"
+  }
+  puts "final_eco: clock net $name, [join $pins {, }] at typ: [$driver getName] sized up to sg13g2_buf_16"
+  replace_cell [$driver getName] sg13g2_buf_16
+  incr upsized
+}
+puts "final_eco: $upsized clock drivers sized up"
+
+# The routed repair's own fanout buffers can leave a macro pin's net as long as before, so the macro pins
+# are measured again on its extraction.
+buffer_macro_pins final_eco final_macro_buffer
 
 # The routed feed into an SRAM's clock buffer can come out slower than the tree stage estimated, and the
 # specification wants the SRAM clock pins 0.6 to 1.0 ns ahead of the mean register leaf at the slow corner.
@@ -49,7 +103,6 @@ if {$core_net eq "NULL"} {
   error "final_eco: no core clock mux"
 }
 set leaf_latency [mean_latency [tree_registers $core_net] core_clk slow]
-set micron [$block getDbUnitsPerMicron]
 set moved_nets {}
 set report [open $::env(BUILD)/final_eco_lead.rpt w]
 foreach sram [$block getInsts] {

@@ -25,10 +25,10 @@ $(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $< detail_route.tcl routing.tcl supplies.tcl kit.tcl
 
 $(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< extract.tcl route_eco.tcl buffer_chains.tcl sram_load.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< extract.tcl route_eco.tcl macro_pins.tcl buffer_chains.tcl sram_load.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/final_eco.stamp: $(BUILD)/route_eco.odb FORCE
-	@$(STAMP) $@ $< extract.tcl final_eco.tcl arrivals.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< extract.tcl final_eco.tcl macro_pins.tcl arrivals.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/final.stamp: $(BUILD)/final_eco.odb FORCE
 	@$(STAMP) $@ $< final.tcl supplies.tcl kit.tcl

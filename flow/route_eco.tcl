@@ -2,6 +2,7 @@ source $::env(ROOT)/flow/kit.tcl
 source $::env(ROOT)/flow/corners.tcl
 source $::env(ROOT)/flow/sram_load.tcl
 source $::env(ROOT)/flow/buffer_chains.tcl
+source $::env(ROOT)/flow/macro_pins.tcl
 read_db $::env(BUILD)/route.odb
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
@@ -41,36 +42,7 @@ set load_report [open $::env(BUILD)/route_eco_sram_load.rpt w]
 report_sram_load $load_report "routed, before the routed repair"
 close $load_report
 
-# The resizer's buffers stay at the driver's end, so a long net into a macro's inputs can break the pins'
-# slow limit of 0.6 ns once routed. Each net whose slew at a macro pin nears it gets a buffer beside the pins.
-set macro_buffers 0
-set slow_pins [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {[get_property $pin slew_max] > 0.45} {
-      dict lappend slow_pins [$net getName] $iterm
-    }
-  }
-}
-dict for {name iterms} $slow_pins {
-  set x 0
-  set y 0
-  set pins {}
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-    lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  }
-  set location [list [expr {double($x) / [llength $iterms] / $micron}] [expr {double($y) / [llength $iterms] / $micron}]]
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location $location -buffer_name macro_buffer -net_name macro_buffer_net
-  incr macro_buffers
-}
-puts "route_eco: $macro_buffers buffers beside macro pins"
+buffer_macro_pins route_eco macro_buffer
 
 # Sign-off's slow corner takes the extracted capacitance times 1.12, and a rerouted net can come out longer,
 # so a flop's net at 306 fF against its 300 fF limit passed here without a margin.
