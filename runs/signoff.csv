@@ -1,22 +1,23 @@
 name,figure,value
+psync,bench_holdover_dac_walk,0
 psync,bench_pass_cycles,4145
 psync,bench_virus_cycles,40000
 psync,bench_virus_end_ns,1.21132e+06
 psync,bench_virus_start_ns,872239
-psync,cell_area_um2,895165
+psync,cell_area_um2,911778
 psync,core_area_um2,2.85485e+06
 psync,die_area_um2,5.7121e+06
-psync,excepted_endpoints,29576
-psync,exceptions,28
-psync,hold_slack_ns,0.067997
+psync,excepted_endpoints,29836
+psync,exceptions,27
+psync,hold_slack_ns,0.055214
 psync,max_delays_ns,38.477
 psync,multicycles,17
 psync,period_ns,8.477
-psync,power_mw,66.2828
-psync,setup_slack_ns,0.502546
-psync,synth_cells,95129
-psync,timed_endpoints,85926
-psync,wire_length_um,2.8517e+06
+psync,power_mw,70.0705
+psync,setup_slack_ns,0.035325
+psync,synth_cells,96229
+psync,timed_endpoints,93907
+psync,wire_length_um,3.03279e+06
 psync-holdover,bench_holdover_dac_walk,0
 psync-holdover,bench_pass_cycles,4145
 psync-holdover,bench_virus_cycles,40000
