@@ -478,5 +478,17 @@ checkout signed off both releases in one run, and release 1.2's sign-off
 gives setup and hold of +0.502 and +0.068 ns in every mode and corner, IR
 drop of 0.51% on VDD and 0.57% on VSS at the virus's power of 66.32 mW, DRC
 and LVS clean, with pins, pin order, outline, clock tree and placement kept
-from release 1.1. Revision 0x02 is not yet signed off. Figures in these notes that come from the kit's Liberty are
-not measured on the chip.
+from release 1.1.
+
+Release 1.3 (revision 0x02, ID[15:8] = 0x02) is signed off at build commit
+1b8dc3f (release commit 5475fe0): make signoff ended in SIGNOFF PASS, with
+setup and hold met in every mode and corner (worst +0.035 and +0.055 ns), IR
+drop of 0.67% on VDD and 0.80% on VSS at the virus's power of 70.07 mW, DRC
+and LVS clean, and the final-netlist simulations, the scan flush and every
+other check passing. It keeps the pins, pads, modes and floorplan of release
+1.1, and is laid out anew. Its hand-off views' read-back, on the PDK's own
+views, gives setup at slow of -0.034 ns and hold at fast of +0.029 ns: the
+setup miss is on the path from the DSP reset bit of CTRL to an energy SRAM's
+enable, which sign-off, on the flow platform's copy of the standard cells'
+views, reads at +0.035 ns. Figures in these notes that come from the kit's
+Liberty are not measured on the chip.

@@ -341,3 +341,165 @@ those of their own commits. The hand-off views of release 1.2 are built from
 the ECO's database and read back in build/eco/handoff by the run's eco_handoff step: 0 of 19 views
 failed, and the read-back on the PDK's views gives func setup at slow of
 +0.254 ns and hold at fast of +0.039 ns, as for release 1.1.
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 0x02 of the RTL (the frequency-loop holdover and the
+repairs of runs/repairs.rst, ID[15:8] = 0x02), laid out anew on release 1.1's
+floorplan. It is built from commit 1b8dc3f. The release commit 5475fe0 adds
+the record of the make signoff run below (runs/signoff.csv) and that run's
+pictures; the documents that record the run came after it, and no input of
+the flow, the benches or the sign-off configuration differs.
+
+make signoff on 1b8dc3f
+~~~~~~~~~~~~~~~~~~~~~~~
+
+`make signoff THREADS=12` ran in the working checkout from 03:49 to
+06:08 (2 h 19 min). The build folder held the stages up to global route from the run on
+d95c3ff, whose inputs are the same content, so the flow started at the routed
+repair, whose script had changed. The recipe's steps ran from its own
+commands in two lanes side by side: the layout lane (flow, final_checks, the
+sign-off step with -j 12, the IR maps and report, the hand-off views and the
+virus activity's planted faults) and the RTL lane (xcheck, window, the reset
+sweep and its planted faults, units_broken and repairs_broken, with three
+threads). Every step passed (build/signoff.txt):
+
+.. code-block:: text
+
+   PASS xcheck
+   PASS xcheck_broken
+   PASS window
+   PASS window_broken
+   PASS resets
+   PASS resets_broken
+   PASS resets_planted
+   PASS flow
+   PASS units_broken
+   PASS final_checks
+   PASS repairs_broken
+   PASS signoff
+   PASS ir_map
+   PASS ir_maps
+   PASS ir_report
+   PASS ir_report_broken
+   PASS handoff
+   PASS handoff_broken
+   PASS virus_broken
+   PASS virus_cycles_broken
+
+The sign-off step (`signoff run signoff/psync.toml -j 12 --record`) ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  size         2 of 2 items passed, 43 s
+   PASS  antenna      1 of 1 items passed, 62 s
+   PASS  placement    3 of 3 items passed, 115 s
+   PASS  bench        17 of 17 items passed, 128 s
+   PASS  equiv        6 of 6 items passed, 154 s
+   PASS  grid         11 of 11 items passed, 155 s
+   PASS  parasitics   3 of 3 items passed, 170 s
+   PASS  electrical   37 of 37 items passed, 171 s
+   PASS  macros       11 of 11 items passed, 184 s
+   PASS  corners      18 of 18 items passed, 192 s
+   PASS  coverage     3 of 3 items passed, 199 s
+   PASS  slack        78 of 78 items passed, 200 s
+   PASS  crossings    13 of 13 items passed, 204 s
+   PASS  exceptions   3 of 3 items passed, 302 s
+   PASS  clocks       32 of 32 items passed, 311 s
+   PASS  sdc          40 of 40 items passed, 312 s
+   PASS  constrained  33 of 33 items passed, 312 s
+   PASS  routing      6 of 6 items passed, 450 s
+   PASS  power        5 of 5 items passed, 723 s
+   PASS  gatesim      24 of 24 items passed, 855 s
+   PASS  ir           2 of 2 items passed, 873 s
+   PASS  rtl          6 of 6 items passed, 977 s
+   PASS  mutants      2 of 2 items passed, 1064 s
+   PASS  lvs          26 of 26 items passed, 1812 s
+   PASS  drc          3 of 3 items passed, 3758 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: bench_holdover_dac_walk=0 bench_pass_cycles=4145 bench_virus_start_ns=8.7224e+05 bench_virus_end_ns=1.2113e+06 bench_virus_cycles=40000 synth_cells=96229 die_area_um2=5.7121e+06 core_area_um2=2.8548e+06 cell_area_um2=9.1178e+05 wire_length_um=3.0328e+06 power_mw=70.071 period_ns=8.477 setup_slack_ns=0.035325 hold_slack_ns=0.055214 timed_endpoints=93907 exceptions=27 excepted_endpoints=29836 max_delays_ns=38.477 multicycles=17
+   SIGNOFF PASS psync: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The hand-off views were built and read back in the same run
+(build/handoff/readback.txt); on the PDK's own views setup at slow misses by
+0.034 ns on the path from u_regs.ctrl_dsp_reset to u_egy_ram0's A_MEN, which
+sign-off reads at +0.035 ns:
+
+.. code-block:: text
+
+   handoff: PASS, 0 of 19 views failed
+
+   mode     corner           constraints  setup WNS  setup TNS   hold WNS   hold TNS
+   func     slow_1p08V_125C  handoff         -0.034     -0.034      0.100      0.000
+   bist     slow_1p08V_125C  handoff         -0.034     -0.034      0.100      0.000
+   shift    slow_1p08V_125C  handoff          1.303      0.000      0.048      0.000
+   capture  slow_1p08V_125C  handoff          1.303      0.000      0.048      0.000
+   func     slow_1p08V_125C  repository      -0.034     -0.034      0.100      0.000
+   bist     slow_1p08V_125C  repository      -0.034     -0.034      0.100      0.000
+   shift    slow_1p08V_125C  repository       1.303      0.000      0.048      0.000
+   capture  slow_1p08V_125C  repository       1.303      0.000      0.048      0.000
+   func     typ_1p20V_25C    handoff          3.157      0.000      0.064      0.000
+   func     fast_1p32V_m40C  handoff          4.475      0.000      0.029      0.000
+   func     slow_1p08V_125C  model            1.303                 0.220
+   func     typ_1p20V_25C    model            5.348                 0.582
+
+Release run on 5475fe0
+~~~~~~~~~~~~~~~~~~~~~~
+
+`signoff run signoff/psync.toml --release -j 6` ran from 05:41 to 06:30 in a
+clean clone of 5475fe0 beside the locked limits (`signoff lock`: LOCK PASS),
+with the make signoff run's flow folder linked as its build/flow and its own
+build/signoff, while that run's hand-off and virus steps went on. Nothing is
+on the pending list (signoff/pending is empty). It ended:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  placement    3 of 3 items passed, 47 s
+   PASS  size         2 of 2 items passed, 68 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  antenna      1 of 1 items passed, 81 s
+   PASS  grid         11 of 11 items passed, 114 s
+   PASS  crossings    13 of 13 items passed, 139 s
+   PASS  equiv        6 of 6 items passed, 157 s
+   PASS  bench        17 of 17 items passed, 318 s
+   PASS  parasitics   3 of 3 items passed, 376 s
+   PASS  electrical   37 of 37 items passed, 468 s
+   PASS  macros       11 of 11 items passed, 518 s
+   PASS  slack        78 of 78 items passed, 533 s
+   PASS  corners      18 of 18 items passed, 539 s
+   PASS  coverage     3 of 3 items passed, 568 s
+   PASS  exceptions   3 of 3 items passed, 583 s
+   PASS  clocks       32 of 32 items passed, 583 s
+   PASS  constrained  33 of 33 items passed, 584 s
+   PASS  sdc          40 of 40 items passed, 584 s
+   PASS  routing      6 of 6 items passed, 614 s
+   PASS  power        5 of 5 items passed, 1287 s
+   PASS  ir           2 of 2 items passed, 1643 s
+   PASS  lvs          26 of 26 items passed, 1648 s
+   PASS  rtl          6 of 6 items passed, 1689 s
+   PASS  gatesim      24 of 24 items passed, 1734 s
+   PASS  mutants      2 of 2 items passed, 2030 s
+   PASS  drc          3 of 3 items passed, 2985 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_holdover_dac_walk=0 bench_pass_cycles=4145 bench_virus_start_ns=8.7224e+05 bench_virus_end_ns=1.2113e+06 bench_virus_cycles=40000 synth_cells=96229 die_area_um2=5.7121e+06 core_area_um2=2.8548e+06 cell_area_um2=9.1178e+05 wire_length_um=3.0328e+06 power_mw=70.071 period_ns=8.477 setup_slack_ns=0.035325 hold_slack_ns=0.055214 timed_endpoints=93907 exceptions=27 excepted_endpoints=29836 max_delays_ns=38.477 multicycles=17
+   SIGNOFF PASS psync: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal those of the make signoff run, and its record check
+compared them with runs/signoff.csv of 5475fe0 (21 items). Release 1.3 is
+therefore commit 5475fe0.

@@ -173,38 +173,45 @@ west end for the 7 um moves seen before; it now starts 20 um in (d95c3ff).
      - b072d7a, without the last stage
      - 84a8518, on a copy of b072d7a's routed repair
      - d95c3ff, make signoff
+     - 1b8dc3f, make signoff
    * - clock tree, setup at slow after repair
      - -0.143 ns (-1.194 before)
      - +0.107 ns (-0.401 before)
      - as b072d7a
      - +0.102 ns (-0.161 before)
+     - as d95c3ff (stage not run again)
    * - global route, setup at slow after repair
      - GRT-0116 after 433 repair buffers
      - -0.030 ns, no overflow
      - as b072d7a
      - -0.112 ns, no overflow
+     - as d95c3ff (stage not run again)
    * - final, setup at slow on the kit's views
      - not routed
      - -0.907 ns (ring address to reg_rdata)
      - +0.187 ns
      - +0.064 ns
+     - -0.034 ns (ctrl_dsp_reset to u_egy_ram0 A_MEN)
    * - final, hold at fast on the kit's views
      - not routed
      - +0.048 ns
      - +0.033 ns
      - +0.037 ns
+     - +0.036 ns
    * - SRAM clock leads at slow
      - not routed
      - 0.539 to 0.888 ns (two under 0.6)
      - 0.698 to 0.898 ns
      - 0.686 to 0.979 ns
+     - 0.685 to 0.950 ns
    * - energy cells in the channel at placement
      - not read
      - 909 of 910
      - 909 of 910
      - 910 of 910 (twelve threads; make ci's four-thread placement also 910)
+     - as d95c3ff; make ci 910 of 910
 
-In the make signoff run the last stage moved the feed of the first energy
+In the make signoff run on d95c3ff the last stage moved the feed of the first energy
 macro (lead 0.586 ns as routed, 0.767 ns estimated), which then read 0.979 ns
 on the final extraction: the estimate is 0.2 ns short of what the routed feed
 gives, and the lead lies 0.021 ns inside its upper limit.
@@ -216,6 +223,30 @@ u_seq.search_start and one other register clock pin), with 27 checks passed:
 setup +0.281 ns at slow and hold +0.054 ns at fast in every mode, gatesim 24
 of 24, equivalence, crossings, routing, IR drop 0.80% at the virus's 70.08
 mW, DRC and LVS.
+
+Both misses were already in the routed repair's database (route_eco.odb), as
+read on its extraction: the routed repair's own fanout buffer (fanout19787,
+sg13g2_buf_1) drove A_WEN across 800 um after the macro-pin buffers had been
+placed, and the tree stage had built clknet_7_90_0 with a branch of 270 um,
+which the routed reroutes did not change (157.6 ps at typ before the last
+stage, 156.9 after). The last stage now mends both on the routed repair's
+extraction before its timing repair (1b8dc3f): the driver of each tree net
+with a register clock pin over 140 ps at typ is sized up to sg13g2_buf_16
+(here clkbuf_7_90_0), and each net whose slew at a macro pin is over 0.45 ns
+at slow gets a buffer beside that macro's pins, the rule of the routed repair,
+now in flow/macro_pins.tcl for both stages and with one buffer for each macro
+that a net enters (a net into two snapshot macros had had one buffer between
+them). In make signoff on 1b8dc3f the routed repair placed 32 such buffers and
+the last stage 3, and sized up one clock driver.
+
+The sign-off step of that run ended in SIGNOFF PASS, 29 checks passed:
+setup +0.035 ns at slow and hold +0.055 ns at fast in every mode, clock-pin
+slew 102.05 ps at typ, slew, capacitance and fanout met in every mode and
+corner, gatesim 24 of 24, IR drop 0.67% on VDD and 0.80% on VSS at the virus's
+70.07 mW, DRC and LVS. Its worst setup path runs from u_regs.ctrl_dsp_reset to
+u_egy_ram0's A_MEN, whose clock the last stage moved up the tree (0.575 ns
+of lead as routed, 0.755 ns estimated, 0.950 ns on the final layout); on the
+flow's extraction with the kit's own views that path misses by 0.034 ns.
 
 Weaknesses
 ----------
@@ -240,5 +271,9 @@ Weaknesses
   clock running, which no port shows, as the gate only saves power.
 - The last layout stage places the moved SRAM clock feed by an estimate; the
   final layout's lead is measured by scripts/clock_lead.py in make signoff.
+  On d95c3ff and 1b8dc3f the lead came out 0.21 and 0.20 ns above the
+  estimate, and the stage's setup repair, which times the moved feed on the
+  estimate, left the A_MEN path above at +0.035 ns in sign-off and -0.034 ns
+  on the kit's views.
 - The bench runs take about 49 s together against sign-off's guide of 40 s,
   which lengthens gate-level simulation and mutants.

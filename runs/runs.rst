@@ -219,6 +219,26 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0 after final_eco
      - not read
      - not read
+   * - revision 0x02, energy fence 20 um inside the channel
+     - d95c3ff
+     - GDS, SIGNOFF FAIL (electrical and clocks, two slews)
+     - +0.064 (flow's extraction, kit's views)
+     - 0.00
+     - +0.037 at fast
+     - 0
+     - 0 after final_eco
+     - not read
+     - not read
+   * - revision 0x02, last ECO stage mends slow macro and clock pins (release 1.3)
+     - 1b8dc3f
+     - GDS, SIGNOFF PASS (sign-off setup +0.035, hold +0.055)
+     - -0.034 (flow's extraction, kit's views)
+     - -0.034
+     - +0.036 at fast
+     - 0
+     - 0 after final_eco
+     - 911,778 (sign-off's figure)
+     - not read
 
 Records
 -------

@@ -9,51 +9,50 @@ through a serial DAC. The core runs at 117.96 MHz with six SRAM macros in a
 
 ![routed chip](runs/routed.png)
 
-The routed chip of release 1.1 on the 1,690 um core and 2,390 um die, from
-`make signoff` on commit 6caba86 (fill not drawn), the floorplan that
-revision 0x02 keeps: snapshot macros in the northwest corner, energy macros in
-the southeast with egy and the energy collars in the 250 um channel between
-them, the process-monitor keep-out in the northeast corner, and the lane bank
-between them.
+The routed chip of release 1.3 (revision 0x02) on the 1,690 um core and
+2,390 um die, from `make signoff` on commit 1b8dc3f (fill not drawn), on the
+floorplan of release 1.1: snapshot macros in the northwest corner, energy
+macros in the southeast with egy and the energy collars in the 250 um channel
+between them, the process-monitor keep-out in the northeast corner, and the
+lane bank between them.
 
 ## Targets
 
-Revision 0x02 of the RTL holds the frequency-loop holdover and the repairs
-that runs/repairs.rst records, and is laid out anew. It is not signed off:
-`make signoff THREADS=12` on d95c3ff built it to GDS and passed every project
-check, but its sign-off step ended in SIGNOFF FAIL on two checks, a slew at
-one SRAM input and a clock-pin slew at two registers (below); 27 checks
-passed. Its record (runs/signoff.csv) is not committed, so the committed one
-stays release 1.2's. The run started
-at 23:40 in the working checkout; it was stopped after its reset runs to fit
-the session, and its remaining steps ran from the recipe's own commands in two
-parallel lanes. The last complete sign-off is release 1.2's (0fd820b, section
-Release 1.2 below). Figures of revision 0x02:
+Release 1.3 is revision 0x02 of the RTL, which holds the frequency-loop
+holdover and the repairs that runs/repairs.rst records, laid out anew. It is
+signed off: `make signoff THREADS=12` on 1b8dc3f built it to GDS, passed
+every project check with its planted faults, and its sign-off step ended in
+SIGNOFF PASS with 29 checks passed. The run started at 03:49 in the working
+checkout, whose build folder held the stages up to global route from the run
+on d95c3ff with the same inputs, so the flow started at the routed repair;
+its steps ran from the recipe's own commands in two parallel lanes, the
+layout and the RTL runs (runs/release.rst). Figures of release 1.3:
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup and hold, every mode and corner, sign-off | 0 | met, worst +0.281 ns setup at slow and +0.054 ns hold at fast (`slack` 78 of 78) | make signoff, d95c3ff |
-| power at the virus load | none | 70.08 mW (typ) | make signoff, d95c3ff |
-| static IR drop at the virus's power, sign-off | 1.6% a rail | 0.80% (9.58 mV), worst rail | make signoff, d95c3ff |
-| logic cells | about 33,000 (bar 66,000) | 44,971 (`size` passes) | make signoff, d95c3ff |
-| setup and hold, the flow's extraction on the PDK's own views | 0 | setup +0.064 ns at slow, hold +0.037 ns at fast | flow `final` in make signoff, d95c3ff |
-| slew, capacitance, fanout | Liberty and SDC | missed: u_egy_ram0's A_WEN 0.6166 ns at slow, against 0.5952 ns, in every mode (`electrical` 33 of 37) | make signoff, d95c3ff |
-| clock-pin slew at typ | 150 ps | missed: 156.92 ps at u_seq.search_start, 2 of 7,105 pins over (`clocks` 28 of 32) | make signoff, d95c3ff |
-| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.686 to 0.979 ns | scripts/clock_lead.py in make signoff, d95c3ff |
-| energy logic between the energy macros | every cell of egy and the energy collars | 910 of 910 at placement | scripts/check_floorplan.py, d95c3ff |
-| bench runs, RTL and both netlists | all pass | 17 of 17; `gatesim` 24 of 24 | make signoff, d95c3ff |
-| mutants | 85% all, 70% control | 30 of 30 and 18 of 20 (survivors 92 and 100, under Open) | make signoff, d95c3ff |
-| line and branch coverage | 90% | passed (`coverage` 3 of 3); 98.1% and 97.0% in CI | make signoff, d95c3ff; make ci, 84a8518 |
-| resets at their minimum length | all pass | 38 of 38, each group also failing on its planted fault | make signoff, d95c3ff |
-| repairs' planted faults | each bench run fails | 10 of 10 found | make repairs-broken in make signoff, d95c3ff |
-| equivalence, crossings, routing, antennas, power grid, IR drop, LVS | pass | `equiv` 6 of 6, `crossings` 13 of 13, `routing` 6 of 6, `antenna` 1 of 1, `grid` 11 of 11, `ir` 2 of 2, `lvs` 26 of 26 | make signoff, d95c3ff |
-| DRC | no marker | none counted (`drc` 3 of 3) | make signoff, d95c3ff |
+| setup and hold, every mode and corner, sign-off | 0 | met, worst +0.035 ns setup at slow (func and bist, u_regs.ctrl_dsp_reset to u_egy_ram0's A_MEN) and +0.055 ns hold at fast (`slack` 78 of 78) | make signoff, 1b8dc3f |
+| power at the virus load | none | 70.07 mW (typ) | make signoff, 1b8dc3f |
+| static IR drop at the virus's power, sign-off | 1.6% a rail | VDD 0.67% (8.07 mV), VSS 0.80% (9.55 mV) | make signoff, 1b8dc3f |
+| logic cells | about 33,000 (bar 66,000) | 44,971 (`size` passes) | make signoff, 1b8dc3f |
+| setup and hold, the flow's extraction on the PDK's own views | 0 | missed: setup -0.034 ns at slow on the same A_MEN path (func and bist); hold +0.036 ns at fast | flow `final` in make signoff, 1b8dc3f |
+| slew, capacitance, fanout | Liberty and SDC | met (`electrical` 37 of 37) | make signoff, 1b8dc3f |
+| clock-pin slew at typ | 150 ps | 102.05 ps, 0 of 7,105 pins over (`clocks` 32 of 32) | make signoff, 1b8dc3f |
+| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.685 to 0.950 ns | scripts/clock_lead.py in make signoff, 1b8dc3f |
+| energy logic between the energy macros | every cell of egy and the energy collars | 910 of 910 at placement | scripts/check_floorplan.py: make signoff on d95c3ff (twelve threads; 1b8dc3f's run reused that placement) and make ci on 1b8dc3f (four threads) |
+| bench runs, RTL and both netlists | all pass | 17 of 17; `gatesim` 24 of 24 | make signoff, 1b8dc3f |
+| mutants | 85% all, 70% control | 30 of 30 and 18 of 20 (survivors 92 and 100, under Open) | make signoff, 1b8dc3f |
+| line and branch coverage | 90% | 98.1% and 97.0% (`coverage` 3 of 3) | make signoff, 1b8dc3f |
+| resets at their minimum length | all pass | 38 of 38, each group also failing on its planted fault | make signoff, 1b8dc3f |
+| repairs' planted faults | each bench run fails | 10 of 10 found | make repairs-broken in make signoff, 1b8dc3f |
+| equivalence, crossings, routing, antennas, power grid, IR drop, LVS | pass | `equiv` 6 of 6, `crossings` 13 of 13, `routing` 6 of 6, `antenna` 1 of 1, `grid` 11 of 11, `ir` 2 of 2, `lvs` 26 of 26 | make signoff, 1b8dc3f |
+| DRC | no marker | none counted (`drc` 3 of 3) | make signoff, 1b8dc3f |
 
 The steps after the sign-off step passed too: the IR maps, the IR report and
-its planted fault, the hand-off views with their read-back and planted faults,
-and the virus activity's planted faults. build/signoff.txt lists every step
-PASS except the sign-off step. The committed pictures are still release
-1.1's.
+its planted fault, the hand-off views with their read-back and planted faults
+(on the PDK's views func setup at slow -0.034 ns and hold at fast +0.029 ns,
+build/handoff/readback.txt), and the virus activity's planted faults.
+build/signoff.txt lists every step PASS. The pictures in runs/ are this run's
+(the placed and congestion pictures come from the global route that it reused).
 
 ## Releases
 
@@ -62,6 +61,7 @@ PASS except the sign-off step. The committed pictures are still release
 | 1.0 | 5815564 | f0ebd65 | egy north of the upper energy macro, 80 um channel | `git checkout f0ebd65`, then `make signoff THREADS=12` |
 | 1.1 | e2849f9 | 6caba86 | egy and the energy collars in a 250 um channel between the macros | `git checkout 6caba86`, then `make signoff THREADS=12` |
 | 1.2 | 0fd820b | 0fd820b | release 1.1's layout with the frequency-loop holdover as an ECO (7 gates) | `git checkout 0fd820b`, then `make signoff THREADS=12`, which builds and signs off 1.1 and then the ECO |
+| 1.3 | 5475fe0 | 1b8dc3f | revision 0x02 (holdover and repairs) laid out anew on release 1.1's floorplan | `git checkout 5475fe0`, then `make signoff THREADS=12` |
 
 The release commits of 1.0 and 1.1 are their build commits with the record of
 that make signoff run (runs/signoff.csv), the run's pictures and the
@@ -70,7 +70,10 @@ scripts/release_compare.py, `make energy-corner`); no input of the flow, the
 benches or the sign-off configuration differs. Release 1.2 is its build
 commit itself: its runs/signoff.csv and pictures already equal those that its
 make signoff run wrote, and the documents that record the run came after it.
-On each, `signoff run signoff/psync.toml --release` (for 1.2 also
+Release 1.3 is build commit 1b8dc3f with the record of its make signoff run
+(runs/signoff.csv) and the run's pictures (5475fe0); the documents that record
+the run came after it, and no input of the flow, the benches or the sign-off
+configuration differs. On each, `signoff run signoff/psync.toml --release` (for 1.2 also
 `signoff run signoff/psync_holdover.toml --release`), run in a clean clone
 with the locked limits beside it and the build of its make signoff run, ended
 in SIGNOFF PASS with nothing on the pending list (Releases). Release 1.1
@@ -84,7 +87,7 @@ signoff/psync_holdover.toml) stay in the tree. Revision 0x02 does not need
 them, since its RTL holds the holdover, and make signoff and make ci no
 longer run them; they run at 0fd820b.
 
-The hand-off views of release 1.1, built by `make handoff` from the final
+The hand-off views of release 1.3, built by `make handoff` from the final
 database and each read back by the tool that consumes it (details under Use):
 
 | View | File in build/handoff | Generator |
@@ -167,9 +170,10 @@ sweep, the constraints of all four modes, the clock-domain crossings, and the
 flow from synthesis to a GDS with seal ring and fill, with a routed repair
 stage and a last ECO stage on their own extractions. `make signoff` rebuilds
 all of it from a clean checkout and signs the chip off; on 6caba86 it took
-2 h 14 min with twelve threads.
+2 h 14 min with twelve threads from an empty build folder, and on 1b8dc3f,
+from the routed repair on and in two lanes, 2 h 19 min.
 
-Revision 0x02 holds the frequency-loop holdover, which release
+Release 1.3 (revision 0x02) holds the frequency-loop holdover, which release
 1.2 added to release 1.1's layout as an ECO, and ten repairs of behaviour at
 the ports, each with its check in the top-level bench and a planted fault that
 takes it back (`make repairs-broken`): a dump cut by a clear of its finger,
@@ -179,8 +183,9 @@ carrier increment, BIST and a search started by one write, an interval run on
 past a lowered N, and a ring-read assertion firing in capture mode. tst_se is
 now timed in capture mode, and adc_d in the test modes changes only after the
 rising edge of the test clock, as the documents now state. runs/repairs.rst is
-the run record, with the layout's own fixes (the interpolator's position path
-and the SRAM clock feeds of the energy macros).
+the run record, with the layout's own fixes (the interpolator's position path,
+the SRAM clock feeds of the energy macros, and the last ECO stage's repair of
+slow macro pins and slow register clock pins).
 
 The power virus runs a window of exactly 40,000 core cycles since aeef3ec
 (runs/virus.rst). The two Liberty sets behind sign-off (the flow platform's
@@ -189,13 +194,21 @@ traced in runs/closure.rst.
 
 Open:
 
-- Revision 0x02's layout misses two sign-off checks (Targets): the routed
-  A_WEN net of u_egy_ram0 reaches 0.6166 ns of slew at slow, and two register
-  clock pins reach 156.92 ps at typ. The last ECO stage (flow/final_eco.tcl)
-  is to buffer macro inputs whose routed slew nears the limit, as the routed
-  repair does, and to drive a moved SRAM clock feed through a buffer of its
-  own at the tree node, so that the upper tree net gains one small load; then
-  make signoff runs again. Release 1.3 is not made until it passes.
+- Release 1.3's setup margin is thin on one path, from u_regs.ctrl_dsp_reset
+  to u_egy_ram0's A_MEN: +0.035 ns at slow in sign-off and -0.034 ns on the
+  flow's extraction with the PDK's own Liberty views (Targets). The last ECO
+  stage moves that macro's clock feed up the tree and estimates its lead at
+  0.755 ns; the final layout gives 0.950 ns (0.979 ns on d95c3ff from an
+  estimate of 0.767 ns), so the estimate runs about 0.2 ns short, and the
+  stage's setup repair, which saw +0.056 ns on its own estimate, does not
+  see the earlier clock. A later layout could aim the move at a lower lead
+  or repair setup on the final extraction.
+- Sign-off limits the clock slew at register clock pins (150 ps at typ). Some
+  clock buffer inputs of the tree see more: up to 0.32 ns at typ, on tree nets
+  of 4 sinks that run 1.46 mm of wire for a span of 260 um (for example
+  clknet_7_81_0), as read on the final extraction of 1b8dc3f with a probe
+  that is not kept; the cause in the router is not found. The SDC sets no
+  clock-path slew limit.
 - Control mutants that survive the control draw: 92 (finger 2 accumulating
   outside its TRACK state), which changes only finger 2's dump_value and
   reaches no port (a 24-seed, 3-million-cycle comparison of the unit with and
@@ -226,7 +239,8 @@ Open:
   a write one cycle after a strobe; a ring read in capture mode is checked for
   no assertion and its header, not its data field; and the reset sweep still
   drives adc_d after the falling edge in test mode.
-- The bench runs take about 48 s together, over sign-off's guide of 40 s,
+- The bench runs take 48 to 65 s together (65 s in the make signoff run on
+  1b8dc3f, beside other runs), over sign-off's guide of 40 s,
   which lengthens gate-level simulation and mutants.
 
 The sign-off's lock check reads the locked limits beside the checkout, so in
@@ -257,7 +271,7 @@ through detailed placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, `signoff run
 --early` on the placed database, and the floorplan check, each with its
 planted-fault run. CI on 84a8518 ran for 31 minutes and failed its
-floorplan check (runs/repairs.rst); on bac119a it passed in 34 minutes. CI
+floorplan check (runs/repairs.rst); on bac119a it passed in 34 minutes, and on 1b8dc3f in 39. CI
 leaves to `make signoff` the flow past placement, every layout, timing, power, IR and
 equivalence check, the repairs' planted faults and the hand-off views.
 
