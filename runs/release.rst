@@ -388,6 +388,20 @@ threads). Every step passed (build/signoff.txt):
    PASS virus_broken
    PASS virus_cycles_broken
 
+The whole-window run (scripts/window.sh, build/window/run.log) counted the
+passes of one window and their length; its planted fault, a limit of 170
+passes, failed as it should (window_broken):
+
+.. code-block:: text
+
+   ID 50530218, 24 lanes, 171 passes expected
+   command frame ends at core cycle 1590, sts[1] rises at 1608, sts[0] at 905813
+   904223 core cycles from the end of the command frame to sts[0]
+   pass length 4138 to 4138 core cycles, first pass ends between cycles 202309 and 202329
+   FIGURE window_passes 171
+   FIGURE window_pass_cycles 4138.2
+   WINDOW PASS
+
 The sign-off step (`signoff run signoff/psync.toml -j 12 --record`) ended:
 
 .. code-block:: text

@@ -34,6 +34,9 @@ layout and the RTL runs (runs/release.rst). Figures of release 1.3:
 | power at the virus load | none | 70.07 mW (typ) | make signoff, 1b8dc3f |
 | static IR drop at the virus's power, sign-off | 1.6% a rail | VDD 0.67% (8.07 mV), VSS 0.80% (9.55 mV) | make signoff, 1b8dc3f |
 | logic cells | about 33,000 (bar 66,000) | 44,971 (`size` passes) | make signoff, 1b8dc3f |
+| pass length | at most 4,200 core cycles | 4,145 (eight passes from the command to sts[0]; `goals` passes) | sign-off's bench run test=virus, make signoff, 1b8dc3f |
+| passes a window | at most 171 | 171, average pass 4,138.2 core cycles | scripts/window.sh in make signoff, 1b8dc3f |
+| virus window | 40,000 core cycles | 40,000 rising edges of core_clk | sign-off's bench run test=virus, make signoff, 1b8dc3f |
 | setup and hold, the flow's extraction on the PDK's own views | 0 | missed: setup -0.034 ns at slow on the same A_MEN path (func and bist); hold +0.036 ns at fast | flow `final` in make signoff, 1b8dc3f |
 | slew, capacitance, fanout | Liberty and SDC | met (`electrical` 37 of 37) | make signoff, 1b8dc3f |
 | clock-pin slew at typ | 150 ps | 102.05 ps, 0 of 7,105 pins over (`clocks` 32 of 32) | make signoff, 1b8dc3f |
@@ -187,10 +190,9 @@ the run record, with the layout's own fixes (the interpolator's position path,
 the SRAM clock feeds of the energy macros, and the last ECO stage's repair of
 slow macro pins and slow register clock pins).
 
-The power virus runs a window of exactly 40,000 core cycles since aeef3ec
-(runs/virus.rst). The two Liberty sets behind sign-off (the flow platform's
-copy of the standard cells) and the flow and hand-off (the PDK's own) are
-traced in runs/closure.rst.
+runs/virus.rst describes how the power virus's window is counted. The two
+Liberty sets behind sign-off (the flow platform's copy of the standard cells)
+and the flow and hand-off (the PDK's own) are traced in runs/closure.rst.
 
 Open:
 
