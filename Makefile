@@ -94,6 +94,8 @@ signoff:
 	run units_broken $(MAKE) units-broken THREADS=$(THREADS); \
 	run repairs_broken $(MAKE) repairs-broken THREADS=$(THREADS); \
 	run signoff signoff run signoff/psync.toml -j $(THREADS) --record; \
+	run antenna_gds $(MAKE) -C flow antenna-gds THREADS=$(THREADS); \
+	run antenna_gds_broken $(MAKE) -C flow antenna-gds-broken THREADS=$(THREADS); \
 	run ir_map python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_map.png; \
 	run ir_maps bash -c 'python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_vdd.png --net VDD && python3 scripts/ir_map.py build/signoff/psync/ir build/flow/outline.txt build/ir_vss.png --net VSS'; \
 	run ir_report python3 scripts/ir_report.py build/signoff/psync build/flow/outline.txt; \

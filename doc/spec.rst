@@ -1009,6 +1009,19 @@ which is added to the GDS, so the fill step excludes the keep-out on Metal1 to
 Metal5, Activ and GatPoly, and make signoff fails if the filled GDS has any
 shape on those layers inside it.
 
+Every SRAM input has an antenna diode (sg13g2_antennanp) of its own in the
+rows just outside the halo, and so does every gate that an SRAM output drives.
+The SRAMs' LEF views give only part of their own wire and gate area, and the
+routers' antenna check reads those views, so it passes nets that exceed the
+technology's cumulative ratio of 200 once the wire inside the macro is
+counted. The diodes go in before global routing, with every other cell held,
+and each later repair that gives an SRAM pin a new net adds a diode for it.
+make signoff runs the kit's antenna deck on the final GDS, macros included, in
+a stricter form in which a diode or a driver's diffusion counts for a layer
+only once the metal up to that layer joins it to the gate. The pads' LEF views
+carry no antenna data either, but their core-side pins lie 170 um outside the
+rows, so they get no diode and rest on the GDS check alone.
+
 .. list-table:: Pads, in order
    :header-rows: 1
 

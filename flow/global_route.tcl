@@ -1,6 +1,7 @@
 source $::env(ROOT)/flow/kit.tcl
 source $::env(ROOT)/flow/corners.tcl
 source $::env(ROOT)/flow/sram_load.tcl
+source $::env(ROOT)/flow/macro_diodes.tcl
 read_db $::env(ROUTE_START)
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
@@ -15,6 +16,27 @@ foreach net [$block getNets] {
     }
   }
 }
+
+# antenna diodes at the SRAMs, legalized with every other cell held
+set diodes [add_macro_diodes $block]
+set new_cells [dict create]
+foreach diode $diodes {
+  dict set new_cells [$diode getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+source $::env(ROOT)/flow/supplies.tcl
+puts "macro_diodes: [llength $diodes] diodes beside SRAM pins and their loads"
 
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $::env(BUILD)/congestion.rpt -verbose
@@ -44,10 +66,12 @@ report_sram_load $report "before repair"
 global_route -start_incremental
 repair_design -cap_margin 20 -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 0.05 -verbose
+add_macro_diodes $block
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/congestion_repair.rpt
 check_placement -verbose
 source $::env(ROOT)/flow/supplies.tcl
+report_macro_diodes $block $::env(BUILD)/macro_diodes_global_route.rpt
 
 estimate_parasitics -global_routing
 report_slack $report "after repair"

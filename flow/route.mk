@@ -5,7 +5,7 @@ export ROUTE_START DROUTE_END_ITER
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
-.PHONY: global_route route route_eco final_eco final gds pictures keepout-broken
+.PHONY: global_route route route_eco final_eco final gds pictures keepout-broken antenna-gds antenna-gds-broken
 
 global_route: $(BUILD)/global_route.odb $(BUILD)/congestion.png
 route: $(BUILD)/route.odb
@@ -16,7 +16,7 @@ gds: $(BUILD)/final.gds
 pictures: $(BUILD)/congestion.png $(BUILD)/routed.png $(BUILD)/placed.png
 
 $(BUILD)/global_route.stamp: $(ROUTE_START) FORCE
-	@$(STAMP) $@ $< global_route.tcl sram_load.tcl routing.tcl corners.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< global_route.tcl sram_load.tcl macro_diodes.tcl routing.tcl corners.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/congestion.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $< congestion.py map_picture.py routing.tcl
@@ -25,10 +25,10 @@ $(BUILD)/route.stamp: $(BUILD)/global_route.odb FORCE
 	@$(STAMP) $@ $< detail_route.tcl routing.tcl supplies.tcl kit.tcl
 
 $(BUILD)/route_eco.stamp: $(BUILD)/route.odb FORCE
-	@$(STAMP) $@ $< extract.tcl route_eco.tcl macro_pins.tcl buffer_chains.tcl sram_load.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< extract.tcl route_eco.tcl macro_pins.tcl macro_diodes.tcl buffer_chains.tcl sram_load.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/final_eco.stamp: $(BUILD)/route_eco.odb FORCE
-	@$(STAMP) $@ $< extract.tcl final_eco.tcl macro_pins.tcl arrivals.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
+	@$(STAMP) $@ $< extract.tcl final_eco.tcl macro_pins.tcl macro_diodes.tcl arrivals.tcl corners.tcl routing.tcl supplies.tcl kit.tcl $(CONSTRAINTS)
 
 $(BUILD)/final.stamp: $(BUILD)/final_eco.odb FORCE
 	@$(STAMP) $@ $< final.tcl supplies.tcl kit.tcl
@@ -38,6 +38,9 @@ $(BUILD)/timing_final.stamp: $(BUILD)/final.odb FORCE
 
 $(BUILD)/gds.stamp: $(BUILD)/final.odb FORCE
 	@$(STAMP) $@ $< stream.py fill.py $(ROOT)/scripts/keepout_gds.py
+
+$(BUILD)/antenna_gds.stamp: $(BUILD)/final.gds FORCE
+	@$(STAMP) $@ $< $(BUILD)/final.def $(ROOT)/scripts/antenna_gds.py
 
 $(BUILD)/routed.stamp: $(BUILD)/final.gds FORCE
 	@$(STAMP) $@ $< routed_picture.py picture_window.py
@@ -103,6 +106,28 @@ $(BUILD)/routed.png: $(BUILD)/routed.stamp
 	klayout -b -r routed_picture.py -rd layout=$(BUILD)/final_stream.gds -rd image=$@ $(call log,routed_picture)
 	klayout -b -r routed_picture.py -rd layout=$(BUILD)/final_stream.gds -rd image=$(BUILD)/routed_energy.png \
 	  -rd window="$(ENERGY_WINDOW)" $(call log,routed_picture_energy)
+
+# antennas on the GDS, with the macros' own metal and gates, which the routers' check does not see
+antenna-gds: $(BUILD)/antenna_gds.rpt
+
+$(BUILD)/antenna_gds.rpt: $(BUILD)/antenna_gds.stamp
+	python3 $(ROOT)/scripts/antenna_gds.py $(BUILD)/final.gds --def $(BUILD)/final.def --work $(BUILD)/antenna_gds \
+	  --threads $(THREADS) > $@.new 2>&1 || { tail -n 40 $@.new; exit 1; }
+	mv $@.new $@
+	@tail -n 2 $@
+
+# the check must fail on a layout of three inverters under one Metal4 plate each, and name exactly the two
+# whose diode is missing or joined only by Metal5
+antenna-gds-broken:
+	mkdir -p $(BUILD)/antenna_planted
+	python3 $(ROOT)/tests/cases/antenna_planted.py $(BUILD)/antenna_planted/planted.gds
+	! python3 $(ROOT)/scripts/antenna_gds.py $(BUILD)/antenna_planted/planted.gds --top antenna_planted \
+	  --work $(BUILD)/antenna_planted --threads $(THREADS) > $(BUILD)/antenna_planted.log 2>&1
+	@for gate in "0.65, 0.59" "40.65, 0.59"; do \
+	  grep -q "^FAIL antenna: gate at ($$gate).* from Metal4 on" $(BUILD)/antenna_planted.log || { echo "antenna_gds missed the gate at $$gate"; exit 1; }; \
+	done
+	@test $$(grep -c "^FAIL antenna" $(BUILD)/antenna_planted.log) -eq 2 || { echo "antenna_gds marked the gate joined to its diode on Metal2"; exit 1; }
+	@grep "^FAIL\|^ANTENNA" $(BUILD)/antenna_planted.log
 
 # the keep-out check must fail on a copy of the GDS with shapes planted in the keep-out
 keepout-broken: $(BUILD)/final.gds

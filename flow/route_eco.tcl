@@ -3,6 +3,7 @@ source $::env(ROOT)/flow/corners.tcl
 source $::env(ROOT)/flow/sram_load.tcl
 source $::env(ROOT)/flow/buffer_chains.tcl
 source $::env(ROOT)/flow/macro_pins.tcl
+source $::env(ROOT)/flow/macro_diodes.tcl
 read_db $::env(BUILD)/route.odb
 source $::env(ROOT)/flow/routing.tcl
 set_dont_use $dont_use
@@ -130,6 +131,8 @@ foreach mode {capture shift func} {
   read_sdc $::env(ROOT)/constraints/$mode.sdc
   repair_timing -hold -hold_margin 0.05 -verbose
 }
+set diodes [add_macro_diodes $block]
+puts "route_eco: [llength $diodes] diodes beside SRAM pins and loads on new nets"
 
 set locked {}
 set changed {}
@@ -150,6 +153,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 puts "route_eco: [llength $changed] new or resized cells"
+report_macro_diodes $block $::env(BUILD)/macro_diodes_route_eco.rpt
 
 # every net on a new or resized cell is routed again
 set rerouted 0
