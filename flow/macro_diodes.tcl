@@ -1,5 +1,5 @@
-# The SRAMs' abstracts leave out most of their own wire and gates, so the routers' antenna check
-# passes nets that break the rule in the GDS. Each SRAM input gets an antenna diode beside it, and so
+# The routers' antenna check reads the SRAMs' abstracts and passes nets at their pins that break the
+# rule in the GDS, where the macros' own wire and gates count. Each SRAM input gets an antenna diode beside it, and so
 # does each gate that an SRAM output drives. A diode is named after its pin, so that a later stage adds
 # one only where a repair has given the pin a new net.
 proc macro_diode_targets {block} {

@@ -239,6 +239,16 @@ Utilization is standard cells and macros over the core less the keep-out.
      - 0 after final_eco
      - 911,778 (sign-off's figure)
      - not read
+   * - revision 0x02, antenna diodes at the SRAM pins
+     - 9c6581b
+     - GDS, SIGNOFF PASS (sign-off setup +0.328, hold +0.045), no gate net over the antenna limit on the GDS
+     - +0.165 (flow's extraction, kit's views)
+     - 0.00
+     - +0.027 at fast
+     - 0
+     - 0 after final_eco
+     - 923,448 (sign-off's figure)
+     - not read
 
 Records
 -------
@@ -254,3 +264,4 @@ Records
 - `Release 1.1: the energy corner <energy_corner.rst>`_
 - `Release 1.2: frequency-loop holdover ECO <eco_holdover.rst>`_
 - `Revision 0x02: repairs and their layout <repairs.rst>`_
+- `Antennas at the SRAM pins <antenna.rst>`_

@@ -9,53 +9,59 @@ through a serial DAC. The core runs at 117.96 MHz with six SRAM macros in a
 
 ![routed chip](runs/routed.png)
 
-The routed chip of release 1.3 (revision 0x02) on the 1,690 um core and
-2,390 um die, from `make signoff` on commit 1b8dc3f (fill not drawn), on the
-floorplan of release 1.1: snapshot macros in the northwest corner, energy
+The routed chip of revision 0x02 with antenna diodes at the SRAM pins, on the
+1,690 um core and 2,390 um die, from `make signoff` on commit 9c6581b (fill
+not drawn), on the floorplan of release 1.1: snapshot macros in the northwest corner, energy
 macros in the southeast with egy and the energy collars in the 250 um channel
 between them, the process-monitor keep-out in the northeast corner, and the
 lane bank between them.
 
 ## Targets
 
-Release 1.3 is revision 0x02 of the RTL, which holds the frequency-loop
-holdover and the repairs that runs/repairs.rst records, laid out anew. It is
-signed off: `make signoff THREADS=12` on 1b8dc3f built it to GDS, passed
-every project check with its planted faults, and its sign-off step ended in
-SIGNOFF PASS with 29 checks passed. The run started at 03:49 in the working
-checkout, whose build folder held the stages up to global route from the run
-on d95c3ff with the same inputs, so the flow started at the routed repair;
-its steps ran from the recipe's own commands in two parallel lanes, the
-layout and the RTL runs (runs/release.rst). Figures of release 1.3:
+The chip is revision 0x02 of the RTL, which holds the frequency-loop holdover
+and the repairs that runs/repairs.rst records, on release 1.3's floorplan and
+flow, with an antenna diode beside every SRAM input and every gate that an
+SRAM output drives (runs/antenna.rst). It was laid out anew and is signed off:
+`make signoff THREADS=12` on 9c6581b built it to GDS, passed every project
+check with its planted faults, and its sign-off step ended in SIGNOFF PASS
+with 29 checks passed. In the working checkout, `make -C flow cts` with
+twelve threads first built the stages up to the clock tree from an empty
+build folder, with the same inputs, and the steps of make signoff then ran
+from the recipe's own commands in two parallel lanes, the layout lane from
+global route on and the RTL runs, with the GDS antenna check beside the
+sign-off step (runs/antenna.rst). Release 1.3 (1b8dc3f) has no such diodes,
+and its GDS breaks the antenna rule on one net. Figures of 9c6581b:
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| setup and hold, every mode and corner, sign-off | 0 | met, worst +0.035 ns setup at slow (func and bist, u_regs.ctrl_dsp_reset to u_egy_ram0's A_MEN) and +0.055 ns hold at fast (`slack` 78 of 78) | make signoff, 1b8dc3f |
-| power at the virus load | none | 70.07 mW (typ) | make signoff, 1b8dc3f |
-| static IR drop at the virus's power, sign-off | 1.6% a rail | VDD 0.67% (8.07 mV), VSS 0.80% (9.55 mV) | make signoff, 1b8dc3f |
-| logic cells | about 33,000 (bar 66,000) | 44,971 (`size` passes) | make signoff, 1b8dc3f |
-| pass length | at most 4,200 core cycles | 4,145 (eight passes from the command to sts[0]; `goals` passes) | sign-off's bench run test=virus, make signoff, 1b8dc3f |
-| passes a window | at most 171 | 171, average pass 4,138.2 core cycles | scripts/window.sh in make signoff, 1b8dc3f |
-| virus window | 40,000 core cycles | 40,000 rising edges of core_clk | sign-off's bench run test=virus, make signoff, 1b8dc3f |
-| setup and hold, the flow's extraction on the PDK's own views | 0 | missed: setup -0.034 ns at slow on the same A_MEN path (func and bist); hold +0.036 ns at fast | flow `final` in make signoff, 1b8dc3f |
-| slew, capacitance, fanout | Liberty and SDC | met (`electrical` 37 of 37) | make signoff, 1b8dc3f |
-| clock-pin slew at typ | 150 ps | 102.05 ps, 0 of 7,105 pins over (`clocks` 32 of 32) | make signoff, 1b8dc3f |
-| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.685 to 0.950 ns | scripts/clock_lead.py in make signoff, 1b8dc3f |
-| energy logic between the energy macros | every cell of egy and the energy collars | 910 of 910 at placement | scripts/check_floorplan.py: make signoff on d95c3ff (twelve threads; 1b8dc3f's run reused that placement) and make ci on 1b8dc3f (four threads) |
-| bench runs, RTL and both netlists | all pass | 17 of 17; `gatesim` 24 of 24 | make signoff, 1b8dc3f |
-| mutants | 85% all, 70% control | 30 of 30 and 18 of 20 (survivors 92 and 100, under Open) | make signoff, 1b8dc3f |
-| line and branch coverage | 90% | 98.1% and 97.0% (`coverage` 3 of 3) | make signoff, 1b8dc3f |
-| resets at their minimum length | all pass | 38 of 38, each group also failing on its planted fault | make signoff, 1b8dc3f |
-| repairs' planted faults | each bench run fails | 10 of 10 found | make repairs-broken in make signoff, 1b8dc3f |
-| equivalence, crossings, routing, antennas, power grid, IR drop, LVS | pass | `equiv` 6 of 6, `crossings` 13 of 13, `routing` 6 of 6, `antenna` 1 of 1, `grid` 11 of 11, `ir` 2 of 2, `lvs` 26 of 26 | make signoff, 1b8dc3f |
-| DRC | no marker | none counted (`drc` 3 of 3) | make signoff, 1b8dc3f |
+| setup and hold, every mode and corner, sign-off | 0 | met, worst +0.328 ns setup at slow (func and bist, u_collar_egy1.expect_data[1] to u_collar_egy1.fail) and +0.045 ns hold at fast (`slack` 78 of 78) | make signoff, 9c6581b |
+| power at the virus load | none | 70.17 mW (typ) | make signoff, 9c6581b |
+| static IR drop at the virus's power, sign-off | 1.6% a rail | VDD 0.68% (8.18 mV), VSS 0.80% (9.55 mV) | make signoff, 9c6581b |
+| logic cells | about 33,000 (bar 66,000) | 44,971 (`size` passes) | make signoff, 9c6581b |
+| pass length | at most 4,200 core cycles | 4,145 (eight passes from the command to sts[0]; `goals` passes) | sign-off's bench run test=virus, make signoff, 9c6581b |
+| passes a window | at most 171 | 171, average pass 4,138.2 core cycles | scripts/window.sh in make signoff, 9c6581b |
+| virus window | 40,000 core cycles | 40,000 rising edges of core_clk | sign-off's bench run test=virus, make signoff, 9c6581b |
+| setup and hold, the flow's extraction on the PDK's own views | 0 | met: setup +0.165 ns at slow (func and bist), hold +0.027 ns at fast | flow `final` in make signoff, 9c6581b |
+| antennas on the GDS, macros included, the stricter deck | cumulative ratio 200 | no gate net marked | scripts/antenna_gds.py in make signoff, 9c6581b |
+| slew, capacitance, fanout | Liberty and SDC | met (`electrical` 37 of 37) | make signoff, 9c6581b |
+| clock-pin slew at typ | 150 ps | 105.15 ps, 0 of 7,105 pins over (`clocks` 32 of 32) | make signoff, 9c6581b |
+| SRAM clock lead at slow, final layout | 0.6 to 1.0 ns | 0.673 to 0.954 ns | scripts/clock_lead.py in make signoff, 9c6581b |
+| energy logic between the energy macros | every cell of egy and the energy collars | 910 of 910 at placement | scripts/check_floorplan.py in make ci on 9c6581b (four threads) |
+| bench runs, RTL and both netlists | all pass | 17 of 17; `gatesim` 24 of 24 | make signoff, 9c6581b |
+| mutants | 85% all, 70% control | 30 of 30 and 18 of 20 (survivors 92 and 100, under Open) | make signoff, 9c6581b |
+| line and branch coverage | 90% | 98.1% and 97.0% (`coverage` 3 of 3) | make signoff, 9c6581b |
+| resets at their minimum length | all pass | 38 of 38, each group also failing on its planted fault | make signoff, 9c6581b |
+| repairs' planted faults | each bench run fails | 10 of 10 found | make repairs-broken in make signoff, 9c6581b |
+| equivalence, crossings, routing, antennas, power grid, IR drop, LVS | pass | `equiv` 6 of 6, `crossings` 13 of 13, `routing` 6 of 6, `antenna` 1 of 1, `grid` 11 of 11, `ir` 2 of 2, `lvs` 26 of 26 | make signoff, 9c6581b |
+| DRC | no marker | none counted (`drc` 3 of 3) | make signoff, 9c6581b |
 
-The steps after the sign-off step passed too: the IR maps, the IR report and
-its planted fault, the hand-off views with their read-back and planted faults
-(on the PDK's views func setup at slow -0.034 ns and hold at fast +0.029 ns,
-build/handoff/readback.txt), and the virus activity's planted faults.
-build/signoff.txt lists every step PASS. The pictures in runs/ are this run's
-(the placed and congestion pictures come from the global route that it reused).
+The steps after the sign-off step passed too: the GDS antenna check and its
+planted fault, the IR maps, the IR report and its planted fault, the hand-off
+views with their read-back and planted faults (on the PDK's views func setup
+at slow +0.165 ns and hold at fast +0.019 ns, build/handoff/readback.txt),
+and the virus activity's planted faults. build/signoff.txt lists every step
+PASS. The pictures in
+runs/ are this run's.
 
 ## Releases
 
@@ -65,6 +71,13 @@ build/signoff.txt lists every step PASS. The pictures in runs/ are this run's
 | 1.1 | e2849f9 | 6caba86 | egy and the energy collars in a 250 um channel between the macros | `git checkout 6caba86`, then `make signoff THREADS=12` |
 | 1.2 | 0fd820b | 0fd820b | release 1.1's layout with the frequency-loop holdover as an ECO (7 gates) | `git checkout 0fd820b`, then `make signoff THREADS=12`, which builds and signs off 1.1 and then the ECO |
 | 1.3 | 5475fe0 | 1b8dc3f | revision 0x02 (holdover and repairs) laid out anew on release 1.1's floorplan | `git checkout 5475fe0`, then `make signoff THREADS=12` |
+
+The layout of 9c6581b (the antenna diodes at the SRAM pins) is signed off by
+make signoff but is not a release: `signoff run --release` has not been run
+on it. The flow's inputs on later commits differ from 9c6581b's by a comment
+in flow/macro_diodes.tcl alone, and the content stamps make make signoff
+rebuild from global route for it. Release 1.3's GDS has one gate net over the antenna limit, which
+sign-off's `antenna` check does not see (runs/antenna.rst).
 
 The release commits of 1.0 and 1.1 are their build commits with the record of
 that make signoff run (runs/signoff.csv), the run's pictures and the
@@ -174,7 +187,11 @@ flow from synthesis to a GDS with seal ring and fill, with a routed repair
 stage and a last ECO stage on their own extractions. `make signoff` rebuilds
 all of it from a clean checkout and signs the chip off; on 6caba86 it took
 2 h 14 min with twelve threads from an empty build folder, and on 1b8dc3f,
-from the routed repair on and in two lanes, 2 h 19 min.
+from the routed repair on and in two lanes, 2 h 19 min. On 9c6581b the
+layout lane took 3 h 56 min from global route to the last step.
+
+The antenna diodes at the SRAM pins and the antenna check on the GDS, macros
+included, are closed on 9c6581b (runs/antenna.rst).
 
 Release 1.3 (revision 0x02) holds the frequency-loop holdover, which release
 1.2 added to release 1.1's layout as an ECO, and ten repairs of behaviour at
@@ -196,20 +213,27 @@ and the flow and hand-off (the PDK's own) are traced in runs/closure.rst.
 
 Open:
 
-- Release 1.3's setup margin is thin on one path, from u_regs.ctrl_dsp_reset
-  to u_egy_ram0's A_MEN: +0.035 ns at slow in sign-off and -0.034 ns on the
-  flow's extraction with the PDK's own Liberty views (Targets). The last ECO
-  stage moves that macro's clock feed up the tree and estimates its lead at
-  0.755 ns; the final layout gives 0.950 ns (0.979 ns on d95c3ff from an
-  estimate of 0.767 ns), so the estimate runs about 0.2 ns short, and the
-  stage's setup repair, which saw +0.056 ns on its own estimate, does not
-  see the earlier clock. A later layout could aim the move at a lower lead
-  or repair setup on the final extraction.
+- The last ECO stage moves an energy macro's clock feed up the tree and
+  estimates the lead that it gives, and the estimate runs about 0.2 ns short:
+  0.743 ns estimated and 0.954 ns on the final layout for u_egy_ram0 on
+  9c6581b (0.755 and 0.950 ns on 1b8dc3f). The stage's setup repair does not
+  see the earlier clock. On 1b8dc3f this left the path from
+  u_regs.ctrl_dsp_reset to u_egy_ram0's A_MEN at +0.035 ns in sign-off and
+  -0.034 ns on the PDK's own views; on 9c6581b the worst setup is +0.328 ns
+  in sign-off and +0.165 ns on the PDK's views (Targets).
+- Release 1.3's GDS breaks the antenna rule on u_egy_ram0's A_ADDR[5] (228
+  on Metal4 against 200, runs/antenna.rst), and no release has the antenna
+  diodes yet. The layout of 9c6581b has them and passes the GDS check, but its
+  release run has not been made.
+- The pads get no antenna diodes, since their core-side pins lie 170 um
+  outside the rows; their nets rest on the GDS antenna check, which marks
+  none of them on 9c6581b.
 - Sign-off limits the clock slew at register clock pins (150 ps at typ). Some
   clock buffer inputs of the tree see more: up to 0.32 ns at typ, on tree nets
   of 4 sinks that run 1.46 mm of wire for a span of 260 um (for example
   clknet_7_81_0), as read on the final extraction of 1b8dc3f with a probe
-  that is not kept; the cause in the router is not found. The SDC sets no
+  that is not kept; the cause in the router is not found, and the layout of
+  9c6581b was not probed. The SDC sets no
   clock-path slew limit.
 - Control mutants that survive the control draw: 92 (finger 2 accumulating
   outside its TRACK state), which changes only finger 2's dump_value and
@@ -273,7 +297,7 @@ through detailed placement with its checks for unconstrained endpoints,
 unmatched constraints, illegal macros and unconnected supplies, `signoff run
 --early` on the placed database, and the floorplan check, each with its
 planted-fault run. CI on 84a8518 ran for 31 minutes and failed its
-floorplan check (runs/repairs.rst); on bac119a it passed in 34 minutes, and on 1b8dc3f in 39. CI
+floorplan check (runs/repairs.rst); on bac119a it passed in 34 minutes, on 1b8dc3f in 39, and on 9c6581b in 48, beside a layout run. CI
 leaves to `make signoff` the flow past placement, every layout, timing, power, IR and
 equivalence check, the repairs' planted faults and the hand-off views.
 
@@ -282,7 +306,8 @@ equivalence check, the repairs' planted faults and the hand-off views.
 builds the chip to GDS from the checkout and signs it off: `signoff run
 signoff/psync.toml --record`, the SRAM clock lead and the scan flush on the
 final layout and netlist, the four-state reset check, the whole-window run,
-the reset sweep, the keep-out check and the IR report, each with its planted
+the reset sweep, the keep-out check, the antenna check on the GDS (about 30
+minutes) and the IR report, each with its planted
 fault, the repairs' planted faults (`make repairs-broken`, each of which takes
 one repair of revision 0x02 back in a copy of rtl/ and must make its bench run
 fail), the IR maps, and the hand-off views with their read-back, and `make
